@@ -1,0 +1,199 @@
+=======================
+qe_engine design review
+=======================
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets. A
+second review of the fixed plan followed. Every fault shown with a failing
+case is listed below with its fix and the test or run that covers it. Rows
+1 to 13 come from the first review, rows S1 to S3 from the second, and rows
+C1 and C2 record changes to the plan made while the specification was
+written, which were reviewed in the same way.
+
+Testbench runs are named by their ``+test`` option. Flow and power items are
+marked planned. At the time of writing no covering item has been run, the
+testbench runs included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Fixed 16-entry header queues per term refill too slowly for 64 cycles
+       of memory latency, so a one-term query skips a window in about 4.4
+       cycles. A term with 13 or more blocks in one window fills its queue
+       and the skip unit waits for ever.
+     - serious
+     - The 128 header entries are shared among the terms and refilled ahead.
+       A staging register flags the last header of each window. A term that
+       overflows its share counts as 65535. Skip cost is max(1, ceil(b/2))
+       a term.
+     - ``+test=skip`` (1, 2 and 8 terms, cycles per skipped window against
+       the formula), ``+test=limits`` (2, 13, 16 and 32 blocks of a term in
+       one window)
+   * - 2
+     - The bus pipeline was reset with ``rst_n`` and held in the clear pass.
+       The bus has no ready, so about 64 beats are lost after an engine
+       reset at half traffic.
+     - serious
+     - No reset and no hold on the bus pipeline. ``bus_out[544]`` is defined
+       two cycles after ``bus_in[544]``, within the minimum reset length.
+     - ``+test=resets`` (bus traffic through ``rst_n``, every beat
+       checked), four-state run (planned)
+   * - 3
+     - After an abort or an AXI error mid-window, partial sums and the old
+       query's FIFO, queues and threshold remain, so the next query returns
+       documents that none of its terms contain.
+     - serious
+     - The engine drains outstanding beats, empties FIFO, queues, skid, lane
+       valid bits, maps and list, and only then ends the query.
+     - ``+test=abort`` (abort, and an error on the first, a middle and the
+       last beat of a data and a header burst, each followed by a checked
+       query)
+   * - 4
+     - With the engine gate closed, a register write is acknowledged but the
+       query registers see no clock edge, so a loaded query and its START
+       are lost.
+     - serious
+     - Query and control registers sit on their own write gates from the
+       free clock.
+     - ``+test=regs`` (load and start from idle after reset and after an
+       error)
+   * - 5
+     - The top-k takes one candidate a cycle, so with the list empty the
+       first words hold the scan. A one-term window of docIDs 0 to 127 was
+       estimated at about 189 cycles against 144.
+     - serious
+     - The warm-up cost and its bound are stated (at most 268 cycles for that
+       window). Throughput is measured after each query's first two
+       surviving windows. A faster filter (32 to 4 compaction) was left out
+       for its area.
+     - ``+test=load`` (FIGURE lines), ``+test=limits`` (a fresh query held
+       to the bound)
+   * - 6
+     - A synchronous reset cannot reach flops behind gates that are closed
+       when ``rst_n`` falls (in a scan hold, or in idle after an error), so
+       old offsets, valid bits and status survive.
+     - serious
+     - Every clock gate of a domain is open while its reset is asserted. The
+       minimum reset length counts the gate latch and the reset stages.
+     - ``+test=resets`` (minimum length in a scan hold and in idle after an
+       error, from a random state), four-state run (planned)
+   * - 7
+     - With ``res_ready`` low mid-stream, software could start the next
+       query, whose scan inserts into the list being sent. A query with no
+       score above zero has no beat to carry the last flag.
+     - serious
+     - BUSY stays high until the last-flag beat is accepted, and START or a
+       query write meanwhile is refused with REFUSED. The list is emptied at
+       START. An empty result sends one beat with status 1.
+     - ``+test=stream`` (``res_ready`` low with START and query writes, a
+       query whose contributions all truncate to zero)
+   * - 8
+     - Sizing to the nearest 50,000 instances picked seven lanes, which
+       dispatch a group over two cycles, the throughput of four lanes at
+       about 9,000 more instances.
+     - serious
+     - ``LANES`` is 4 or 8. Port and hold buffers are counted at placement.
+     - First synthesis cell count by unit, with the choice of ``LANES``
+       (planned)
+   * - 9
+     - At quarter rate the scan runs three cycles in four and keeps
+       accumulate and top-k clocked, about 45% of full load by estimate
+       against 40%.
+     - serious
+     - Scan path and top-k have their own gates, the list loads only on
+       insertion, and touched-word maps limit reads and clears to touched
+       words. Each unit has a power budget (37.6% by estimate).
+     - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
+       power by unit on the routed netlist (planned)
+   * - 10
+     - With one source point a bump, the static drop scales to 4.4 to 5.1%
+       against 2.4%, and the macros alone reach 2.3%.
+     - serious
+     - A bump is a 16 um pad with source points at every M9 strap crossing
+       under it. M8 and M9 straps are grouped under every pad. The drop is
+       estimated on the floorplan grid before the outline is frozen.
+     - ``+test=peak`` for activity, IR estimate on the floorplan grid
+       (planned), sign-off ``ir`` at the peak workload (planned)
+   * - 11
+     - The region heights were understated. The macro rows and the bus band
+       take about half the core height.
+     - minor
+     - The specification derives each region's height and density.
+     - Floorplan check of region densities at placement (planned)
+   * - 12
+     - The skip bound adds block maxima whatever weight and norm table is
+       loaded, so a weight above the index's skips windows that hold
+       winners.
+     - minor
+     - The block maximum is defined for the loaded weight and norm table,
+       and the interface states what a higher or lower maximum does.
+     - ``+test=skip`` (maxima above the true ones, results unchanged), the
+       interface (Block maximum)
+   * - 13
+     - ``scan_en`` was a constant in both modes, so its fanout and the
+       change from shift to capture were timed in neither.
+     - minor
+     - ``scan_en`` is a timed input in ``shift``.
+     - Sign-off timing in shift mode (planned)
+   * - S1
+     - ABORT is written while a result beat waits on ``res_ready``. The list
+       is emptied, so the offered beat is withdrawn and no last flag
+       follows. An abort or error before streaming sends no beat, and BUSY
+       never falls by its own rule.
+     - serious
+     - Every query ends with one last-flag beat carrying a status. An
+       offered beat is held until accepted. BUSY falls when the last-flag
+       beat is accepted.
+     - ``+test=abort``, ``+test=stream``
+   * - S2
+     - The core performs START and raises its acknowledge. ``rst_n``,
+       asserted alone 2 ns later, clears the acknowledge while the
+       ``clk_reg`` side's request stays high, so START is performed again
+       after the reset.
+     - serious
+     - A request open while the ``clk_reg`` side sees ``rst_n`` is marked
+       stale and acknowledged without being performed.
+     - ``+test=resets`` (``rst_n`` in each cycle of a register transfer),
+       ``+test=regs``
+   * - S3
+     - Fetch commits windows 1 to 16 as survivors at threshold zero while
+       window 0 is scored and never rechecks them, about 2,080 cycles in
+       place of 16. Skip and SRAM counts vary with memory latency.
+     - serious
+     - One surviving window of look-ahead with a deterministic threshold
+       (row C1), in place of a recheck at the unpacker.
+     - ``+test=skip``, ``+test=load``
+   * - C1
+     - With the threshold taken whenever the top-k updates it, the skip
+       decisions, counters and SRAM enable counts of a query depend on
+       memory latency, so neither the model nor the netlist counts can match
+       a run.
+     - serious
+     - A window decided after survivor m uses the threshold after every
+       insertion of survivors 0 to m-1, and fetch waits for those.
+     - ``+test=random`` seeds 1 and 2 (random latency, counters checked
+       against the model), SRAM enable counts of the power runs (planned)
+   * - C2
+     - The plan's 128-cycle clear pass after every reset and abort holds
+       the register port after reset and writes every bank word outside a
+       query.
+     - minor
+     - The touched-word map marks valid words. An untouched word reads as
+       zero without a macro read, and the maps clear in one cycle, so no
+       clear pass exists.
+     - ``+test=resets`` (access in the first cycle after reset),
+       ``+test=abort``, ``+test=idle`` (no macro enabled)
+
+The first review also recomputed these budgets by reading and found them met:
+the read-modify-write through a bank at about 840 ps of the 913 ps left after
+setup uncertainty, the bus band's 1,056 tracks in 18 um against 908 needed,
+the I/O budgets, and the conversion of 3% at 1.25 times peak power to 2.4%
+at the workload's own power. They remain estimates until the first placed
+run.

@@ -1,0 +1,1070 @@
+=======================
+qe_engine specification
+=======================
+
+The engine decodes block-max posting lists and scores documents with BM25 for
+a query of one to eight terms. Software loads the query over the register port
+and starts it. The engine then walks the index in windows of 4,096 documents,
+in ascending window order. A window whose summed block-max bound cannot beat
+the current top-k threshold is skipped. The blocks of every other window are
+read over AXI4, unpacked and scored eight postings a cycle, and the scores are
+accumulated per document in eight SRAM banks. At the end of the window the
+banks are scanned into a 16-entry top-k list. When every window has been
+visited, the list leaves on a 64-bit valid/ready result stream.
+
+A 545-bit response bus of the fabric passes through the block in two register
+stages, whatever the engine is doing.
+
+``qe_engine`` is one flat ASAP7 block, signed off as a single level at a clock
+period of 943 ps. The ports, the registers and the behaviour seen at them are
+given in the interface specification (qe_engine interface).
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name or value
+   * - Top module and level
+     - ``qe_engine``, flat
+   * - Lane count
+     - parameter ``LANES`` of ``qe_engine``, 8 (4 is the only other
+       supported value)
+   * - Query size
+     - 1 to 8 terms, 16 norm codes a term
+   * - Clocks
+     - ``clk`` (core, 943 ps, shared with the fabric), ``clk_reg``
+       (register port, 4 ns, asynchronous to ``clk``)
+   * - Resets
+     - ``rst_n`` (core domain), ``rst_reg_n`` (register-port domain), both
+       active low
+   * - Modes
+     - ``func``, ``shift``
+   * - Corners
+     - SS (0.63 V, 100 C) and FF for timing, TT (0.7 V) for power
+   * - Port prefixes
+     - ``axi_``, ``bus_``, ``res_``, ``reg_``, ``scan_``
+
+Units
+=====
+
+Every unit is one module in its own file. SRAMs, clock gates and
+synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``qe_engine``
+     - Top level. Holds the reset synchronizers and their distribution
+       stages, the engine clock gate, and the masking of ``axi_arvalid``,
+       ``axi_rready`` and ``res_valid`` during a core reset.
+   * - ``qe_regs``
+     - Register port. The ``clk_reg`` side captures a request and runs the
+       four-phase handshake, including the stale mark. The core side decodes
+       the register map and holds the query registers on write-enabled clock
+       gates.
+   * - ``qe_control``
+     - Query state: start, abort, flush of the pipeline, start of the result
+       stream, status and counters, and the enable of the engine clock gate.
+   * - ``qe_fetch``
+     - Reads list headers and block headers, keeps the headers in the two
+       64x64 header macros, computes each window's bound, takes the skip
+       decision, sends the data reads and hands block descriptors to the
+       unpacker.
+   * - ``qe_fifo``
+     - Input FIFO of 128 beats of 256 bits in four 128x64 macros side by
+       side.
+   * - ``qe_unpack``
+     - Keeps a 512-bit window over two FIFO beats, extracts one group of
+       eight postings a cycle, forms local docIDs with an eight-wide prefix
+       sum, splits groups with bank conflicts and selects each posting's
+       K and weight.
+   * - ``qe_lane``
+     - One BM25 lane (``LANES`` copies). A pipelined divider and multiplier
+       compute one contribution a cycle.
+   * - ``qe_accum``
+     - Scatter crossbar (``qe_scatter``), the eight accumulator banks
+       (``qe_bank``) with their touched-word maps and forwarding, the
+       two-entry skid and the end-of-window scan.
+   * - ``qe_topk``
+     - Candidate filter, sorted 16-entry list, threshold, the
+       ``window_done`` pulse to the fetch unit, and the result stream.
+   * - ``qe_bus_pipe``
+     - The two stages of the response bus.
+   * - ``qe_sram``
+     - Wrapper of ``fakeregfile_128x64`` and ``fakeregfile_64x64``.
+   * - ``qe_clock_gate``
+     - Wrapper of the ``ICGx2_ASAP7_75t_L`` integrated clock gate, with SE
+       tied to ``scan_en``.
+   * - ``qe_sync``
+     - Two-flop synchronizer.
+   * - ``qe_reset_sync``
+     - Reset synchronizer. It asserts asynchronously and releases after two
+       edges of its clock. Its two flops are the only non-scan flops.
+
+Pipeline
+========
+
+A query starts when START is performed. The counters are cleared, the top-k
+list is emptied, and the fetch unit reads the list header of each term.
+
+Fetch and skip
+--------------
+
+Block headers are read four to a beat and written two a cycle into the header
+macros. Header i of a term goes to macro i mod 2, so a term's next two headers
+are read in one cycle. The 128 header entries are shared among the T terms of
+the query, and each term refills its share as entries are consumed. A staging
+register per term holds the newest header until the term's next header
+arrives, so every header is written with a flag that marks the last header of
+its window.
+
+The candidate window is the lowest window number among the terms' next
+unread headers. The unit looks at one term a cycle. It reads the term's next
+pair of headers, and further pairs until a flag closes the window, and keeps
+the largest block maximum of the term's blocks in the window. The bound and
+the skip decision follow the rules in `Window skipping`_. For a surviving
+window the headers become block descriptors (term, posting count, widths,
+first docID, last-of-window flag) in the descriptor queue, and the data reads
+for the blocks are sent. A read is sent only when the FIFO has room for its
+whole burst, so data beats never wait for the FIFO.
+
+Unpacker and lanes
+------------------
+
+The unpacker takes one descriptor at a time and extracts one group a cycle at
+the descriptor's widths. The prefix sum over the eight deltas gives the local
+docIDs. Only the last adder of the prefix sum and the bit-offset adder sit in
+one-cycle loops. A group whose eight postings fall in eight different banks
+is dispatched in one cycle. A group with at most m postings in one bank is
+dispatched over m cycles. With four lanes a group takes at least two cycles.
+
+Each lane computes a posting's contribution as given in `Lane arithmetic`_.
+
+Accumulate
+----------
+
+The scatter crossbar routes each lane's result to the bank of its document,
+so each bank takes at most one update a cycle. A bank performs a
+read-modify-write with the macro's read and write ports. An update can reach
+the same word in the next cycle, and a read and a write of one macro address
+in one cycle return unknown data in the macro model, so each bank forwards
+every write in flight to the same word into the next read. The storage layout
+and the touched-word map are given in `Accumulation, scan and top-k`_.
+
+The scan of a window overlaps the start of the next one. The unpacker may
+start the next window L cycles before the scan ends, L being the latency from
+the unpacker to the banks. No update of the next window enters a bank word
+before the scan has read that word. When the top-k holds the scan, the
+accumulate unit stops the unpacker and lanes through their clock gates with a
+registered hold, and the two-entry skid at the crossbar output takes the
+groups already in flight.
+
+Top-k and threshold
+-------------------
+
+The filter takes the scanned scores that lie above the threshold one a cycle,
+in docID order, and inserts them into the sorted list. The list loads only on
+an insertion. When the scan of a window and its last insertion are done, the
+top-k pulses ``window_done`` with its threshold output settled. An insertion
+in cycle c reaches the skip comparison by cycle c + 3, through at most two
+register stages across the die.
+
+End of a query
+--------------
+
+A query completes when every header of every term has been decided, the last
+surviving window has been scanned and its insertions are done. The list then
+streams out as described in the interface specification (qe_engine
+interface, Result stream).
+
+An abort or an AXI error response ends the query early. The fetch unit sends
+no further reads and accepts and discards every outstanding read beat. The
+FIFO, the descriptor and header queues, the skid, the lane valid bits and the
+touched-word maps are emptied, the top-k list is emptied, and only then is
+the status beat offered.
+
+Index format
+============
+
+Memory is little-endian, with byte k of a 32-byte beat on
+``axi_rdata[8k+7:8k]``.
+A list starts at a 32-byte aligned address L.
+
+List header
+-----------
+
+The beat at L is the list header. Bits 31:0 hold the block count N (0 is
+allowed) and bits 63:32 the byte offset D of the data array from L, which is
+a multiple of 32. The other bits are ignored.
+
+Block headers
+-------------
+
+Block header i (0 to N-1) is the 64-bit word at L + 32 + 8i. So beat 1 + i/4
+holds it in bits [64(i mod 4)+63 : 64(i mod 4)]. Headers beyond N-1 in the
+last header beat are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Bits
+     - Field
+     - Range
+   * - 19:0
+     - window number
+     - 0 to 2^20-1
+   * - 26:20
+     - postings less one, n-1
+     - 0 to 127
+   * - 38:27
+     - first local docID
+     - 0 to 4095
+   * - 42:39
+     - delta width less one, wd-1
+     - 0 to 11 (12 to 15 are taken as 11)
+   * - 45:43
+     - tf width less one, wf-1
+     - 0 to 7
+   * - 61:46
+     - block maximum
+     - 16 bits, defined in the interface specification (qe_engine interface,
+       Block maximum)
+   * - 63:62
+     - zero
+     - ignored
+
+The blocks of a term are in ascending window order. Several blocks of a term
+can share a window. Their docIDs are expected not to overlap, but the engine
+adds whatever it receives.
+
+Block data
+----------
+
+Block b of a term holds beats(b) beats starting at L + D + 32 times the sum of
+beats(j) over j < b, whether the earlier blocks were read or not, where::
+
+    G        = 8 * (wd + wf + 4)                    bits a group, at most 192
+    beats(b) = ceil(ceil(n / 8) * G / 256)
+
+The block is a bit stream that starts at bit 0 of its first beat. Stream bit p
+is bit p mod 256 of beat p / 256. Group g (postings 8g to 8g+7) occupies
+stream bits [gG, (g+1)G), and groups follow each other without padding.
+Inside a group, with j = 0 to 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field of posting j
+     - Group bits
+   * - delta
+     - [j*wd +: wd]
+   * - tf field
+     - [8*wd + j*wf +: wf]
+   * - norm code
+     - [8*(wd+wf) + 4*j +: 4]
+
+The fields of postings past n-1 in the last group are zero and ignored. The
+block ends padded to a whole beat.
+
+Derived values
+--------------
+
+* Local docID of posting i: (first + delta_0 + ... + delta_i) mod 4096, so
+  delta_0 is normally 0.
+* Global docID: window * 4096 + local docID, 32 bits.
+* tf: tf field + 1, so 1 to 256.
+* K: the norm table entry of the term selected by the norm code.
+
+The longest block is 16 groups of 192 bits, 12 beats.
+
+Lane arithmetic
+===============
+
+For a posting with tf (1 to 256, 9 bits), K (unsigned U8.8, 16 bits) and the
+term weight W (unsigned integer, 16 bits), the lane computes::
+
+    denom        = tf * 256 + K                       17 bits
+    q            = 65535                              if K = 0
+                 = floor(tf * 2^24 / denom)           otherwise, 16 bits
+    contribution = floor(W * q / 2^16)                16 bits, 0 to 65534
+
+The dividend tf * 2^24 needs 33 bits and the product W * q 32 bits, of which
+the contribution is bits 31:16. When K is above zero, denom is above
+tf * 256, so q is below 2^16 and fits. For K = 0 the quotient would be
+exactly 2^16, so it is clamped to 65535. No other rounding takes place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 16 14 28
+
+   * - tf
+     - K
+     - W
+     - denom
+     - q
+     - contribution
+   * - 1
+     - 0x0100
+     - 1000
+     - 512
+     - 32768
+     - 500
+   * - 3
+     - 0x0180
+     - 40000
+     - 1152
+     - 43690
+     - 26666
+   * - 256
+     - 0x0000
+     - 65535
+     - 65536
+     - 65535
+     - 65534
+   * - 256
+     - 0xFFFF
+     - 65535
+     - 131071
+     - 32768
+     - 32767
+   * - 1
+     - 0x0001
+     - 1
+     - 257
+     - 65280
+     - 0
+
+A contribution can truncate to zero, as in the last row.
+
+Accumulation, scan and top-k
+============================
+
+Bank layout
+-----------
+
+Document d of a window (local docID, 12 bits) is kept in bank d[2:0], word
+d[11:5], slot d[4:3]. A 64-bit word holds four 16-bit slots, slot s in bits
+[16s+15:16s]. A document's score is the saturating sum of its contributions
+over all postings of the window, all terms and all blocks::
+
+    score = min(65535, score + contribution)
+
+Because every contribution is non-negative, the saturating sum does not
+depend on the order of the updates.
+
+Touched-word map
+----------------
+
+Each bank keeps a 128-bit map with one bit per word. An update to a word whose
+bit is clear takes 0 as the old value, does not read the macro, writes the
+whole word with the other slots 0, and sets the bit. An update to a word whose
+bit is set reads the macro, takes a forwarded value in place of the read data
+when a write to that word is in flight, and writes the word back. A rst_n
+reset clears the maps, and an abort or an AXI error clears them in one cycle.
+No clear pass over the macros exists.
+
+Scan
+----
+
+At the end of a window the scan steps through words 0 to 127. Each bank whose
+map bit is set for the word reads it with one read enable and clears the bit.
+A bank whose bit is clear contributes four zero scores. The scan never writes
+a macro. One scan step therefore delivers 32 scores (eight banks of four
+slots). Ordered by slot and then by bank they are in ascending docID order.
+
+Candidates and the list
+-----------------------
+
+Scores reach the filter in ascending docID order within a window. A score
+strictly above the threshold is a candidate, and a scanned word that yields k
+candidates holds the scan for k - 1 cycles, because the filter takes one
+candidate a cycle.
+
+The list holds 16 entries sorted by descending score. Equal scores keep their
+arrival order, so the lower docID comes first. A document enters only with a
+score strictly above the threshold, and when the list is full the entering
+document removes the 16th entry. The threshold is the 16th score when the
+list is full and 0 otherwise. The list is emptied at START. So the final list
+holds the 16 highest scores above zero over all scored documents, with ties
+going to the lower global docID, and a zero score never appears.
+
+Window skipping
+===============
+
+The bound of a window is::
+
+    bound = min(65535, sum over the terms of the largest block maximum
+                       of the term's blocks in the window)
+
+A term with no block in the window adds 0. A term with more blocks in one
+window than its share of the header macros holds counts as 65535, because the
+flag that closes its window cannot arrive while its share is full. The share
+is floor(128/T) entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Terms T
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Entries a term
+     - 128
+     - 64
+     - 42
+     - 32
+     - 25
+     - 21
+     - 18
+     - 16
+
+A window is skipped when bound <= threshold_used and scored otherwise.
+
+threshold_used is defined so that it does not depend on memory latency, which
+keeps the skip decisions, the counters and the SRAM enable counts of a query
+fixed for a given index. Number the surviving windows 0, 1, 2 and so on in
+decision order:
+
+* After survivor m is decided, the fetch unit decides nothing more until the
+  top-k has finished every insertion of survivor m-1 (for m = 0 there is
+  nothing to wait for).
+* Every window decided after survivor m and before survivor m+1 uses the
+  threshold as it stands after all insertions of survivors 0 to m-1.
+* Windows decided before survivor 0 use 0.
+
+The fetch unit counts the ``window_done`` pulses of the top-k to apply this
+rule. Look-ahead is thereby one surviving window beyond the one being
+scanned. The engine does not stop early. It visits every window that holds a
+block of any term.
+
+Throughput
+==========
+
+The figures below hold when memory returns a beat every cycle within 64
+cycles of its request and the top-k threshold has risen.
+
+* A skipped window costs the sum over the query's terms of max(1, ceil(b/2))
+  cycles of the fetch unit, b being the term's blocks in the window. A term
+  with no block in the window still costs its cycle, so a skipped window
+  costs one cycle a term while no term has more than two blocks in it.
+* A surviving window costs the sum over its groups of max(8/LANES, m) cycles,
+  plus 128 scan cycles. Here m is the largest number of the group's postings
+  that fall in one bank.
+
+At eight lanes and at most 24 packed bits a posting, a group needs at most
+192 bits, so the FIFO's 256 bits a cycle keep the lanes supplied.
+
+For example, one term of 128 postings at docIDs 0 to 127 has 16 groups, each
+spread over eight banks, and its window takes 16 + 128 = 144 cycles.
+
+Scan warm-up
+------------
+
+While the list fills, a scanned word with k candidates holds the scan for
+k - 1 cycles, so a window's scan takes::
+
+    scan cycles = 128 + (candidates) - (words that yield one or more)
+
+In a fresh query the threshold stays 0 until 16 documents have entered, but
+after that every score above the current threshold is still a candidate. The
+threshold only rises during a scan, so counting candidates against the
+threshold in force when the window's scan starts gives an upper bound that
+the testbench computes from the model::
+
+    scan cycles <= 128 + sum over the 128 words of max(0, k_w - 1)
+
+with k_w the scores of word w above the threshold at the start of the scan.
+
+* Worst case. In a query's first surviving window every nonzero score is a
+  candidate against threshold 0, so a window with all 4,096 documents scored
+  scans in at most 128 + 4,096 - 128 = 4,096 cycles, and no scan can take
+  longer. The bound is reached when the scores rise with docID, because
+  every document then beats the list.
+* One-term window of docIDs 0 to 127 in a fresh query. The 128 documents lie
+  in words 0 to 3, 32 to a word. The scan takes at most 128 + 128 - 4 = 252
+  cycles and the window at most 16 + 252 = 268 cycles, against 144 once the
+  threshold has risen. For scores in no particular order the window was
+  estimated by reading at about 189 cycles. No run has measured it yet.
+
+Measured figure
+---------------
+
+The sustained workload of the testbench (``+test=load``) prints ``FIGURE
+cycles N`` for its measured windows and ``FIGURE stated_cycles M`` for the
+same windows by the formulas above. The measured windows follow each query's
+first two surviving windows, so the warm-up is excluded. The goal holds
+M / N at 0.95 or above, which leaves 5% for fill and drain at window
+boundaries.
+
+SRAM enables
+============
+
+A macro is enabled only in a cycle in which it is read or written. For a
+completed query the enable counts are fixed by the index and the query:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macros
+     - Enable count a query
+   * - Bank (8 of 128x64)
+     - One write for each applied update (each scored posting). One read for
+       each update to a word already touched in the window, whether or not
+       the value is then forwarded. One read for each touched word at the
+       scan.
+   * - FIFO (4 of 128x64)
+     - Each macro is written once and read once for each data beat.
+   * - Header (2 of 64x64)
+     - Macro i mod 2 is written once and read once for each block header i
+       of each term.
+
+In idle no macro is enabled. The power workloads compare these counts, taken
+from the model, with the enable cycles counted on the netlist.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 943 ps
+     - Core, shared with the fabric. SS, 0.63 V, 100 C with 5% OCV, setup
+       uncertainty 30 ps and hold uncertainty 8 ps.
+   * - ``clk_reg``
+     - 4 ns
+     - Register port, asynchronous to ``clk``.
+   * - both, ``shift``
+     - 10 ns
+     - Scan shift. ``scan_en`` is a timed input in this mode.
+
+Both clocks are defined on their ports. The two domains meet only in the
+register handshake, which is constrained by ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period and ``set_false_path -hold``. In
+``func``, ``scan_en`` is held at 0 by case analysis.
+
+The clock enters at the middle of the south edge. The tree is built from the
+register sinks, and the macro clock pins are hung on it after CTS. The trunk
+runs on M5 with a non-default rule. Every port register at the four edges
+lies within 30 ps of the mean arrival at every corner.
+
+Port timing
+-----------
+
+The external delay of every interface is its budget, with a minimum of 0.
+What remains of the cycle after the setup uncertainty is left for the logic
+between the port and its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock period
+     - External delay
+     - Left inside
+   * - AXI4
+     - 943 ps
+     - 420 ps
+     - 493 ps
+   * - Response bus
+     - 943 ps
+     - 380 ps
+     - 533 ps
+   * - Results
+     - 943 ps
+     - 470 ps
+     - 443 ps
+   * - Register port
+     - 4.0 ns
+     - 2.0 ns
+     - 1.97 ns
+   * - Scan, shift mode
+     - 10 ns
+     - 3.0 ns (30%)
+     - 6.97 ns
+
+Clock gating
+------------
+
+Clock gating has three levels.
+
+* The engine gate (free ``clk`` to ``eng_clk``) is open while the control
+  state is not idle, while a start or abort is pending, and during reset.
+  Only ``qe_bus_pipe``, the register port and the state of ``qe_control``
+  run outside it.
+* A unit gate in each unit stops fetch, FIFO, unpacker, lanes, accumulate,
+  the scan path and the top-k when the unit has no work.
+* A lane gate stops a lane when none of its stages holds a valid posting.
+
+The query and control registers are not below the engine gate. They sit on
+their own gates from the free clock, one a register group, opened only by a
+register write to the group or by reset, so a write reaches them while the
+engine is stopped. The macro clock pins sit below the unit gates. Every gate
+enable includes the domain's reset and the flush, so that a reset or a flush
+reaches flops behind a gate that was closed.
+
+Resets
+======
+
+Each domain has a ``qe_reset_sync`` whose output is asserted at once when its
+pin falls and released two edges after the pin rises. One flop stage then
+distributes it as a synchronous active-high reset (``core_rst``,
+``reg_rst``). Every other flop resets synchronously, and datapath flops with
+no control meaning have no reset. While a domain's reset is asserted, every
+clock gate of the domain is open.
+
+Effects
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Reset
+     - Resets
+     - Leaves alone
+   * - ``rst_n``
+     - Every ``clk`` register, including the query registers, status and
+       counters (all to 0), the fetch, FIFO and unpacker state, the lane
+       valid bits, the touched-word maps and the top-k list. Outstanding AXI
+       reads are abandoned, since the fabric resets the router port with it.
+       The ``clk_reg`` side marks an open request stale.
+     - The bus pipeline, the ``clk_reg`` side's control state, the macro
+       contents (never read before they are written again).
+   * - ``rst_reg_n``
+     - The control flops of the ``clk_reg`` side. The request level falls
+       and the open transfer gets no ``reg_ack``.
+     - Every core register. The request data flops have no reset, so the
+       core performs the open transfer once or not at all.
+
+The behaviour at the ports during and after each reset is given in the
+interface specification (qe_engine interface, Resets at the ports).
+
+Minimum length
+--------------
+
+Each reset must stay asserted until every flop of its domain has taken it at
+least once, counted along the whole reset path as if the synchronizer did not
+assert at once. The bus pipeline has no reset, so its two stages only need
+two ``clk`` edges with ``bus_in[544]`` defined before ``bus_out[544]`` is
+defined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Requirement
+     - Count
+     - Length
+   * - ``rst_n``, core domain
+     - 2 synchronizer edges, 1 distribution stage, 1 edge for the gate latch
+       to pass the forced enable
+     - 4 ``clk`` cycles, 3.77 ns
+   * - ``rst_n``, bus pipeline
+     - 2 stages
+     - 2 ``clk`` cycles, 1.89 ns
+   * - ``rst_n``, stale mark
+     - 1 ``clk_reg`` edge to mark an open request, 2 more so the mark has
+       settled long before the core can sample it
+     - 3 ``clk_reg`` cycles, 12 ns
+   * - ``rst_reg_n``
+     - 2 synchronizer edges, 1 distribution stage, 1 edge at which the reset
+       is taken
+     - 4 ``clk_reg`` cycles, 16 ns
+
+``rst_n`` must therefore be low for at least 12 ns (13 ``clk`` cycles), and
+``rst_reg_n`` for at least 16 ns (4 ``clk_reg`` cycles, 17 ``clk`` cycles).
+Within those 16 ns the core sees the request level fall and drops its
+acknowledge, which takes about three ``clk`` cycles, so the handshake is
+closed before the ``clk_reg`` side leaves reset. The two resets can be
+asserted together or alone, in any order.
+
+Test
+====
+
+Full scan uses 16 chains. Chain 0 holds the ``clk_reg`` flops and chains 1 to
+15 the ``clk`` flops. The chains are stitched by location after global
+placement with the project's own odb script, because ``scan_replace``
+crashes on ASAP7. No chain ends on the first stage of a synchronizer. The
+clock gates are forced open by ``scan_en`` through their SE pins. The scan
+ports are listed in the interface specification.
+
+Power
+=====
+
+Standard-cell power is measured on the final netlist with parasitics at TT
+from the gate-level activity of three workloads, each with the bus at half
+traffic (a valid beat in half the cycles, random payload).
+
+* Full load (``+test=load``): every lane scoring.
+* Idle (``+test=idle``): no query. At most 16% of full load.
+* Quarter rate (``+test=quarter``): queries at a quarter of the peak posting
+  rate, skipping three windows in four. At most 40% of full load.
+
+At quarter rate a surviving window of about 43 dispatch cycles (340
+postings) is followed by 128 scan cycles, so the scan runs in about three
+cycles of four, against fewer than one in thirty at full load. At most 35% of
+the standard-cell instances are SLVT, fill and taps aside, and LVT is the
+main flavour.
+
+Budget by unit
+--------------
+
+The budget below is an estimate, to be replaced by the measured figures of
+the routed netlist. It rests on the flop and cell counts of `Size`_ and on
+these assumptions at TT, 0.7 V and 1.06 GHz:
+
+* 1.5 fJ a flop for each cycle in which its clock runs (clock pin of
+  ``SDFHx1`` from the library, its pin capacitance and a share of leaf
+  wiring).
+* 0.6 fJ a cell output transition, and 0.2 transitions a cell in each cycle
+  in which the unit's clock runs.
+* 8.5 fJ a bus bit transition through both stages, mostly the 120 um wire
+  between them, at 0.25 transitions a bit a cycle at half traffic.
+* Leakage of about 0.04 mW for the whole block (LVT library figures).
+
+The clock duty is the fraction of cycles in which a unit's gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 12 12 12 12
+
+   * - Unit
+     - Flops
+     - Clock duty, full / quarter
+     - Full load (mW)
+     - Idle (mW)
+     - Quarter rate (mW)
+     - Note
+   * - Lanes, 8
+     - 7,700
+     - 0.97 / 0.28
+     - 14.8
+     - 0.0
+     - 4.3
+     - dispatch and drain
+   * - Unpacker
+     - 1,500
+     - 0.97 / 0.28
+     - 3.2
+     - 0.0
+     - 0.9
+     -
+   * - Query registers and register port
+     - 3,000
+     - 0 / 0
+     - 0.0
+     - 0.0
+     - 0.0
+     - written only between queries
+   * - Accumulate
+     - 1,200
+     - 1.0 / 0.28
+     - 2.7
+     - 0.0
+     - 0.9
+     - scan control at 0.75
+   * - Touched-word maps
+     - 1,024
+     - 0.06 / 0.05
+     - 0.1
+     - 0.0
+     - 0.1
+     - gated in groups of 16 words
+   * - Top-k
+     - 900
+     - 0.03 / 0.75
+     - 0.0
+     - 0.0
+     - 0.3
+     - filter only, list on insertion
+   * - Header, skip and fetch
+     - 1,200
+     - 0.8 / 0.25
+     - 1.9
+     - 0.0
+     - 0.6
+     -
+   * - FIFO control, clock gates, resets
+     - 300
+     - 1.0 / 0.5
+     - 0.6
+     - 0.1
+     - 0.3
+     - free-clock part in idle
+   * - Bus pipeline
+     - 1,090
+     - 0.5 / 0.5
+     - 2.1
+     - 2.1
+     - 2.1
+     - half traffic in every workload
+   * - Total
+     -
+     -
+     - 25.4
+     - 2.2
+     - 9.6
+     -
+
+The estimate gives idle at 8.6% of full load against 16%, and quarter rate at
+37.6% against 40%. Idle is almost all bus, and full load is about 11.6 times
+idle. The quarter-rate margin is small. Each 0.01 of lane clock duty at
+quarter rate is worth 0.6 points of the ratio, and touched-word maps clocked
+every cycle would add 1.6 mW and raise the ratio to about 41%. The maps are
+therefore gated in groups of 16 words, each clocked only in a cycle that sets
+or clears one of its bits. The size table does not yet count the 1,024 map
+flops.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+     - Flops (estimate)
+   * - Lanes, 8
+     - 24,000
+     - 7,700
+   * - Unpacker
+     - 7,000
+     - 1,500
+   * - Query registers and register port
+     - 6,800
+     - 3,000
+   * - Accumulate (scatter, banks' logic)
+     - 6,000
+     - 1,200
+   * - Top-k
+     - 4,000
+     - 900
+   * - Header, skip and fetch
+     - 3,500
+     - 1,200
+   * - Bus pipeline
+     - 1,200
+     - 1,090
+   * - FIFO control, clock gates, resets
+     - 1,000
+     - 300
+   * - Total
+     - about 53,500
+     - about 16,900
+
+The first synthesis counts the cells of each unit. ``LANES`` is then set to
+8 or 4, whichever brings the block nearer 50,000 instances. No other value is
+useful, because a group of eight takes 8/LANES cycles, so six or seven lanes
+cost area and give the throughput of four. The flow adds about 1,600 port
+buffers (one a port bit, 1,579 bits) and several thousand hold buffers at the
+macro inputs, which are counted at placement. The ceiling is 100,000
+instances.
+
+Floorplan
+=========
+
+Core outline
+------------
+
+The core is a rectangle 1.2 times as tall as wide, at 52% utilization at the
+floorplan stage, taking standard cells with scan flops and macros over the
+core area. The macros are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``fakeregfile_128x64`` (FIFO, banks)
+     - 8.36 x 33.6
+     - 280.9
+     - 12
+     - 3,370.8
+   * - ``fakeregfile_64x64`` (headers)
+     - 8.36 x 28.0
+     - 234.1
+     - 2
+     - 468.2
+   * - Total
+     -
+     -
+     - 14
+     - 3,839.0
+
+With the size estimate of 9,300 um2 of cells, the core area is
+(9,300 + 3,839) / 0.52 = 25,267 um2, so the width is
+sqrt(25,267 / 1.2) = 145.1 um and the height 174.1 um. On the placement grid
+(0.054 um sites, 0.27 um rows) this is 2,687 sites by 645 rows, 145.10 um by
+174.15 um, at 52.0%. The outline is recomputed from the synthesized area of
+the first synthesis and frozen at RTL freeze. Every figure below scales with
+it.
+
+Regions
+-------
+
+The macros keep a 2 um halo, as the kit's macro rows do. Each macro row is
+three or four back-to-back pairs whose pin edges face a shared channel 12 um
+wide, so 8 um of rows lie between the two halos. A macro row is 33.6 um of
+macro and 2.04 um of halo on its south side. The bank macros abut the bus
+band, whose blocked rows serve as their north halo. The pairs keep ``R0`` and
+``MY`` orientation, because the macro pins lie on one vertical edge on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 10 10 10
+
+   * - Region, north to south
+     - Height
+     - Contents
+     - Cells (um2)
+     - Free (um2)
+     - Density
+   * - North macro row
+     - 132 rows, 35.64 um
+     - Header pair (west) and two FIFO pairs (centre), flush with the north
+       edge. The channels hold the AXI read-data flops and the macro
+       registers.
+     - 1,471
+     - 2,668
+     - 55%
+   * - Below it
+     - 22 rows, 5.94 um
+     - Skip and fetch (west), unpacker (centre)
+     - 475
+     - 862
+     - 55%
+   * - Middle
+     - 252 rows, 68.04 um
+     - Lanes in two rows of four, query registers beside them
+     - 5,576
+     - 9,873
+     - 56%
+   * - Bus band
+     - 67 rows, 18.09 um
+     - The 545 bus wires. Placement is blocked except for a fenced column of
+       bus flops 24 um wide at each end.
+     - 518
+     - 868
+     - 60%
+   * - Bank row
+     - 132 rows, 35.64 um
+     - Eight banks as four pairs. The channels hold the crossbar outputs,
+       read-modify-write and forwarding logic.
+     - 955
+     - 1,647
+     - 58%
+   * - South band
+     - 40 rows, 10.80 um
+     - Top-k, result stream, register handshake, reset synchronizers
+     - 875
+     - 1,567
+     - 56%
+
+The cell areas split the 9,300 um2 estimate by unit, taking 0.3645 um2 for a
+scan flop (``SDFHx1``) and 0.086 um2 for any other cell, and add the hold
+room at the macros (five ``BUFx2`` of 0.073 um2 on each of the 80 driven
+inputs of a macro, 29 um2 a macro) and the port buffers (``BUFx4``,
+0.102 um2). The fetch unit and the unpacker are not fenced from the north
+row, so they spread over its channels and row ends at the same density as
+the strip below it. About 15% of the accumulate logic, the scan read-out
+towards the top-k, is counted in the south band. The lanes need about 930 um2
+each at this density, so four lanes and the query registers fill the
+middle region's width (4 x 27.4 um + 35.6 um). Over all regions the cells,
+with hold and port buffers, fill 56% of the rows that are free for
+placement.
+
+Bus band
+--------
+
+The band lies between the lanes and the bank row, so the only wires that
+cross it are the registered lane outputs, on M5 and M7. The bus runs on M2,
+M4 and M6 at no more than 60% of their tracks, with no M6 supply strap in the
+band. The tracks come from the kit's technology LEF and track definitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks a um
+   * - M2
+     - 36 nm, six signal tracks a 0.27 um row (the seventh lies under the
+       rail)
+     - 22.2
+   * - M4
+     - 48 nm
+     - 20.8
+   * - M6
+     - 64 nm
+     - 15.6
+   * - Total
+     -
+     - 58.7
+
+545 wires at 60% need 908 tracks, so the band must be at least
+908 / 58.7 = 15.5 um (58 rows). It is 67 rows, 18.09 um, which gives 1,062
+tracks and 51% use. The spare covers the M4 tracks that the rails' M2 to M5
+via stacks block where M5 straps cross the band, about one track a row. With
+those lost, about 995 tracks remain, 55% use.
+
+The bus pins lie on M4 and M6 over 40 um of the west and east edges, centred
+on the band. On every second track, 40 um holds 729 pins, against the 545
+needed (30 um at least). AXI pins lie on M5 and M7 over the FIFO row on the
+north edge. Results, register port, scan, clock and reset pins lie on M5 and
+M7 on the south edge. Signals use M1 to M7, and M8 and M9 carry supply only.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7, and an M8 and M9 mesh for
+supply only. Over each macro a macro grid ties every M4 supply stripe of the
+macro to M5 straps.
+
+The static drop must be at most 3% per rail at 1.25 times the power of the
+``peak`` workload (every lane scoring, every macro enabled, the bus toggling
+every bit every cycle), with 2.5 mW added for each macro. Static drop scales
+linearly with current, so the limit is 3% / 1.25 = 2.4% at the workload's
+own power, 16.8 mV at 0.7 V.
+
+By the power estimate above, ``peak`` draws about 30 mW in standard cells (the
+full-load figure with the bus at 6.6 mW in place of 2.1 mW) and 35 mW in the
+14 macros, 65 mW in all, or about 93 mA a rail. The macros draw 2.5 mW on 281
+um2, about 8.9 uW/um2, against about 1.7 uW/um2 for the cells over the free
+rows, so the grid over the two macro rows is the densest.
+
+Each rail is fed from bumps on a 50 um square pitch, the two rails offset by
+25 um. A core of 145 um by 174 um lies under 2 or 3 bump columns and 3 or 4
+bump rows of each rail, depending on where the chip's bump grid falls, so 6 to
+12 bumps a rail. At 6 bumps each carries about 15.5 mA, so the path from a
+bump to the farthest cell it feeds may have no more than about 1.1 ohm. A bump
+is taken as a 16 um square pad until its size is given, and is given to
+sign-off as source points at every M9 strap crossing under the pad. With one
+point a bump the drop was estimated by reading at 4.4 to 5.1%, so each rail's
+M8 and M9 straps are laid in groups of four straps 2 um wide at a 4 um pitch
+(M8 allows 2 um at most), one group under every bump row and column of the
+rail. A group spans 14 um, so every pad covers 16 crossings, and the groups of
+the two rails lie 25 um apart. The drop is estimated on this grid at the
+floorplan stage, with the estimated power, before the outline is frozen.
