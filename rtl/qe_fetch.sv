@@ -38,4 +38,1320 @@ module qe_fetch
   output logic                     win_skip
 );
 
+  localparam int BEAT_ADDR_W = ADDR_W - 5;
+  localparam int RECORDS = 16;
+  localparam logic [20:0] NO_WINDOW = '1;
+
+  localparam logic [1:0] ROUTE_LIST = 2'd0;
+  localparam logic [1:0] ROUTE_HEADER = 2'd1;
+  localparam logic [1:0] ROUTE_DATA = 2'd2;
+
+  localparam logic [1:0] VISIT_ABSENT = 2'd0;
+  localparam logic [1:0] VISIT_CARRY = 2'd1;
+  localparam logic [1:0] VISIT_READ = 2'd2;
+
+  // header macro word
+  typedef struct packed {
+    logic        list_end;
+    logic        window_last;
+    logic [19:0] next_window;
+    logic [15:0] block_max;
+    logic [11:0] first_doc;
+    logic [3:0]  delta_width_m1;
+    logic [2:0]  tf_width_m1;
+    logic [6:0]  count_m1;
+  } header_entry_t;
+
+  // what the evaluation keeps of a header
+  typedef struct packed {
+    logic [15:0] block_max;
+    logic [3:0]  groups_m1;
+    logic [3:0]  delta_width_m1;
+    logic [2:0]  tf_width_m1;
+  } block_cost_t;
+
+  typedef struct packed {
+    logic        list_end;
+    logic        window_last;
+    logic [19:0] next_window;
+    block_cost_t cost;
+  } header_summary_t;
+
+  typedef struct packed {
+    logic [2:0] term;
+    logic [6:0] blocks;
+    logic [10:0] beats;
+    logic       saturated;
+    logic       first;
+  } record_t;
+
+  function automatic logic [3:0] block_beats(
+    input logic [3:0] groups_m1,
+    input logic [3:0] delta_width_m1,
+    input logic [2:0] tf_width_m1
+  );
+    logic [8:0] groups;
+    logic [8:0] width;
+    logic [8:0] product;
+    groups = {5'd0, groups_m1} + 9'd1;
+    width = {5'd0, delta_width_m1} + {6'd0, tf_width_m1} + 9'd6;
+    product = groups * width;
+    block_beats = product[8:5] + {3'd0, product[4:0] != 5'd0};
+  endfunction
+
+  function automatic logic [6:0] ring_add(
+    input logic [6:0] position,
+    input logic [7:0] step,
+    input logic [7:0] size
+  );
+    logic [8:0] sum;
+    sum = {2'd0, position} + {1'b0, step};
+    if (sum >= {1'b0, size}) begin
+      sum = sum - {1'b0, size};
+    end
+    ring_add = sum[6:0];
+  endfunction
+
+  function automatic logic [5:0] pair_after(
+    input logic [6:0] position,
+    input logic [5:0] pairs
+  );
+    pair_after = position[6:1];
+    if (position[0]) begin
+      pair_after = (position[6:1] + 6'd1 == pairs) ? 6'd0 : position[6:1] + 6'd1;
+    end
+  endfunction
+
+  function automatic logic [20:0] lower(input logic [20:0] a, input logic [20:0] b);
+    lower = (a < b) ? a : b;
+  endfunction
+
+  function automatic header_entry_t make_entry(
+    input logic [61:0] item,
+    input logic [19:0] successor_window,
+    input logic        list_end
+  );
+    make_entry.list_end = list_end;
+    make_entry.window_last = list_end | (item[19:0] != successor_window);
+    make_entry.next_window = successor_window;
+    make_entry.block_max = item[61:46];
+    make_entry.first_doc = item[38:27];
+    make_entry.delta_width_m1 = (item[42:39] > 4'd11) ? 4'd11 : item[42:39];
+    make_entry.tf_width_m1 = item[45:43];
+    make_entry.count_m1 = item[26:20];
+  endfunction
+
+  // unit clock gate
+  logic gclk;
+  logic clear;
+
+  assign clear = flush | query_start;
+
+  qe_clock_gate u_gate (
+    .clk(clk),
+    .enable(core_rst | flush | query_start | axi_rvalid | window_done | ~fetch_done),
+    .scan_en(scan_en),
+    .gclk(gclk)
+  );
+
+  // header share per term
+  logic [6:0] half;
+  logic [7:0] share;
+  logic [7:0] limit;
+  logic [5:0] term_base [TERMS];
+  logic [TERMS-1:0] term_mask;
+
+  always_comb begin
+    case (term_count_m1)
+      3'd0: half = 7'd64;
+      3'd1: half = 7'd32;
+      3'd2: half = 7'd21;
+      3'd3: half = 7'd16;
+      3'd4: half = 7'd12;
+      3'd5: half = 7'd10;
+      3'd6: half = 7'd9;
+      default: half = 7'd8;
+    endcase
+  end
+
+  assign share = {half, 1'b0};
+  assign limit = share - 8'd4;
+
+  // half is 64 only for one term, whose base is zero
+  for (genvar t = 0; t < TERMS; t++) begin : g_term_base
+    assign term_base[t] = 6'(t) * half[5:0];
+  end
+
+  assign term_mask = 8'hff >> (3'd7 - term_count_m1);
+
+  // per-term state
+  logic [7:0]          allocated [TERMS];
+  logic [6:0]          write_pos [TERMS];
+  logic [6:0]          look_pos [TERMS];
+  logic [7:0]          look_avail [TERMS];
+  logic [6:0]          commit_pos [TERMS];
+  logic [TERMS-1:0]    written_all;
+  logic [TERMS-1:0]    staged_flag;
+  logic [TERMS-1:0]    first_seen;
+  logic [TERMS-1:0]    list_known;
+  logic [TERMS-1:0]    head_pending;
+  logic [TERMS-1:0]    carry_valid;
+  logic [61:0]         staged [TERMS];
+  logic [20:0]         head [TERMS];
+  logic [15:0]         carry_max [TERMS];
+  logic [19:0]         carry_next [TERMS];
+  logic [TERMS-1:0]    carry_last;
+  logic [TERMS-1:0]    carry_end;
+  logic [3:0]          carry_beats [TERMS];
+  logic [BEAT_ADDR_W-1:0] data_addr [TERMS];
+  logic [BEAT_ADDR_W-1:0] header_addr [TERMS];
+  logic [30:0]         header_beats_left [TERMS];
+  logic [1:0]          header_tail [TERMS];
+
+  logic halt;
+  logic decide;
+
+  assign halt = query_stop | fetch_error;
+
+  // list header reads
+  logic       list_pending;
+  logic [2:0] list_term;
+
+  // read address channel
+  logic                   ar_valid;
+  logic [BEAT_ADDR_W-1:0] ar_addr;
+  logic [3:0]             ar_len;
+  logic                   ar_free;
+  logic                   ar_load;
+  logic                   ar_list;
+  logic                   ar_data;
+  logic                   ar_header;
+  logic [BEAT_ADDR_W-1:0] ar_next_addr;
+  logic [3:0]             ar_next_len;
+  logic [7:0]             route_push_data;
+  logic [7:0]             route_head;
+  logic                   route_valid;
+  logic                   route_full;
+  logic                   route_pop;
+  logic [7:0]             data_outstanding;
+
+  // header refill candidate, issued as soon as one beat of the share is free
+  logic [2:0]  refill_term;
+  logic [7:0]  refill_free;
+  logic [7:0]  refill_room;
+  logic [4:0]  refill_len;
+  logic        refill_ok;
+  logic [30:0] refill_left;
+
+  // block stage
+  logic                   block_valid;
+  block_desc_t            block_desc;
+  logic [3:0]             block_left;
+  logic                   block_desc_pending;
+  logic [BEAT_ADDR_W-1:0] block_addr;
+  logic [7:0]             block_room;
+  logic [3:0]             block_burst;
+  logic                   data_request;
+
+  assign refill_left = header_beats_left[refill_term];
+  assign refill_free = share - allocated[refill_term];
+  assign refill_room = 8'd128 - {1'b0, header_addr[refill_term][6:0]};
+
+  always_comb begin
+    refill_len = 5'd16;
+    if (refill_free < 8'd64) begin
+      refill_len = {1'b0, refill_free[5:2]};
+    end
+    if (refill_left < {26'd0, refill_len}) begin
+      refill_len = refill_left[4:0];
+    end
+    if (refill_room < {3'd0, refill_len}) begin
+      refill_len = refill_room[4:0];
+    end
+  end
+
+  assign refill_ok = term_mask[refill_term] & list_known[refill_term] & (refill_left != 31'd0)
+                   & (refill_free >= 8'd4);
+
+  assign block_addr = data_addr[block_desc.term];
+  assign block_room = 8'd128 - {1'b0, block_addr[6:0]};
+  assign block_burst = ({4'd0, block_left} > block_room) ? block_room[3:0] : block_left;
+  assign data_request = block_valid & (block_left != 4'd0)
+                      & ({1'b0, fifo_level} + {1'b0, data_outstanding} + {5'd0, block_burst} <= 9'd128);
+
+  assign ar_free = ~ar_valid | axi_arready;
+  assign ar_list = list_pending;
+  assign ar_data = ~ar_list & data_request;
+  assign ar_header = ~ar_list & ~data_request & refill_ok;
+  assign ar_load = ar_free & ~halt & ~clear & ~route_full & (ar_list | ar_data | ar_header);
+
+  always_comb begin
+    if (ar_list) begin
+      ar_next_addr = list_addr[ADDR_W*list_term + 5 +: BEAT_ADDR_W];
+      ar_next_len = 4'd0;
+      route_push_data = {ROUTE_LIST, list_term, 3'd0};
+    end else if (ar_data) begin
+      ar_next_addr = block_addr;
+      ar_next_len = block_burst - 4'd1;
+      route_push_data = {ROUTE_DATA, block_desc.term, 3'd0};
+    end else begin
+      ar_next_addr = header_addr[refill_term];
+      ar_next_len = refill_len[3:0] - 4'd1;
+      route_push_data = {ROUTE_HEADER, refill_term, refill_left == {26'd0, refill_len}, header_tail[refill_term]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      ar_valid <= 1'b0;
+    end else begin
+      ar_valid <= ar_load | (ar_valid & ~axi_arready);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (ar_load) begin
+      ar_addr <= ar_next_addr;
+      ar_len <= ar_next_len;
+    end
+  end
+
+  assign axi_arvalid = ar_valid;
+  assign axi_araddr = {ar_addr, 5'd0};
+  assign axi_arlen = {4'd0, ar_len};
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      list_pending <= 1'b0;
+      list_term <= '0;
+      refill_term <= '0;
+    end else if (clear) begin
+      list_pending <= query_start;
+      list_term <= '0;
+      refill_term <= '0;
+    end else begin
+      if (ar_load && ar_list) begin
+        list_term <= list_term + 3'd1;
+        list_pending <= list_term != term_count_m1;
+      end
+      refill_term <= (refill_term == term_count_m1) ? 3'd0 : refill_term + 3'd1;
+    end
+  end
+
+  // outstanding bursts in request order
+  qe_fetch_queue #(
+    .WIDTH(8),
+    .DEPTH(32)
+  ) u_route (
+    .clk(gclk),
+    .core_rst(core_rst),
+    .clear(clear),
+    .push(ar_load),
+    .push_data(route_push_data),
+    .pop(route_pop),
+    .valid(route_valid),
+    .head(route_head),
+    .full(route_full)
+  );
+
+  // read data channel
+  logic         rready;
+  logic         accept;
+  logic [1:0]   hold;
+  logic [1:0]   hold_next;
+  logic         accept_staged;
+  logic         accept_end;
+  logic [2:0]   accept_items;
+  logic [2:0]   accept_writes;
+  logic [1:0]   accept_last_phase;
+
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [1:0]   beat_kind;
+  logic [2:0]   beat_term;
+  logic         beat_end;
+  logic         beat_staged;
+  logic [2:0]   beat_items;
+  logic [1:0]   beat_last_phase;
+  logic [1:0]   beat_phase;
+  logic         beat_drop;
+  logic         beat_finish;
+
+  assign accept = axi_rvalid & rready;
+  assign route_pop = accept & axi_rlast;
+  assign accept_staged = staged_flag[route_head[5:3]];
+  assign accept_end = route_head[2] & axi_rlast;
+  assign accept_items = {2'd0, accept_staged} + ((accept_end && route_head[1:0] != 2'd0) ? {1'b0, route_head[1:0]} : 3'd4);
+  assign accept_writes = accept_items - {2'd0, ~accept_end};
+  assign accept_last_phase = 2'((accept_writes - 3'd1) >> 1);
+
+  // a header beat stays in the beat register until all its headers are written
+  always_comb begin
+    hold_next = (hold != 2'd0) ? hold - 2'd1 : 2'd0;
+    if (accept && route_head[7:6] == ROUTE_HEADER && !halt && axi_rresp == 2'd0) begin
+      hold_next = accept_last_phase;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      hold <= '0;
+      rready <= 1'b1;
+    end else begin
+      hold <= hold_next;
+      rready <= hold_next == 2'd0;
+    end
+  end
+
+  assign axi_rready = rready;
+
+  assign beat_finish = (beat_kind != ROUTE_HEADER) | beat_drop | (beat_phase == beat_last_phase);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      beat_valid <= 1'b0;
+      beat_phase <= '0;
+    end else begin
+      beat_valid <= accept | (beat_valid & ~beat_finish);
+      beat_phase <= accept ? 2'd0 : beat_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (accept) begin
+      beat_data <= axi_rdata;
+      beat_kind <= route_head[7:6];
+      beat_term <= route_head[5:3];
+      beat_end <= accept_end;
+      beat_staged <= accept_staged;
+      beat_items <= accept_items;
+      beat_last_phase <= accept_last_phase;
+      beat_drop <= halt | (axi_rresp != 2'd0);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      fetch_error <= 1'b0;
+    end else if (accept && axi_rresp != 2'd0) begin
+      fetch_error <= 1'b1;
+    end
+  end
+
+  assign fifo_wr_en = beat_valid & (beat_kind == ROUTE_DATA) & ~beat_drop;
+  assign fifo_wr_data = beat_data;
+
+  // list header
+  logic        list_seen;
+  logic [31:0] list_blocks;
+  logic [26:0] list_offset;
+  logic [BEAT_ADDR_W-1:0] list_base;
+
+  assign list_seen = beat_valid & (beat_kind == ROUTE_LIST) & ~beat_drop;
+  assign list_blocks = beat_data[31:0];
+  assign list_offset = beat_data[63:37];
+  assign list_base = list_addr[ADDR_W*beat_term + 5 +: BEAT_ADDR_W];
+
+  // header writes, two a cycle in header order
+  logic                 header_beat;
+  logic [61:0]          beat_header [4];
+  logic [61:0]          item [8];
+  logic [2:0]           write_total;
+  logic [2:0]           item_a;
+  logic [2:0]           item_b;
+  logic                 write_a;
+  logic                 write_b;
+  header_entry_t        entry_a;
+  header_entry_t        entry_b;
+  logic [6:0]           write_pos_a;
+  logic [5:0]           write_pair_b;
+  logic [1:0]           write_count;
+  logic                 first_beat;
+
+  assign header_beat = beat_valid & (beat_kind == ROUTE_HEADER) & ~beat_drop;
+
+  for (genvar k = 0; k < 4; k++) begin : g_beat_header
+    assign beat_header[k] = beat_data[64*k +: 62];
+  end
+
+  assign item[0] = beat_staged ? staged[beat_term] : beat_header[0];
+  assign item[1] = beat_staged ? beat_header[0] : beat_header[1];
+  assign item[2] = beat_staged ? beat_header[1] : beat_header[2];
+  assign item[3] = beat_staged ? beat_header[2] : beat_header[3];
+  assign item[4] = beat_header[3];
+  assign item[5] = beat_header[3];
+  assign item[6] = beat_header[3];
+  assign item[7] = beat_header[3];
+
+  assign write_total = beat_items - {2'd0, ~beat_end};
+  assign item_a = {beat_phase, 1'b0};
+  assign item_b = {beat_phase, 1'b1};
+  assign write_a = header_beat & (item_a < write_total);
+  assign write_b = header_beat & (item_b < write_total);
+  assign entry_a = make_entry(item[item_a], item[item_a + 3'd1][19:0], beat_end & (item_a == beat_items - 3'd1));
+  assign entry_b = make_entry(item[item_b], item[item_b + 3'd1][19:0], beat_end & (item_b == beat_items - 3'd1));
+  assign write_pos_a = write_pos[beat_term];
+  assign write_pair_b = pair_after(write_pos_a, half[5:0]);
+  assign write_count = {1'b0, write_a} + {1'b0, write_b};
+  assign first_beat = header_beat & ~beat_staged & (beat_phase == 2'd0);
+
+  // evaluation, stage 1 results from the header macros
+  header_entry_t header_rd_data [2];
+  logic          e1_valid;
+  logic [2:0]    e1_term;
+  logic [1:0]    e1_kind;
+  logic          e1_pair;
+  logic          e1_a_macro;
+  logic [7:0]    e1_count;
+  logic          e1_at_limit;
+  logic          e1_new_visit;
+  logic          e1_p_used;
+  logic [15:0]   e1_p_max;
+  logic [19:0]   e1_p_next;
+  logic          e1_p_end;
+  logic          e1_window_end;
+  logic [19:0]   e1_window;
+  header_summary_t e1_a;
+  header_summary_t e1_b;
+  logic          e1_done;
+  logic          e1_saturated;
+  logic          e1_take_b;
+  logic          e1_overread;
+  logic [20:0]   e1_head;
+  logic          e1_complete;
+  logic [20:0]   e1_complete_head;
+  logic          e1_continue;
+
+  for (genvar m = 0; m < 2; m++) begin : g_summary
+    header_summary_t summary;
+    assign summary = '{
+      list_end: header_rd_data[m].list_end,
+      window_last: header_rd_data[m].window_last,
+      next_window: header_rd_data[m].next_window,
+      cost: '{
+        block_max: header_rd_data[m].block_max,
+        groups_m1: header_rd_data[m].count_m1[6:3],
+        delta_width_m1: header_rd_data[m].delta_width_m1,
+        tf_width_m1: header_rd_data[m].tf_width_m1
+      }
+    };
+  end
+
+  assign e1_a = e1_a_macro ? g_summary[1].summary : g_summary[0].summary;
+  assign e1_b = e1_a_macro ? g_summary[0].summary : g_summary[1].summary;
+
+  always_comb begin
+    e1_done = 1'b1;
+    e1_saturated = 1'b0;
+    e1_take_b = 1'b0;
+    e1_overread = 1'b0;
+    e1_head = head[e1_term];
+    if (e1_kind == VISIT_CARRY) begin
+      e1_head = e1_p_end ? NO_WINDOW : {1'b0, e1_p_next};
+    end else if (e1_kind == VISIT_READ) begin
+      if (e1_a.window_last) begin
+        e1_overread = e1_pair;
+        e1_head = e1_a.list_end ? NO_WINDOW : {1'b0, e1_a.next_window};
+      end else if (e1_pair && e1_b.window_last) begin
+        e1_take_b = 1'b1;
+        e1_head = e1_b.list_end ? NO_WINDOW : {1'b0, e1_b.next_window};
+      end else begin
+        e1_take_b = e1_pair;
+        e1_done = e1_at_limit;
+        e1_saturated = e1_at_limit;
+      end
+    end
+  end
+
+  assign e1_complete = e1_valid & e1_done & ~e1_saturated;
+  assign e1_complete_head = e1_complete ? e1_head : NO_WINDOW;
+  assign e1_continue = e1_valid & ~e1_done;
+
+  // evaluation, stage 0 issue
+  logic          eval_started;
+  logic          eval_done;
+  logic [2:0]    visit_term;
+  logic [19:0]   cand;
+  logic [20:0]   lowest;
+  logic [2:0]    windows_open;
+  logic [4:0]    record_total;
+
+  logic          hold_valid;
+  logic [2:0]    hold_term;
+  logic [7:0]    hold_count;
+  logic          hold_window_end;
+  logic [19:0]   hold_window;
+
+  logic          cont;
+  logic [2:0]    e0_term;
+  logic [7:0]    e0_count;
+  logic          window_start;
+  logic [20:0]   cand_next;
+  logic          member;
+  logic          carry_fresh;
+  logic          p_valid;
+  logic          p_last;
+  logic [15:0]   p_max;
+  logic [19:0]   p_next;
+  logic          p_end;
+  logic [7:0]    avail;
+  logic          room_two;
+  logic          pair_ok;
+  logic          single_ok;
+  logic [1:0]    e0_kind;
+  logic          e0_ready;
+  logic          e0_issue;
+  logic          e0_read;
+  logic          e0_finish;
+  logic [1:0]    e0_reads;
+  logic          pass_read;
+
+  assign cont = e1_continue | hold_valid;
+  assign e0_term = e1_continue ? e1_term : (hold_valid ? hold_term : visit_term);
+  assign window_start = ~cont & (visit_term == 3'd0);
+  assign cand_next = lower(lowest, e1_complete_head);
+
+  always_comb begin
+    if (term_count_m1 == 3'd0) begin
+      member = ~cand_next[20];
+    end else if (window_start) begin
+      member = (head[0] == lowest) & (lowest <= e1_complete_head) & ~cand_next[20];
+    end else begin
+      member = head[visit_term] == {1'b0, cand};
+    end
+  end
+
+  // one term reads its own over-read header in the next cycle
+  assign carry_fresh = e1_valid & e1_overread & (e1_term == e0_term);
+  assign p_valid = ~cont & (carry_fresh | carry_valid[e0_term]);
+  assign p_last = carry_fresh ? e1_b.window_last : carry_last[e0_term];
+  assign p_max = carry_fresh ? e1_b.cost.block_max : carry_max[e0_term];
+  assign p_next = carry_fresh ? e1_b.next_window : carry_next[e0_term];
+  assign p_end = carry_fresh ? e1_b.list_end : carry_end[e0_term];
+
+  always_comb begin
+    if (e1_continue) begin
+      e0_count = e1_count;
+    end else if (hold_valid) begin
+      e0_count = hold_count;
+    end else begin
+      e0_count = {7'd0, p_valid};
+    end
+  end
+
+  assign avail = look_avail[e0_term];
+  assign room_two = (limit - e0_count) >= 8'd2;
+  assign pair_ok = room_two & (avail >= 8'd2);
+  assign single_ok = (avail != 8'd0) & (~room_two | (written_all[e0_term] & (avail == 8'd1)));
+
+  always_comb begin
+    if (cont || (member && !(p_valid && p_last))) begin
+      e0_kind = VISIT_READ;
+    end else if (member) begin
+      e0_kind = VISIT_CARRY;
+    end else begin
+      e0_kind = VISIT_ABSENT;
+    end
+  end
+
+  // a new window needs every head, a free decision slot and a window to visit
+  assign e0_ready = eval_started & ~eval_done & ~halt & ~pass_read & (record_total <= 5'd13)
+                  & ~(window_start & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_next[20]));
+  assign e0_issue = e0_ready & ((e0_kind != VISIT_READ) | pair_ok | single_ok);
+  assign e0_read = e0_issue & (e0_kind == VISIT_READ);
+  assign e0_reads = ~e0_read ? 2'd0 : (pair_ok ? 2'd2 : 2'd1);
+  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_next[20];
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      eval_started <= 1'b0;
+      eval_done <= 1'b0;
+      visit_term <= '0;
+      hold_valid <= 1'b0;
+      e1_valid <= 1'b0;
+      windows_open <= '0;
+    end else begin
+      eval_started <= eval_started | (&(first_seen | ~term_mask));
+      eval_done <= eval_done | e0_finish;
+      if (e0_issue && !cont) begin
+        visit_term <= (visit_term == term_count_m1) ? 3'd0 : visit_term + 3'd1;
+      end
+      hold_valid <= cont & ~e0_issue;
+      e1_valid <= e0_issue;
+      windows_open <= windows_open + {2'd0, e0_issue & window_start} - {2'd0, decide};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (cont && !e0_issue) begin
+      hold_term <= e0_term;
+      hold_count <= e0_count;
+      hold_window_end <= e1_continue ? e1_window_end : hold_window_end;
+      hold_window <= e1_continue ? e1_window : hold_window;
+    end
+    if (e0_issue && window_start) begin
+      cand <= cand_next[19:0];
+    end
+    if (e0_issue) begin
+      e1_term <= e0_term;
+      e1_kind <= e0_kind;
+      e1_pair <= e0_reads == 2'd2;
+      e1_a_macro <= look_pos[e0_term][0];
+      e1_count <= e0_count + {6'd0, e0_reads};
+      e1_at_limit <= (e0_count + {6'd0, e0_reads}) == limit;
+      e1_new_visit <= ~cont;
+      e1_p_used <= p_valid & (e0_kind != VISIT_ABSENT);
+      e1_p_max <= p_max;
+      e1_p_next <= p_next;
+      e1_p_end <= p_end;
+      if (e1_continue) begin
+        e1_window_end <= e1_window_end;
+        e1_window <= e1_window;
+      end else if (hold_valid) begin
+        e1_window_end <= hold_window_end;
+        e1_window <= hold_window;
+      end else begin
+        e1_window_end <= visit_term == term_count_m1;
+        e1_window <= window_start ? cand_next[19:0] : cand;
+      end
+    end
+  end
+
+  // evaluation, stage 2 sums
+  logic          e2_valid;
+  logic [2:0]    e2_term;
+  logic          e2_new_visit;
+  logic          e2_done;
+  logic          e2_saturated;
+  logic          e2_window_end;
+  logic [19:0]   e2_window;
+  logic          e2_take_p;
+  logic          e2_take_a;
+  logic          e2_take_b;
+  logic          e2_overread;
+  logic [15:0]   e2_p_max;
+  block_cost_t   e2_a;
+  block_cost_t   e2_b;
+
+  logic [15:0]   visit_max;
+  logic [7:0]    visit_blocks;
+  logic [10:0]   visit_beats;
+  logic [15:0]   acc_max;
+  logic [7:0]    acc_blocks;
+  logic [10:0]   acc_beats;
+  logic [3:0]    beats_a;
+  logic [3:0]    beats_b;
+  logic [3:0]    beats_p;
+  logic [15:0]   bound;
+  logic          bound_saturated;
+  logic [16:0]   bound_sum;
+  logic [15:0]   bound_next;
+  logic          saturated_next;
+  logic          window_recorded;
+  logic          record_push;
+  logic          record_mark;
+  logic          window_push;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (e1_valid) begin
+      e2_term <= e1_term;
+      e2_new_visit <= e1_new_visit;
+      e2_done <= e1_done;
+      e2_saturated <= e1_saturated;
+      e2_window_end <= e1_window_end;
+      e2_window <= e1_window;
+      e2_take_p <= e1_p_used;
+      e2_take_a <= e1_kind == VISIT_READ;
+      e2_take_b <= e1_take_b;
+      e2_overread <= e1_overread;
+      e2_p_max <= e1_p_max;
+      e2_a <= e1_a.cost;
+      e2_b <= e1_b.cost;
+    end
+  end
+
+  assign beats_a = block_beats(e2_a.groups_m1, e2_a.delta_width_m1, e2_a.tf_width_m1);
+  assign beats_b = block_beats(e2_b.groups_m1, e2_b.delta_width_m1, e2_b.tf_width_m1);
+  assign beats_p = carry_beats[e2_term];
+
+  always_comb begin
+    visit_max = e2_new_visit ? 16'd0 : acc_max;
+    if (e2_take_p && e2_p_max > visit_max) begin
+      visit_max = e2_p_max;
+    end
+    if (e2_take_a && e2_a.block_max > visit_max) begin
+      visit_max = e2_a.block_max;
+    end
+    if (e2_take_b && e2_b.block_max > visit_max) begin
+      visit_max = e2_b.block_max;
+    end
+  end
+
+  assign visit_blocks = (e2_new_visit ? 8'd0 : acc_blocks) + {7'd0, e2_take_p} + {7'd0, e2_take_a} + {7'd0, e2_take_b};
+  assign visit_beats = (e2_new_visit ? 11'd0 : acc_beats)
+                     + (e2_take_p ? {7'd0, beats_p} : 11'd0)
+                     + (e2_take_a ? {7'd0, beats_a} : 11'd0)
+                     + (e2_take_b ? {7'd0, beats_b} : 11'd0);
+
+  assign bound_sum = {1'b0, (e2_term == 3'd0) ? 16'd0 : bound} + {1'b0, visit_max};
+  assign bound_next = bound_sum[16] ? 16'hffff : bound_sum[15:0];
+  assign saturated_next = ((e2_term != 3'd0) & bound_saturated) | e2_saturated;
+  assign record_push = e2_valid & e2_done & (visit_blocks != 8'd0);
+  assign window_push = e2_valid & e2_done & e2_window_end;
+  assign record_mark = window_push & ~record_push;
+
+  always_ff @(posedge gclk) begin
+    if (e2_valid) begin
+      acc_max <= visit_max;
+      acc_blocks <= visit_blocks;
+      acc_beats <= visit_beats;
+    end
+    if (e2_valid && e2_done) begin
+      bound <= bound_next;
+      bound_saturated <= saturated_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      window_recorded <= 1'b0;
+    end else if (e2_valid && e2_done) begin
+      window_recorded <= ((e2_term != 3'd0) & window_recorded) | record_push;
+    end
+  end
+
+  // records of evaluated term visits, committed in order once decided
+  record_t               record_entry [RECORDS];
+  logic [RECORDS-1:0]    record_last;
+  logic [3:0]            record_write;
+  logic [3:0]            record_read;
+  logic                  record_pop;
+  record_t               record_head;
+  logic                  record_head_last;
+
+  assign record_head = record_entry[record_read];
+  assign record_head_last = record_last[record_read];
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      record_write <= '0;
+      record_read <= '0;
+      record_total <= '0;
+    end else begin
+      if (record_push) begin
+        record_write <= record_write + 4'd1;
+      end
+      if (record_pop) begin
+        record_read <= record_read + 4'd1;
+      end
+      record_total <= record_total + {4'd0, record_push} - {4'd0, record_pop};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (record_push) begin
+      record_entry[record_write] <= '{
+        term: e2_term,
+        blocks: visit_blocks[6:0],
+        beats: visit_beats,
+        saturated: e2_saturated,
+        first: (e2_term == 3'd0) | ~window_recorded
+      };
+      record_last[record_write] <= e2_window_end;
+    end
+    if (record_mark) begin
+      record_last[record_write - 4'd1] <= 1'b1;
+    end
+  end
+
+  // skip decision
+  logic [36:0] window_info;
+  logic        window_info_valid;
+  logic [15:0] threshold_delayed;
+  logic        window_done_delayed;
+  logic [15:0] threshold_used;
+  logic        survived_before;
+  logic [1:0]  ahead;
+  logic        snapshot;
+  logic        survive;
+
+  // evaluated windows, at most four open at a time
+  logic [36:0] window_entry [4];
+  logic [1:0]  window_write;
+  logic [1:0]  window_read;
+  logic [2:0]  window_count;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      window_write <= '0;
+      window_read <= '0;
+      window_count <= '0;
+    end else begin
+      window_count <= window_count + {2'd0, window_push} - {2'd0, decide};
+      if (window_push) begin
+        window_write <= window_write + 2'd1;
+      end
+      if (decide) begin
+        window_read <= window_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (window_push) begin
+      window_entry[window_write] <= {e2_window, bound_next, saturated_next};
+    end
+  end
+
+  assign window_info = window_entry[window_read];
+  assign window_info_valid = window_count != 3'd0;
+
+  assign decide = window_info_valid & (ahead <= 2'd1) & ~halt;
+  assign survive = window_info[0] | (window_info[16:1] > threshold_used);
+
+  always_ff @(posedge gclk) begin
+    threshold_delayed <= threshold;
+  end
+
+  // Windows after survivor m use the threshold as it stood when survivor m-1 was done. Once
+  // every decided survivor is done the threshold cannot move, so it is taken as it stands.
+  assign snapshot = (window_done_delayed & (ahead == 2'd2))
+                  | (decide & survive & (window_done_delayed | ((ahead == 2'd0) & survived_before)));
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      window_done_delayed <= 1'b0;
+      threshold_used <= '0;
+      survived_before <= 1'b0;
+      ahead <= '0;
+      win_survive <= 1'b0;
+      win_skip <= 1'b0;
+    end else begin
+      window_done_delayed <= window_done;
+      ahead <= ahead + {1'b0, decide & survive} - {1'b0, window_done_delayed};
+      win_survive <= decide & survive;
+      win_skip <= decide & ~survive;
+      survived_before <= survived_before | (decide & survive);
+      if (snapshot) begin
+        threshold_used <= threshold_delayed;
+      end
+    end
+  end
+
+  // decisions and survivor windows waiting for their records
+  logic        decision_valid;
+  logic        decision_head;
+  logic [19:0] survivor_head;
+  logic        commit_take;
+  logic        commit_survive;
+  logic        current_survive;
+  logic [19:0] current_window;
+
+  // one decision per window with records, and the window number of each survivor
+  logic [15:0] decision_entry;
+  logic [3:0]  decision_write;
+  logic [3:0]  decision_read;
+  logic [4:0]  decision_total;
+  logic [19:0] survivor_entry [2];
+  logic        survivor_write;
+  logic        survivor_read;
+  logic        decision_pop;
+  logic        survivor_pop;
+
+  assign decision_pop = commit_take & record_head.first;
+  assign survivor_pop = decision_pop & decision_head;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      decision_write <= '0;
+      decision_read <= '0;
+      decision_total <= '0;
+      survivor_write <= 1'b0;
+      survivor_read <= 1'b0;
+    end else begin
+      if (decide) begin
+        decision_write <= decision_write + 4'd1;
+      end
+      if (decision_pop) begin
+        decision_read <= decision_read + 4'd1;
+      end
+      decision_total <= decision_total + {4'd0, decide} - {4'd0, decision_pop};
+      if (decide && survive) begin
+        survivor_write <= ~survivor_write;
+      end
+      if (survivor_pop) begin
+        survivor_read <= ~survivor_read;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (decide) begin
+      decision_entry[decision_write] <= survive;
+    end
+    if (decide && survive) begin
+      survivor_entry[survivor_write] <= window_info[36:17];
+    end
+  end
+
+  assign decision_valid = decision_total != 5'd0;
+  assign decision_head = decision_entry[decision_read];
+  assign survivor_head = survivor_entry[survivor_read];
+
+  // commit: skipped records free their headers, surviving ones are read again
+  logic         pass_active;
+  logic         pass_wait;
+  logic [2:0]   pass_term;
+  logic         pass_saturated;
+  logic         pass_window_last;
+  logic [7:0]   pass_index;
+  logic         pass_beyond;
+  logic         pass_macro;
+  logic         pass_list_end;
+  logic         pass_last;
+  logic [19:0]  pass_next;
+  logic [11:0]  pass_first_doc;
+  logic [3:0]   pass_delta_width_m1;
+  logic [2:0]   pass_tf_width_m1;
+  logic [6:0]   pass_count_m1;
+  logic         pass_resolve;
+  logic [20:0]  pass_head;
+  logic         commit_skip;
+
+  assign commit_take = record_total != 5'd0 & ~pass_active & ~block_valid & ~halt
+                     & (~record_head.first | decision_valid);
+  assign commit_survive = record_head.first ? decision_head : current_survive;
+  assign commit_skip = commit_take & ~commit_survive;
+  assign record_pop = commit_take;
+
+  assign pass_beyond = pass_saturated & (pass_index >= limit);
+  assign pass_read = pass_active & ~pass_wait & ~block_valid & ~halt
+                   & (~pass_beyond | (look_avail[pass_term] != 8'd0));
+  assign pass_list_end = header_rd_data[pass_macro].list_end;
+  assign pass_last = header_rd_data[pass_macro].window_last;
+  assign pass_next = header_rd_data[pass_macro].next_window;
+  assign pass_first_doc = header_rd_data[pass_macro].first_doc;
+  assign pass_delta_width_m1 = header_rd_data[pass_macro].delta_width_m1;
+  assign pass_tf_width_m1 = header_rd_data[pass_macro].tf_width_m1;
+  assign pass_count_m1 = header_rd_data[pass_macro].count_m1;
+  assign pass_resolve = pass_wait & pass_saturated & pass_last;
+  assign pass_head = pass_list_end ? NO_WINDOW : {1'b0, pass_next};
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      pass_active <= 1'b0;
+      pass_wait <= 1'b0;
+    end else begin
+      if (commit_take && commit_survive) begin
+        pass_active <= 1'b1;
+      end else if (pass_wait && pass_last) begin
+        pass_active <= 1'b0;
+      end
+      pass_wait <= pass_read;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (commit_take) begin
+      current_survive <= commit_survive;
+      if (record_head.first && decision_head) begin
+        current_window <= survivor_head;
+      end
+      pass_term <= record_head.term;
+      pass_saturated <= record_head.saturated;
+      pass_window_last <= record_head_last;
+      pass_index <= '0;
+    end
+    if (pass_read) begin
+      pass_macro <= commit_pos[pass_term][0];
+      if (pass_index != limit) begin
+        pass_index <= pass_index + 8'd1;
+      end
+    end
+  end
+
+  // block stage: one descriptor and its data reads
+  logic        desc_push;
+  logic        desc_full;
+  logic        desc_stored;
+
+  assign desc_push = block_valid & block_desc_pending & ~desc_full;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      block_valid <= 1'b0;
+      block_desc_pending <= 1'b0;
+    end else begin
+      if (pass_wait) begin
+        block_valid <= 1'b1;
+        block_desc_pending <= 1'b1;
+      end else begin
+        if (desc_push) begin
+          block_desc_pending <= 1'b0;
+        end
+        if (block_left == 4'd0 && !block_desc_pending) begin
+          block_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pass_wait) begin
+      block_desc <= '{
+        window: current_window,
+        term: pass_term,
+        count_m1: pass_count_m1,
+        delta_width_m1: pass_delta_width_m1,
+        tf_width_m1: pass_tf_width_m1,
+        first_doc: pass_first_doc,
+        window_last: pass_window_last & pass_last
+      };
+      block_left <= block_beats(pass_count_m1[6:3], pass_delta_width_m1, pass_tf_width_m1);
+    end else if (ar_load && ar_data) begin
+      block_left <= block_left - block_burst;
+    end
+  end
+
+  qe_fetch_queue #(
+    .WIDTH($bits(block_desc_t)),
+    .DEPTH(16)
+  ) u_desc (
+    .clk(gclk),
+    .core_rst(core_rst),
+    .clear(clear),
+    .push(desc_push),
+    .push_data(block_desc),
+    .pop(desc_valid & desc_ready),
+    .valid(desc_stored),
+    .head(desc),
+    .full(desc_full)
+  );
+
+  // after a stop the queue is only emptied by flush, because the unit clock may stop
+  assign desc_valid = desc_stored & ~halt;
+
+  // outstanding data beats, counted against the fifo room
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      data_outstanding <= '0;
+    end else begin
+      data_outstanding <= data_outstanding
+                        + ((ar_load && ar_data) ? {4'd0, block_burst} : 8'd0)
+                        - {7'd0, beat_valid & (beat_kind == ROUTE_DATA)};
+    end
+  end
+
+  // header macros
+  logic [1:0]  header_rd_en;
+  logic [5:0]  header_rd_addr [2];
+  logic [1:0]  header_wr_en;
+  logic [5:0]  header_wr_addr [2];
+  header_entry_t header_wr_data [2];
+  logic [6:0]  look_pos_a;
+  logic [5:0]  look_pair_b;
+  logic [5:0]  look_addr_a;
+  logic [5:0]  look_addr_b;
+  logic [5:0]  pass_addr;
+  logic [5:0]  write_addr_a;
+  logic [5:0]  write_addr_b;
+  logic        look_macro_a;
+  logic        pass_read_macro;
+  logic        write_macro_a;
+
+  assign look_pos_a = look_pos[e0_term];
+  assign look_pair_b = pair_after(look_pos_a, half[5:0]);
+  assign look_addr_a = term_base[e0_term] + look_pos_a[6:1];
+  assign look_addr_b = term_base[e0_term] + look_pair_b;
+  assign look_macro_a = look_pos_a[0];
+  assign pass_addr = term_base[pass_term] + commit_pos[pass_term][6:1];
+  assign pass_read_macro = commit_pos[pass_term][0];
+  assign write_addr_a = term_base[beat_term] + write_pos_a[6:1];
+  assign write_addr_b = term_base[beat_term] + write_pair_b;
+  assign write_macro_a = write_pos_a[0];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      if (pass_read) begin
+        header_rd_en[m] = pass_read_macro == m[0];
+        header_rd_addr[m] = pass_addr;
+      end else begin
+        header_rd_en[m] = (e0_reads != 2'd0) & ((look_macro_a == m[0]) | (e0_reads == 2'd2));
+        header_rd_addr[m] = (look_macro_a == m[0]) ? look_addr_a : look_addr_b;
+      end
+      if (write_macro_a == m[0]) begin
+        header_wr_en[m] = write_a;
+        header_wr_addr[m] = write_addr_a;
+        header_wr_data[m] = entry_a;
+      end else begin
+        header_wr_en[m] = write_b;
+        header_wr_addr[m] = write_addr_b;
+        header_wr_data[m] = entry_b;
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_header
+    qe_sram #(
+      .DEPTH(64)
+    ) u_sram (
+      .clk(gclk),
+      .rd_en(header_rd_en[m]),
+      .rd_addr(header_rd_addr[m]),
+      .rd_data(header_rd_data[m]),
+      .wr_en(header_wr_en[m]),
+      .wr_addr(header_wr_addr[m]),
+      .wr_data(header_wr_data[m])
+    );
+  end
+
+  // lowest head over the terms seen in the current window
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      lowest <= NO_WINDOW;
+    end else begin
+      if (e0_issue && window_start) begin
+        lowest <= NO_WINDOW;
+      end else if (first_beat) begin
+        lowest <= lower(lowest, {1'b0, beat_header[0][19:0]});
+      end else if (pass_resolve) begin
+        lowest <= lower(lower(lowest, e1_complete_head), pass_head);
+      end else begin
+        lowest <= lower(lowest, e1_complete_head);
+      end
+    end
+  end
+
+  // per-term control state
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      for (int t = 0; t < TERMS; t++) begin
+        allocated[t] <= '0;
+        write_pos[t] <= '0;
+        look_pos[t] <= '0;
+        look_avail[t] <= '0;
+        commit_pos[t] <= '0;
+      end
+      written_all <= '0;
+      staged_flag <= '0;
+      first_seen <= '0;
+      list_known <= '0;
+      head_pending <= '0;
+      carry_valid <= '0;
+    end else begin
+      for (int t = 0; t < TERMS; t++) begin
+        allocated[t] <= allocated[t]
+                      + ((ar_load && ar_header && refill_term == 3'(t)) ? {1'b0, refill_len, 2'd0} : 8'd0)
+                      - ((commit_skip && record_head.term == 3'(t)) ? {1'b0, record_head.blocks} : 8'd0)
+                      - {7'd0, pass_read && pass_term == 3'(t)};
+        if (header_beat && beat_term == 3'(t)) begin
+          write_pos[t] <= ring_add(write_pos[t], {6'd0, write_count}, share);
+        end
+        if (e0_reads != 2'd0 && e0_term == 3'(t)) begin
+          look_pos[t] <= ring_add(look_pos[t], {6'd0, e0_reads}, share);
+        end else if (pass_read && pass_beyond && pass_term == 3'(t)) begin
+          look_pos[t] <= ring_add(look_pos[t], 8'd1, share);
+        end
+        look_avail[t] <= look_avail[t]
+                       + ((header_beat && beat_term == 3'(t)) ? {6'd0, write_count} : 8'd0)
+                       - ((e0_term == 3'(t)) ? {6'd0, e0_reads} : 8'd0)
+                       - {7'd0, pass_read && pass_beyond && pass_term == 3'(t)};
+        if (commit_skip && record_head.term == 3'(t)) begin
+          commit_pos[t] <= ring_add(commit_pos[t], {1'b0, record_head.blocks}, share);
+        end else if (pass_read && pass_term == 3'(t)) begin
+          commit_pos[t] <= ring_add(commit_pos[t], 8'd1, share);
+        end
+        if (header_beat && beat_term == 3'(t) && beat_finish && beat_end) begin
+          written_all[t] <= 1'b1;
+        end
+        if (accept && route_head[7:6] == ROUTE_HEADER && route_head[5:3] == 3'(t)) begin
+          staged_flag[t] <= ~accept_end;
+        end
+        if ((first_beat || (list_seen && list_blocks == 32'd0)) && beat_term == 3'(t)) begin
+          first_seen[t] <= 1'b1;
+        end
+        if (list_seen && beat_term == 3'(t)) begin
+          list_known[t] <= 1'b1;
+        end
+        if (e1_valid && e1_saturated && e1_term == 3'(t)) begin
+          head_pending[t] <= 1'b1;
+        end else if (pass_resolve && pass_term == 3'(t)) begin
+          head_pending[t] <= 1'b0;
+        end
+        if (e0_issue && p_valid && e0_kind != VISIT_ABSENT && e0_term == 3'(t)) begin
+          carry_valid[t] <= 1'b0;
+        end else if (e1_valid && e1_overread && e1_term == 3'(t)) begin
+          carry_valid[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // per-term data state
+  always_ff @(posedge gclk) begin
+    for (int t = 0; t < TERMS; t++) begin
+      if (list_seen && beat_term == 3'(t)) begin
+        data_addr[t] <= list_base + {8'd0, list_offset};
+        header_addr[t] <= list_base + 35'd1;
+        header_beats_left[t] <= list_blocks[31:2] + {30'd0, list_blocks[1:0] != 2'd0};
+        header_tail[t] <= list_blocks[1:0];
+      end else begin
+        if (commit_skip && record_head.term == 3'(t)) begin
+          data_addr[t] <= data_addr[t] + {24'd0, record_head.beats};
+        end else if (ar_load && ar_data && block_desc.term == 3'(t)) begin
+          data_addr[t] <= data_addr[t] + {31'd0, block_burst};
+        end
+        if (ar_load && ar_header && refill_term == 3'(t)) begin
+          header_addr[t] <= header_addr[t] + {30'd0, refill_len};
+          header_beats_left[t] <= header_beats_left[t] - {26'd0, refill_len};
+        end
+      end
+      if (header_beat && beat_term == 3'(t) && beat_finish && !beat_end) begin
+        staged[t] <= beat_header[3];
+      end
+      if ((first_beat || (list_seen && list_blocks == 32'd0)) && beat_term == 3'(t)) begin
+        head[t] <= first_beat ? {1'b0, beat_header[0][19:0]} : NO_WINDOW;
+      end else if (e1_complete && e1_term == 3'(t)) begin
+        head[t] <= e1_head;
+      end else if (pass_resolve && pass_term == 3'(t)) begin
+        head[t] <= pass_head;
+      end
+      if (e1_valid && e1_overread && e1_term == 3'(t)) begin
+        carry_max[t] <= e1_b.cost.block_max;
+        carry_next[t] <= e1_b.next_window;
+        carry_last[t] <= e1_b.window_last;
+        carry_end[t] <= e1_b.list_end;
+      end
+      if (e2_valid && e2_overread && e2_term == 3'(t)) begin
+        carry_beats[t] <= beats_b;
+      end
+    end
+  end
+
+  // done once every window is decided and every read has returned
+  logic reads_idle;
+  logic work_idle;
+
+  assign reads_idle = ~ar_valid & ~route_valid & ~beat_valid;
+  assign work_idle = eval_done & (windows_open == 3'd0) & (record_total == 5'd0)
+                   & ~pass_active & ~block_valid & ~desc_stored & ~list_pending;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      fetch_done <= 1'b1;
+    end else if (query_start) begin
+      fetch_done <= 1'b0;
+    end else begin
+      fetch_done <= fetch_done | (reads_idle & (halt | work_idle));
+    end
+  end
+
 endmodule
