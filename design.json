@@ -8,8 +8,10 @@
     "rtl/qe_sram.sv",
     "rtl/qe_regs.sv",
     "rtl/qe_control.sv",
+    "rtl/qe_fetch_queue.sv",
     "rtl/qe_fetch.sv",
     "rtl/qe_fifo.sv",
+    "rtl/qe_unpack_schedule.sv",
     "rtl/qe_unpack.sv",
     "rtl/qe_lane.sv",
     "rtl/qe_accum.sv",
@@ -19,24 +21,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "qe_engine_tb",
-    "files": ["tb/qe_engine_tb.sv"],
+    "files": [
+      "tb/qe_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=peak"]
+    "plusargs": [
+      "+test=peak"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/qe_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "throughput_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

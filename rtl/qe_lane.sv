@@ -17,4 +17,184 @@ module qe_lane (
   output logic        idle
 );
 
+  localparam int DIVIDE_STAGES = 8;
+
+  // lane clock gate
+  logic                     lane_clk;
+  logic                     gate_enable;
+  logic [DIVIDE_STAGES-1:0] stage_valid;
+  logic                     product_valid;
+  logic                     busy;
+
+  assign busy = (|stage_valid) | product_valid | out_valid;
+  assign gate_enable = ((in_valid | busy) & ~hold) | core_rst | flush;
+  assign idle = ~busy;
+
+  qe_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .scan_en(scan_en),
+    .gclk(lane_clk)
+  );
+
+  // divider, one radix-4 digit a stage
+  for (genvar stage = 0; stage < DIVIDE_STAGES; stage++) begin : g_divide
+    logic                 valid;
+    logic [2*stage+1:0]   quotient;
+    logic [15:0]          weight;
+    logic [11:0]          doc;
+
+    logic                 valid_in;
+    logic [18:0]          four_remainder;
+    logic [16:0]          divisor_in;
+    logic [18:0]          divisor_triple_in;
+    logic [15:0]          weight_in;
+    logic [11:0]          doc_in;
+    logic                 borrow_one;
+    logic                 borrow_two;
+    logic                 borrow_three;
+    logic [1:0]           digit;
+
+    if (stage == 0) begin : g_first
+      // a K of zero makes the starting remainder equal to the divisor, so every
+      // digit is three and the quotient saturates at 65535 with no special case
+      assign valid_in = in_valid;
+      assign four_remainder = {in_tf, 10'h000};
+      assign divisor_in = {in_tf, 8'h00} + {1'b0, in_k};
+      assign divisor_triple_in = {1'b0, in_tf, 9'h000} + {2'b00, in_tf, 8'h00} + {2'b00, in_k, 1'b0} + {3'b000, in_k};
+      assign weight_in = in_weight;
+      assign doc_in = in_doc;
+    end else begin : g_next
+      assign valid_in = g_divide[stage-1].valid;
+      assign four_remainder = {g_divide[stage-1].g_carry.remainder, 2'b00};
+      assign divisor_in = g_divide[stage-1].g_carry.divisor;
+      assign divisor_triple_in = g_divide[stage-1].g_carry.divisor_triple;
+      assign weight_in = g_divide[stage-1].weight;
+      assign doc_in = g_divide[stage-1].doc;
+    end
+
+    // radix-4 restoring step: the digit is the largest multiple of the divisor,
+    // up to three, that four times the remainder holds
+    always_comb begin
+      if (~borrow_three) begin
+        digit = 2'd3;
+      end else if (~borrow_two) begin
+        digit = 2'd2;
+      end else if (~borrow_one) begin
+        digit = 2'd1;
+      end else begin
+        digit = 2'd0;
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      if (core_rst | flush) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= valid_in;
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      weight <= weight_in;
+      doc <= doc_in;
+    end
+
+    if (stage == 0) begin : g_first_digit
+      always_ff @(posedge lane_clk) begin
+        quotient <= digit;
+      end
+    end else begin : g_next_digit
+      always_ff @(posedge lane_clk) begin
+        quotient <= {g_divide[stage-1].quotient, digit};
+      end
+    end
+
+    // the last stage needs no remainder
+    if (stage < DIVIDE_STAGES - 1) begin : g_carry
+      logic [16:0] divisor;
+      logic [18:0] divisor_triple;
+      logic [16:0] remainder;
+      logic [16:0] remainder_next;
+      logic [16:0] less_one;
+      logic [16:0] less_two;
+      logic [16:0] less_three;
+      logic [1:0]  unused_one;
+      logic [1:0]  unused_two;
+      logic [1:0]  unused_three;
+
+      assign {borrow_one, unused_one, less_one} = {1'b0, four_remainder} - {3'b000, divisor_in};
+      assign {borrow_two, unused_two, less_two} = {1'b0, four_remainder} - {2'b00, divisor_in, 1'b0};
+      assign {borrow_three, unused_three, less_three} = {1'b0, four_remainder} - {1'b0, divisor_triple_in};
+
+      always_comb begin
+        case (digit)
+          2'd3: remainder_next = less_three;
+          2'd2: remainder_next = less_two;
+          2'd1: remainder_next = less_one;
+          default: remainder_next = four_remainder[16:0];
+        endcase
+      end
+
+      always_ff @(posedge lane_clk) begin
+        divisor <= divisor_in;
+        divisor_triple <= divisor_triple_in;
+        remainder <= remainder_next;
+      end
+    end else begin : g_last
+      assign borrow_one = four_remainder < {2'b00, divisor_in};
+      assign borrow_two = four_remainder < {1'b0, divisor_in, 1'b0};
+      assign borrow_three = four_remainder < divisor_triple_in;
+    end
+
+    assign stage_valid[stage] = valid;
+  end
+
+  // multiplier, two partial products then their sum
+  logic [15:0] quotient;
+  logic [15:0] weight;
+  logic [23:0] product_high;
+  logic [15:0] product_low;
+  logic [15:0] product_low_next;
+  logic [7:0]  unused_low_bits;
+  logic [11:0] product_doc;
+  logic [15:0] score_next;
+  logic [7:0]  unused_sum_bits;
+
+  assign quotient = g_divide[DIVIDE_STAGES-1].quotient;
+  assign weight = g_divide[DIVIDE_STAGES-1].weight;
+
+  // the low byte of the low product cannot carry into the score
+  assign {product_low_next, unused_low_bits} = weight * quotient[7:0];
+
+  always_ff @(posedge lane_clk) begin
+    if (core_rst | flush) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= g_divide[DIVIDE_STAGES-1].valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    product_high <= weight * quotient[15:8];
+    product_low <= product_low_next;
+    product_doc <= g_divide[DIVIDE_STAGES-1].doc;
+  end
+
+  assign {score_next, unused_sum_bits} = product_high + {8'h00, product_low};
+
+  // output
+  always_ff @(posedge lane_clk) begin
+    if (core_rst | flush) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    out_score <= score_next;
+    out_doc <= product_doc;
+  end
+
 endmodule
