@@ -1,0 +1,1 @@
+export MAX_ROUTING_LAYER = M8
