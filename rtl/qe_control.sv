@@ -31,4 +31,141 @@ module qe_control (
   output logic [31:0] postings
 );
 
+  import qe_pkg::*;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    STARTING,
+    RUNNING,
+    STOPPING,
+    FLUSHING,
+    STREAMING
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+
+  // fetch_done still shows the previous query for two cycles after query_start
+  logic start_settling;
+  logic fetch_finished;
+
+  assign fetch_finished = fetch_done & ~query_start & ~start_settling;
+
+  // query sequence
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      IDLE: begin
+        if (start_req) begin
+          state_next = STARTING;
+        end
+      end
+      // the register port takes far longer than this cycle to deliver the
+      // next write, so no abort can arrive here
+      STARTING: begin
+        state_next = RUNNING;
+      end
+      RUNNING: begin
+        if (fetch_error | abort_req) begin
+          state_next = STOPPING;
+        end else if (fetch_finished & pipeline_idle) begin
+          state_next = STREAMING;
+        end
+      end
+      STOPPING: begin
+        if (fetch_finished) begin
+          state_next = FLUSHING;
+        end
+      end
+      FLUSHING: begin
+        state_next = STREAMING;
+      end
+      STREAMING: begin
+        if (stream_last_accepted) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      state <= IDLE;
+      query_start <= 1'b0;
+      start_settling <= 1'b0;
+      stream_start <= 1'b0;
+      stream_abort <= 1'b0;
+    end else begin
+      state <= state_next;
+      query_start <= (state == STARTING);
+      start_settling <= query_start;
+      stream_start <= (state != STREAMING) & (state_next == STREAMING);
+      stream_abort <= (state == STREAMING) & abort_req & ~stream_last_accepted;
+    end
+  end
+
+  assign busy = (state != IDLE);
+  assign eng_enable = busy;
+  assign query_stop = (state == STOPPING);
+  assign flush = (state == FLUSHING);
+
+  // end cause, frozen once the query leaves RUNNING, so the first cause wins
+  always_ff @(posedge clk) begin
+    if (state == RUNNING) begin
+      if (fetch_error) begin
+        stream_code <= END_AXI_ERROR;
+      end else if (abort_req) begin
+        stream_code <= END_ABORT;
+      end else begin
+        stream_code <= END_OK;
+      end
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      done <= 1'b0;
+      end_code <= END_OK;
+    end else if (start_req) begin
+      done <= 1'b0;
+    end else if (stream_last_accepted) begin
+      done <= 1'b1;
+      end_code <= stream_end_code;
+    end
+  end
+
+  // counters, cleared while the engine gate opens
+  logic        counter_clk;
+  logic [32:0] postings_sum;
+
+  qe_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(busy | core_rst),
+    .scan_en(scan_en),
+    .gclk(counter_clk)
+  );
+
+  assign postings_sum = {1'b0, postings} + {29'd0, postings_issued};
+
+  always_ff @(posedge counter_clk) begin
+    if (core_rst | (state == STARTING)) begin
+      windows_scored <= '0;
+      windows_skipped <= '0;
+      postings <= '0;
+    end else begin
+      if (win_survive & ~&windows_scored) begin
+        windows_scored <= windows_scored + 32'd1;
+      end
+      if (win_skip & ~&windows_skipped) begin
+        windows_skipped <= windows_skipped + 32'd1;
+      end
+      if (postings_sum[32]) begin
+        postings <= '1;
+      end else begin
+        postings <= postings_sum[31:0];
+      end
+    end
+  end
+
 endmodule

@@ -28,4 +28,268 @@ module qe_topk (
   output logic              idle
 );
 
+  import qe_pkg::*;
+
+  // both searches are trees of pairs, five levels deep
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic       found [32];
+    logic [4:0] where [32];
+    for (int j = 0; j < 32; j++) begin
+      found[j] = bits[j];
+      where[j] = '0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int k = 0; k < (16 >> level); k++) begin
+        if (found[2*k]) begin
+          where[k] = where[2*k];
+        end else begin
+          where[k] = where[2*k+1] | 5'(1 << level);
+        end
+        found[k] = found[2*k] | found[2*k+1];
+      end
+    end
+    return where[0];
+  endfunction
+
+  function automatic logic at_most_one(input logic [31:0] bits);
+    logic some [32];
+    logic many [32];
+    for (int j = 0; j < 32; j++) begin
+      some[j] = bits[j];
+      many[j] = 1'b0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int k = 0; k < (16 >> level); k++) begin
+        many[k] = many[2*k] | many[2*k+1] | (some[2*k] & some[2*k+1]);
+        some[k] = some[2*k] | some[2*k+1];
+      end
+    end
+    return ~many[0];
+  endfunction
+
+  // filter
+  logic        accept;
+  logic [31:0] above;
+
+  assign accept = scan_valid & scan_ready;
+
+  for (genvar j = 0; j < 32; j++) begin : g_filter
+    assign above[j] = (scan_scores[16*j +: 16] > threshold);
+  end
+
+  // scanned beat, kept while its candidates are picked; nothing behind this
+  // gate has a reset, so it opens only for a taken beat
+  logic         beat_clk;
+  logic [511:0] beat_scores;
+  logic [19:0]  beat_window;
+  logic [6:0]   beat_word;
+
+  qe_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gclk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_scores <= scan_scores;
+    beat_window <= scan_window;
+    beat_word <= scan_word;
+  end
+
+  // pick the lowest pending candidate
+  logic [31:0] pending;
+  logic [4:0]  picked_index;
+  logic [31:0] remaining;
+  logic        final_pick;
+  logic [15:0] picked_score;
+
+  assign picked_index = lowest_index(pending);
+  assign remaining = pending & ~(32'd1 << picked_index);
+  assign final_pick = at_most_one(pending);
+  assign picked_score = beat_scores[picked_index*16 +: 16];
+
+  logic        pick_clk;
+  logic [15:0] cand_score;
+  logic [31:0] cand_doc;
+
+  qe_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(accept | (|pending) | core_rst | flush),
+    .scan_en(scan_en),
+    .gclk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (core_rst | flush) begin
+      pending <= '0;
+    end else if (accept) begin
+      pending <= above;
+    end else begin
+      pending <= remaining;
+    end
+  end
+
+  always_ff @(posedge pick_clk) begin
+    cand_score <= picked_score;
+    cand_doc <= {beat_window, beat_word, picked_index};
+  end
+
+  // the next beat is taken in the cycle that picks the last candidate, and
+  // pending is empty whenever no beat is held
+  assign scan_ready = final_pick;
+
+  logic last_beat;
+  logic cand_valid;
+  logic cand_last;
+
+  always_ff @(posedge clk) begin
+    if (core_rst | flush) begin
+      last_beat <= 1'b0;
+      cand_valid <= 1'b0;
+      cand_last <= 1'b0;
+      window_done <= 1'b0;
+    end else begin
+      if (accept) begin
+        last_beat <= scan_last;
+      end else begin
+        last_beat <= last_beat & ~final_pick;
+      end
+      cand_valid <= |pending;
+      cand_last <= last_beat & final_pick;
+      window_done <= cand_last;
+    end
+  end
+
+  // result list, entry 0 highest; an empty entry has score 0, which no
+  // candidate can have
+  logic [TOPK*16-1:0] scores;
+  logic [TOPK*32-1:0] docs;
+  logic [TOPK*16-1:0] scores_up;
+  logic [TOPK*16-1:0] scores_down;
+  logic [TOPK*32-1:0] docs_up;
+  logic [TOPK-1:0]    keeps;
+  logic [TOPK-1:0]    take_candidate;
+  logic               insert;
+
+  assign scores_up = {16'd0, scores[TOPK*16-1:16]};
+  assign scores_down = {scores[(TOPK-1)*16-1:0], 16'd0};
+  assign docs_up = {32'd0, docs[TOPK*32-1:32]};
+
+  for (genvar i = 0; i < TOPK; i++) begin : g_keeps
+    assign keeps[i] = (scores[i*16 +: 16] >= cand_score);
+  end
+
+  assign take_candidate = {keeps[TOPK-2:0], 1'b1};
+  assign insert = cand_valid & ~keeps[TOPK-1];
+  assign threshold = scores[TOPK*16-1 -: 16];
+
+  // result stream
+  logic       streaming;
+  logic       abort_pending;
+  logic       abort_seen;
+  logic       accepted;
+  logic       last;
+  logic       stream_load;
+  logic       emptied;
+  logic [2:0] status;
+  logic [3:0] rank;
+
+  assign res_valid = streaming;
+  assign accepted = streaming & res_ready;
+  assign last = (status != END_OK) | (scores[31:16] == '0);
+  assign abort_seen = stream_abort | abort_pending;
+  assign stream_load = accepted & ~last;
+  assign emptied = query_start | flush | (streaming & abort_seen);
+
+  // one gate per entry, so an insertion clocks only the entries that move
+  for (genvar i = 0; i < TOPK; i++) begin : g_entry
+    logic        entry_clk;
+    logic [15:0] score;
+    logic [31:0] doc;
+
+    qe_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(core_rst | query_start | flush | stream_load | (insert & ~keeps[i])),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (core_rst | emptied) begin
+        score <= '0;
+      end else if (streaming) begin
+        score <= scores_up[i*16 +: 16];
+      end else if (take_candidate[i]) begin
+        score <= cand_score;
+      end else begin
+        score <= scores_down[i*16 +: 16];
+      end
+    end
+
+    // the head's document is cleared too, since the no-result and status
+    // beats carry docID 0
+    if (i == 0) begin : g_head
+      always_ff @(posedge entry_clk) begin
+        if (core_rst | emptied) begin
+          doc <= '0;
+        end else if (streaming) begin
+          doc <= docs_up[31:0];
+        end else begin
+          doc <= cand_doc;
+        end
+      end
+    end else begin : g_body
+      always_ff @(posedge entry_clk) begin
+        if (streaming) begin
+          doc <= docs_up[i*32 +: 32];
+        end else if (take_candidate[i]) begin
+          doc <= cand_doc;
+        end else begin
+          doc <= docs[(i-1)*32 +: 32];
+        end
+      end
+    end
+
+    assign scores[i*16 +: 16] = score;
+    assign docs[i*32 +: 32] = doc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      streaming <= 1'b0;
+      abort_pending <= 1'b0;
+      stream_last_accepted <= 1'b0;
+    end else begin
+      if (stream_start) begin
+        streaming <= 1'b1;
+      end else if (accepted & last) begin
+        streaming <= 1'b0;
+      end
+      abort_pending <= streaming & abort_seen & ~accepted;
+      stream_last_accepted <= accepted & last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      rank <= '0;
+      if ((stream_code == END_OK) & (scores[15:0] == '0)) begin
+        status <= END_EMPTY;
+      end else begin
+        status <= stream_code;
+      end
+    end else if (stream_load & abort_seen) begin
+      rank <= '0;
+      status <= END_ABORT;
+    end else if (stream_load) begin
+      rank <= rank + 4'd1;
+    end
+  end
+
+  assign stream_end_code = status;
+  assign res_data = {8'd0, status, last, rank, scores[15:0], docs[31:0]};
+
+  assign idle = ~|pending & ~last_beat & ~cand_valid & ~cand_last & ~streaming;
+
 endmodule
