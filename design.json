@@ -14,6 +14,8 @@
     "rtl/qe_unpack_schedule.sv",
     "rtl/qe_unpack.sv",
     "rtl/qe_lane.sv",
+    "rtl/qe_scatter.sv",
+    "rtl/qe_bank.sv",
     "rtl/qe_accum.sv",
     "rtl/qe_topk.sv",
     "rtl/qe_bus_pipe.sv",
@@ -47,13 +49,29 @@
   "bench": {
     "top": "qe_engine_tb",
     "files": [
+      "tb/qe_model_pkg.sv",
+      "tb/qe_index_pkg.sv",
+      "tb/qe_bench_if.sv",
+      "tb/qe_axi_memory_pkg.sv",
+      "tb/qe_bench_pkg.sv",
       "tb/qe_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=peak"
+      "+test=peak",
+      "+test=load",
+      "+test=idle",
+      "+test=quarter",
+      "+test=resets",
+      "+test=abort",
+      "+test=stream",
+      "+test=skip",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

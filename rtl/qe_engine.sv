@@ -67,6 +67,11 @@ module qe_engine
     core_rst <= core_rst_async;
   end
 
+  // ports stay quiet until the distributed reset has released every unit
+  logic core_quiet;
+
+  assign core_quiet = core_rst_async | core_rst;
+
   always_ff @(posedge clk_reg) begin
     reg_rst <= reg_rst_async;
   end
@@ -199,7 +204,7 @@ module qe_engine
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
     .axi_arlen(axi_arlen),
-    .axi_rvalid(axi_rvalid & ~core_rst_async),
+    .axi_rvalid(axi_rvalid & ~core_quiet),
     .axi_rready(fetch_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
@@ -217,8 +222,8 @@ module qe_engine
   );
 
   // no transfer while the core is in reset
-  assign axi_arvalid = fetch_arvalid & ~core_rst_async;
-  assign axi_rready = fetch_rready & ~core_rst_async;
+  assign axi_arvalid = fetch_arvalid & ~core_quiet;
+  assign axi_rready = fetch_rready & ~core_quiet;
 
   // input fifo
   logic         fifo_rd_valid;
@@ -369,7 +374,7 @@ module qe_engine
     .idle(topk_idle)
   );
 
-  assign res_valid = topk_res_valid & ~core_rst_async;
+  assign res_valid = topk_res_valid & ~core_quiet;
 
   assign pipeline_idle = fifo_idle & unpack_idle & (&lane_idle) & accum_idle & topk_idle;
 

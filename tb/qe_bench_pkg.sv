@@ -1,0 +1,1771 @@
+`timescale 1ns/1ps
+
+package qe_bench_pkg;
+
+  import qe_model_pkg::*;
+  import qe_index_pkg::*;
+  import qe_axi_memory_pkg::*;
+
+  // drive points after the clock edges
+  localparam real SKEW = 0.1;
+  localparam real REG_SKEW = 0.3;
+
+  // minimum reset lengths: rst_n three clk_reg cycles (more than four clk cycles), rst_reg_n four
+  localparam real CORE_RESET_NS = 12.0;
+  localparam real REG_RESET_NS = 16.0;
+
+  localparam int BUS_HALF = 0;
+  localparam int BUS_TOGGLE = 1;
+
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_EXACT = 1;
+  localparam int EXPECT_ABORT = 2;
+  localparam int EXPECT_ERROR = 3;
+
+  localparam logic [63:0] ABORT_BEAT = 64'h0050_0000_0000_0000;
+  localparam logic [63:0] ERROR_BEAT = 64'h0070_0000_0000_0000;
+
+  class qe_bench;
+    virtual qe_drive_if drive;
+    virtual qe_sense_if sense;
+    qe_axi_memory memory;
+    string test_name;
+    int seed;
+    real clk_period;
+    longint cycle = 0;
+    qe_random random;
+    qe_random bus_random;
+    qe_random ready_random;
+    qe_builder builder;
+
+    function new(virtual qe_drive_if drive_port, virtual qe_sense_if sense_port, string name, int run_seed, real period);
+      drive = drive_port;
+      sense = sense_port;
+      test_name = name;
+      seed = run_seed;
+      clk_period = period;
+      random = new(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name[0]));
+      bus_random = new(longint'(seed) * 31 + 5);
+      ready_random = new(longint'(seed) * 17 + 9);
+      memory = new(drive, sense, longint'(seed) * 13 + 3);
+      builder = new(random);
+      bus_history[0] = '0;
+      bus_history[1] = '0;
+      foreach (shadow[a]) begin
+        shadow[a] = '0;
+      end
+      foreach (bank_reads_total[b]) begin
+        bank_reads_total[b] = 0;
+        bank_writes_total[b] = 0;
+      end
+      foreach (header_reads_total[m]) begin
+        header_reads_total[m] = 0;
+        header_writes_total[m] = 0;
+      end
+    endfunction
+
+    // verdict
+    function void finish_run();
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d failures in %s", failures, test_name);
+      end
+      $finish;
+    endfunction
+
+    function void fail(string message);
+      bench_fail($sformatf("%0.3f ns %s: %s", $realtime, test_name, message));
+    endfunction
+
+    function void stop(string message);
+      fail(message);
+      finish_run();
+    endfunction
+
+    // watchdog, about five times the longest run
+    real watchdog_ns = 300_000.0;
+
+    task watch_time();
+      #(watchdog_ns);
+      stop($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    endtask
+
+    // reset rules at the ports
+    int core_reset_edges = 0;
+    int core_release_edges = 0;
+
+    task watch_reset();
+      forever begin
+        @(posedge drive.clk);
+        if (core_reset_edges >= 2 && (!drive.rst_n || core_release_edges < 3)) begin
+          if (sense.axi_arvalid || sense.axi_rready || sense.res_valid) begin
+            fail($sformatf("arvalid %b rready %b res_valid %b with rst_n low or within three clk edges of its rise",
+                           sense.axi_arvalid, sense.axi_rready, sense.res_valid));
+          end
+        end
+        if (!drive.rst_n) begin
+          core_reset_edges++;
+          core_release_edges = 0;
+        end else if (core_release_edges < 1000) begin
+          core_release_edges++;
+        end
+      end
+    endtask
+
+    // bus traffic and check
+    int bus_mode = BUS_HALF;
+    logic [544:0] bus_history [2];
+    int bus_edges = 0;
+    longint bus_beats = 0;
+
+    task watch_bus();
+      forever begin
+        @(posedge drive.clk);
+        if (bus_edges >= 2) begin
+          if (sense.bus_out[544] !== bus_history[1][544]) begin
+            fail($sformatf("bus_out valid %b, bus_in valid two cycles earlier %b", sense.bus_out[544], bus_history[1][544]));
+          end else if (sense.bus_out[544] && sense.bus_out[543:0] !== bus_history[1][543:0]) begin
+            fail("bus_out payload differs from bus_in two cycles earlier");
+          end else if (sense.bus_out[544]) begin
+            bus_beats++;
+          end
+        end
+        bus_history[1] = bus_history[0];
+        bus_history[0] = drive.bus_in;
+        if (bus_edges < 2) begin
+          bus_edges++;
+        end
+
+        #(SKEW);
+        if (bus_mode == BUS_TOGGLE) begin
+          drive.bus_in = ~drive.bus_in;
+        end else begin
+          for (int i = 0; i < 17; i++) begin
+            drive.bus_in[32*i +: 32] = bus_random.word();
+          end
+          drive.bus_in[544] = bus_random.chance(50);
+        end
+      end
+    endtask
+
+    // register model
+    logic [31:0] shadow [256];
+    bit status_busy = 0;
+    bit status_done = 0;
+    bit status_refused = 0;
+    int status_end_code = 0;
+    bit counters_known = 1;
+    int expected_scored = 0;
+    int expected_skipped = 0;
+    longint expected_postings = 0;
+
+    // result expectation
+    int expect_mode = EXPECT_NONE;
+    longint unsigned expect_beats[$];
+    string expect_name = "";
+    int beats_taken = 0;
+    int final_status = -1;
+    bit query_active = 0;
+    longint first_read_cycle = -1;
+    longint end_cycle = 0;
+    int ready_mode = READY_HIGH;
+    int ready_percent = 50;
+    bit result_held = 0;
+    logic [63:0] held_data = '0;
+    longint queries_checked = 0;
+
+    // model enable counts over the run, valid while every query ran to its end
+    bit enables_exact = 1;
+    longint bank_reads_total [8];
+    longint bank_writes_total [8];
+    longint fifo_total = 0;
+    longint header_reads_total [2];
+    longint header_writes_total [2];
+
+    function void core_reset_bench();
+      foreach (shadow[a]) begin
+        shadow[a] = '0;
+      end
+      status_busy = 0;
+      status_done = 0;
+      status_refused = 0;
+      status_end_code = 0;
+      counters_known = 1;
+      expected_scored = 0;
+      expected_skipped = 0;
+      expected_postings = 0;
+      if (query_active) begin
+        enables_exact = 0;
+      end
+      query_active = 0;
+      expect_mode = EXPECT_NONE;
+    endfunction
+
+    function string describe(logic [63:0] beat);
+      return $sformatf("doc %0d score %0d rank %0d last %0d status %0d", beat[31:0], beat[47:32], beat[51:48], beat[52], beat[55:53]);
+    endfunction
+
+    function void take_result(logic [63:0] beat);
+      string where = $sformatf("%s result %0d", expect_name, beats_taken);
+      case (expect_mode)
+        EXPECT_EXACT: begin
+          if (beats_taken >= expect_beats.size()) begin
+            fail($sformatf("%s: extra beat (%s)", where, describe(beat)));
+          end else if (beat != expect_beats[beats_taken]) begin
+            fail($sformatf("%s: seen %s, expected %s", where, describe(beat), describe(expect_beats[beats_taken])));
+          end
+        end
+        EXPECT_ABORT: begin
+          if (!(beats_taken < expect_beats.size() && beat == expect_beats[beats_taken]) && beat != ABORT_BEAT) begin
+            fail($sformatf("%s: seen %s, expected %s or the abort beat", where, describe(beat),
+                           beats_taken < expect_beats.size() ? describe(expect_beats[beats_taken]) : "nothing"));
+          end
+        end
+        EXPECT_ERROR: begin
+          if (beat != ERROR_BEAT) begin
+            fail($sformatf("%s: seen %s, expected the AXI error beat", where, describe(beat)));
+          end
+        end
+        default: begin
+          fail($sformatf("%s: unexpected result beat (%s)", where, describe(beat)));
+        end
+      endcase
+      beats_taken++;
+      if (beat[52]) begin
+        query_active = 0;
+        final_status = int'(beat[55:53]);
+        status_busy = 0;
+        status_done = 1;
+        status_end_code = final_status;
+        end_cycle = cycle;
+      end
+    endfunction
+
+    // results, read requests and res_ready
+    task watch_results();
+      forever begin
+        @(posedge drive.clk);
+        cycle++;
+        if (drive.rst_n && core_reset_edges >= 2) begin
+          if (result_held && (!sense.res_valid || sense.res_data != held_data)) begin
+            fail($sformatf("offered result changed while res_ready was low (%s)", describe(held_data)));
+          end
+          if (sense.res_valid && !query_active) begin
+            fail($sformatf("res_valid with no query (%s)", describe(sense.res_data)));
+          end
+          if (sense.res_valid && sense.res_data[55:53] >= 3'd2 && (memory.outstanding() != 0 || sense.axi_arvalid || (drive.axi_rvalid && sense.axi_rready))) begin
+            fail($sformatf("status %0d offered with %0d bursts outstanding", sense.res_data[55:53], memory.outstanding()));
+          end
+          if (sense.axi_arvalid && !query_active) begin
+            fail($sformatf("read at %h with no query", sense.axi_araddr));
+          end
+          if (sense.axi_arvalid && query_active && first_read_cycle < 0) begin
+            first_read_cycle = cycle;
+          end
+          if (sense.res_valid && drive.res_ready) begin
+            take_result(sense.res_data);
+          end
+          result_held = sense.res_valid && !drive.res_ready;
+          held_data = sense.res_data;
+        end else begin
+          result_held = 0;
+        end
+
+        #(SKEW);
+        case (ready_mode)
+          READY_LOW: drive.res_ready = 0;
+          READY_HIGH: drive.res_ready = 1;
+          default: drive.res_ready = ready_random.chance(ready_percent);
+        endcase
+      end
+    endtask
+
+    // register port
+    int reg_reset_edges = 0;
+    bit ack_previous = 0;
+    longint acks = 0;
+
+    task watch_register_port();
+      forever begin
+        @(posedge drive.clk_reg);
+        if (reg_reset_edges >= 2) begin
+          if (sense.reg_ack && !drive.rst_reg_n) begin
+            fail("reg_ack while rst_reg_n is low");
+          end
+          if (sense.reg_ack && ack_previous) begin
+            fail("reg_ack high for two cycles");
+          end
+          if (sense.reg_ack && !drive.reg_req) begin
+            fail("reg_ack with no request");
+          end
+        end
+        if (sense.reg_ack) begin
+          acks++;
+        end
+        ack_previous = sense.reg_ack;
+        if (!drive.rst_reg_n) begin
+          reg_reset_edges++;
+        end
+      end
+    endtask
+
+    // One transfer, four-phase. The requester gives up when it sees rst_reg_n low.
+    task reg_transfer(input bit write, input int address, input logic [31:0] data, output logic [31:0] read_data, output bit acked);
+      int waited = 0;
+      real raised;
+      bit reset_seen = 0;
+      acked = 0;
+      read_data = '0;
+      @(posedge drive.clk_reg);
+      #(REG_SKEW);
+      drive.reg_we = write;
+      drive.reg_addr = 8'(address);
+      drive.reg_wdata = data;
+      drive.reg_req = 1;
+      raised = $realtime;
+      forever begin
+        @(posedge drive.clk_reg);
+        if (!drive.rst_n || !drive.rst_reg_n) begin
+          reset_seen = 1;
+        end
+        if (!drive.rst_reg_n) begin
+          #(REG_SKEW);
+          drive.reg_req = 0;
+          return;
+        end
+        if (sense.reg_ack) begin
+          read_data = sense.reg_rdata;
+          acked = 1;
+
+          // outside resets the acknowledge comes within 12 cycles
+          if (waited >= 12 && reset_free_since < raised - 40.0 && !reset_seen) begin
+            fail($sformatf("reg_ack for register %02h after %0d clk_reg cycles", address, waited + 1));
+          end
+          #(REG_SKEW);
+          drive.reg_req = 0;
+          return;
+        end
+        waited++;
+        if (waited > 1000) begin
+          stop($sformatf("no reg_ack for the %s of register %02h", write ? "write" : "read", address));
+        end
+      end
+    endtask
+
+    // effect of a write that the port performed
+    function void apply_write(int address, logic [31:0] data);
+      logic [31:0] mask = query_register_mask(address);
+      if (mask != 0) begin
+        if (status_busy) begin
+          status_refused = 1;
+        end else begin
+          shadow[address] = data & mask;
+        end
+      end else if (address == REG_STATUS && data[2]) begin
+        status_refused = 0;
+      end else if (address == REG_CONTROL && data[0] && status_busy) begin
+        status_refused = 1;
+      end
+    endfunction
+
+    function void expected_read(int address, output logic [31:0] value, output logic [31:0] mask);
+      mask = '1;
+      value = shadow[address];
+      case (address)
+        REG_CONTROL: begin
+          value = '0;
+        end
+        REG_STATUS: begin
+          value = {25'b0, 3'(status_end_code), 1'b0, status_refused, status_done, status_busy};
+          if (status_busy) begin
+            mask[6:4] = '0;
+          end
+        end
+        REG_WINDOWS_SCORED: begin
+          value = expected_scored;
+          mask = counters_known ? '1 : '0;
+        end
+        REG_WINDOWS_SKIPPED: begin
+          value = expected_skipped;
+          mask = counters_known ? '1 : '0;
+        end
+        REG_POSTINGS: begin
+          value = 32'(expected_postings);
+          mask = counters_known ? '1 : '0;
+        end
+        default: begin
+        end
+      endcase
+    endfunction
+
+    task reg_write(int address, logic [31:0] data);
+      logic [31:0] read_data;
+      bit acked;
+      reg_transfer(1, address, data, read_data, acked);
+      if (!acked) begin
+        fail($sformatf("write of register %02h not acknowledged", address));
+      end else if (read_data != 0) begin
+        fail($sformatf("reg_rdata %h on the write of register %02h", read_data, address));
+      end
+      apply_write(address, data);
+    endtask
+
+    task reg_read(int address, output logic [31:0] value);
+      bit acked;
+      reg_transfer(0, address, 0, value, acked);
+      if (!acked) begin
+        fail($sformatf("read of register %02h not acknowledged", address));
+      end
+    endtask
+
+    task reg_check(int address);
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      reg_read(address, value);
+      expected_read(address, expected, mask);
+      if ((value & mask) != (expected & mask)) begin
+        fail($sformatf("register %02h reads %h, expected %h (mask %h)", address, value, expected, mask));
+      end
+    endtask
+
+    task write_if_changed(int address, logic [31:0] value);
+      if (shadow[address] != (value & query_register_mask(address))) begin
+        reg_write(address, value);
+      end
+    endtask
+
+    // query registers, written only where they change
+    bit junk_registers = 0;
+
+    task load_query(qe_query query);
+      write_if_changed(REG_TERMS, query.term_count - 1);
+      foreach (query.terms[t]) begin
+        qe_term term = query.terms[t];
+        logic [31:0] low = term.list_address[31:0];
+        logic [31:0] high = {24'b0, term.list_address[39:32]};
+        logic [31:0] weight = term.weight;
+        if (junk_registers) begin
+          low[4:0] = 5'(random.range(0, 31));
+          high[31:8] = 24'(random.word());
+          weight[31:16] = 16'(random.word());
+        end
+        if (shadow[reg_list_low(t)][31:5] != low[31:5]) begin
+          reg_write(reg_list_low(t), low);
+        end
+        write_if_changed(reg_list_high(t), high);
+        write_if_changed(reg_weight(t), weight);
+        for (int n = 0; n < NORMS; n++) begin
+          write_if_changed(reg_norm(t, n), term.norm_k[n]);
+        end
+      end
+    endtask
+
+    // START and the expectation of the results
+    function void prepare_start(qe_query query, int mode);
+      expect_beats = query.result_beats;
+      expect_mode = mode;
+      expect_name = query.name;
+      beats_taken = 0;
+      final_status = -1;
+      memory.begin_query(query);
+      first_read_cycle = -1;
+      query_active = 1;
+      status_busy = 1;
+      status_done = 0;
+      counters_known = 0;
+    endfunction
+
+    task start_query(qe_query query, int mode, logic [31:0] control = 32'h1);
+      logic [31:0] read_data;
+      bit acked;
+      prepare_start(query, mode);
+      if (junk_registers) begin
+        control[31:2] = 30'(random.word());
+      end
+      reg_transfer(1, REG_CONTROL, control, read_data, acked);
+      if (!acked) begin
+        fail("START not acknowledged");
+      end else if (read_data != 0) begin
+        fail($sformatf("reg_rdata %h on the START write", read_data));
+      end
+    endtask
+
+    function longint query_limit(qe_query query);
+      longint beats = query.expected_reads.size();
+      return 4 * query.stated_cycles + longint'(memory.latency + 24) * beats * (memory.gap_percent > 0 || memory.arready_percent < 100 ? 3 : 1)
+             + 40 * longint'(expect_beats.size()) + 20000;
+    endfunction
+
+    task wait_query_end(longint limit);
+      longint begin_cycle = cycle;
+      while (query_active) begin
+        @(posedge drive.clk);
+        if (cycle - begin_cycle > limit) begin
+          stop($sformatf("%s did not end within %0d cycles (%0d results taken, %0d bursts issued, %0d outstanding)",
+                         expect_name, limit, beats_taken, memory.bursts_issued, memory.outstanding()));
+        end
+      end
+    endtask
+
+    // status, counters and reads of a query that ran to its end
+    task check_query_end(qe_query query);
+      if (beats_taken != query.result_beats.size()) begin
+        fail($sformatf("%s ended after %0d results, the model has %0d", query.name, beats_taken, query.result_beats.size()));
+      end
+      counters_known = 1;
+      expected_scored = query.windows_scored;
+      expected_skipped = query.windows_skipped;
+      expected_postings = query.postings;
+      reg_check(REG_STATUS);
+      reg_check(REG_WINDOWS_SCORED);
+      reg_check(REG_WINDOWS_SKIPPED);
+      reg_check(REG_POSTINGS);
+      memory.check_reads(1);
+      foreach (bank_reads_total[b]) begin
+        bank_reads_total[b] += query.bank_reads[b];
+        bank_writes_total[b] += query.bank_writes[b];
+      end
+      fifo_total += query.fifo_beats;
+      foreach (header_reads_total[m]) begin
+        header_reads_total[m] += query.header_reads[m];
+        header_writes_total[m] += query.header_writes[m];
+      end
+      queries_checked++;
+    endtask
+
+    // a whole checked query, returning its cycles from the first read request to the last result
+    task run_query(qe_query query, output longint cycles);
+      load_query(query);
+      start_query(query, EXPECT_EXACT);
+      wait_query_end(query_limit(query));
+      cycles = end_cycle - first_read_cycle;
+      check_query_end(query);
+    endtask
+
+    task run_checked(qe_query query);
+      longint cycles;
+      run_query(query, cycles);
+    endtask
+
+    // resets
+    real reset_free_since = 0.0;
+
+    task core_reset(real length);
+      drive.rst_n = 0;
+      core_reset_bench();
+      #(length);
+      drive.rst_n = 1;
+      reset_free_since = $realtime;
+    endtask
+
+    task reg_reset(real length);
+      drive.rst_reg_n = 0;
+      #(length);
+      drive.rst_reg_n = 1;
+      reset_free_since = $realtime;
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge drive.clk);
+    endtask
+
+    // a point inside the current clk_reg cycle, clear of its edges
+    task wait_reg_cycles(int count);
+      repeat (count) @(posedge drive.clk_reg);
+      #(0.3 + 3.4 * real'(random.range(0, 1000)) / 1000.0);
+    endtask
+
+    function void print_enables();
+      if (!enables_exact) begin
+        $display("ENABLES not counted, since a query of this run ended early");
+        return;
+      end
+      foreach (bank_reads_total[b]) begin
+        $display("ENABLES bank %0d reads %0d writes %0d", b, bank_reads_total[b], bank_writes_total[b]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        $display("ENABLES fifo %0d reads %0d writes %0d", i, fifo_total, fifo_total);
+      end
+      foreach (header_reads_total[m]) begin
+        $display("ENABLES header %0d reads %0d writes %0d", m, header_reads_total[m], header_writes_total[m]);
+      end
+    endfunction
+
+    // query builders
+
+    function qe_query new_query(string name, int terms, int weight_low, int weight_high, int zero_k_percent);
+      qe_query query = new(name);
+      for (int t = 0; t < terms; t++) begin
+        qe_term term = query.add_term();
+        builder.settle_term(term, weight_low, weight_high, zero_k_percent);
+      end
+      return query;
+    endfunction
+
+    function qe_query small_query(string name, int terms, int windows);
+      qe_query query = new_query(name, terms, 1000, 20000, 10);
+      int window = random.range(0, 100000);
+      for (int w = 0; w < windows; w++) begin
+        builder.add_random_window(query, window, 70, 2, 128);
+        window += random.range(1, 5);
+      end
+      builder.finish(query, 20);
+      return query;
+    endfunction
+
+    function qe_query random_query(string name);
+      qe_query query = new_query(name, random.range(1, 8), random.chance(20) ? 0 : 500, random.chance(20) ? 65535 : 20000, 10);
+      int windows = random.range(1, 10);
+      int window = random.chance(15) ? 1048575 - 20 * windows : random.range(0, 200000);
+      for (int w = 0; w < windows; w++) begin
+        builder.add_random_window(query, window, 60, 3, 128);
+        window += random.range(1, 20);
+      end
+      foreach (query.terms[t]) begin
+        if (random.chance(8)) begin
+          query.terms[t].blocks.delete();
+        end
+      end
+      if (random.chance(20)) begin
+        builder.move_high();
+      end
+      builder.finish(query, 20);
+      return query;
+    endfunction
+
+    // uniform weight and a table with K = 1.0 for code 0 and K = 10.0 for code 1
+    function qe_query plain_query(string name, int terms, int weight);
+      qe_query query = new(name);
+      for (int t = 0; t < terms; t++) begin
+        qe_term term = query.add_term();
+        term.weight = weight;
+        foreach (term.norm_k[n]) begin
+          term.norm_k[n] = n == 1 ? 2560 : 256;
+        end
+      end
+      return query;
+    endfunction
+
+    // a block whose postings all take one tf field and one norm code
+    function qe_block flat_block(int window, int docs[$], int tf_width, int tf_field, int code);
+      qe_block block = builder.make_block(window, docs, tf_width, tf_field, tf_field, 1);
+      foreach (block.norm[p]) begin
+        block.norm[p] = code;
+      end
+      return block;
+    endfunction
+
+    // every term holds the same documents
+    function void add_shared_window(qe_query query, int window, int documents, int tf_width, int tf_field, int code);
+      int docs[$];
+      builder.pick(0, WINDOW_DOCS, documents, docs);
+      foreach (query.terms[t]) begin
+        query.terms[t].blocks.push_back(flat_block(window, docs, tf_width, tf_field, code));
+      end
+    endfunction
+
+    // one block a term, each term on its own documents
+    function void add_spread_window(qe_query query, int window, int documents, int tf_width, int tf_field, int code);
+      foreach (query.terms[t]) begin
+        int docs[$];
+        builder.pick(t * 512, t * 512 + 512, documents, docs);
+        query.terms[t].blocks.push_back(flat_block(window, docs, tf_width, tf_field, code));
+      end
+    endfunction
+
+    // blocks of one term in one window, each on its own slice
+    function void add_term_blocks(qe_term term, int window, int blocks, int documents, int tf_width, int tf_field, int code);
+      int slice = (WINDOW_DOCS / blocks) & ~7;
+      for (int b = 0; b < blocks; b++) begin
+        int docs[$];
+        builder.pick(b * slice, (b + 1) * slice, documents < slice ? documents : slice, docs);
+        term.blocks.push_back(flat_block(window, docs, tf_width, tf_field, code));
+      end
+    endfunction
+
+    function qe_query peak_query(string name, qe_query weights, int windows);
+      qe_query query = new(name);
+      int window = random.range(0, 100000);
+      foreach (weights.terms[t]) begin
+        qe_term term = query.add_term();
+        term.weight = weights.terms[t].weight;
+        term.norm_k = weights.terms[t].norm_k;
+      end
+
+      // eight blocks of 128 a term, in groups of eight neighbours, so every group spans the eight banks
+      for (int w = 0; w < windows; w++) begin
+        foreach (query.terms[t]) begin
+          int groups[$];
+          builder.pick(0, WINDOW_DOCS / 8, 128, groups);
+          for (int b = 0; b < 8; b++) begin
+            int docs[$];
+            for (int g = 16 * b; g < 16 * b + 16; g++) begin
+              for (int j = 0; j < 8; j++) begin
+                docs.push_back(8 * groups[g] + j);
+              end
+            end
+            query.terms[t].blocks.push_back(builder.make_block(window, docs, random.range(1, 8), 0, 255, 1));
+          end
+        end
+        window += random.range(1, 3);
+      end
+      builder.finish(query, 0);
+      return query;
+    endfunction
+
+    // Window 0 puts 24 documents at 28000 in every term, and every later skipped
+    // window is bounded at 18664, so no skip decision depends on when a threshold
+    // update arrives. Survivors carry one term a document (at most 6972 each) and
+    // are bounded near 55000, so they never insert and always survive.
+    function qe_query quarter_query(string name, int groups);
+      qe_query query = new(name);
+      int window = random.range(0, 50000);
+      int floor;
+      int ceiling = 0;
+      for (int t = 0; t < 8; t++) begin
+        qe_term term = query.add_term();
+        term.weight = 7000;
+        foreach (term.norm_k[n]) begin
+          term.norm_k[n] = n == 1 ? 512 : 256;
+        end
+      end
+      add_shared_window(query, window, 24, 1, 0, 0);
+      window++;
+      for (int g = 0; g <= groups; g++) begin
+        foreach (query.terms[t]) begin
+          int docs[$];
+          builder.pick_docs(DOCS_GROUPED, t * 512, t * 512 + 512, 48, docs);
+          query.terms[t].blocks.push_back(builder.make_block(window, docs, 8, 0, 255, 1));
+          foreach (query.terms[t].blocks[query.terms[t].blocks.size()-1].norm[p]) begin
+            query.terms[t].blocks[query.terms[t].blocks.size()-1].norm[p] = 0;
+          end
+        end
+        window += random.range(1, 2);
+        if (g < groups) begin
+          for (int s = 0; s < 3; s++) begin
+            add_spread_window(query, window, 16, 1, 0, 1);
+            window += random.range(1, 2);
+          end
+        end
+      end
+      builder.finish(query, 0);
+
+      floor = query.threshold_after[1];
+      foreach (query.threshold_after[i]) begin
+        if (query.threshold_after[i] > ceiling) begin
+          ceiling = query.threshold_after[i];
+        end
+      end
+      foreach (query.windows[w]) begin
+        if (w >= 2 && (query.windows[w].survived ? query.windows[w].bound <= ceiling : query.windows[w].bound > floor)) begin
+          fail($sformatf("%s: window %0d decision depends on the threshold's timing", name, query.windows[w].number));
+        end
+      end
+      return query;
+    endfunction
+
+    // S0 sets the threshold at 9411 a term (3764 with eight terms), S1 survives on
+    // threshold zero, then the skipped windows (909 or 363 a term at most), then S2
+    // survives at 9960 or 3984 a term. Eight terms take a lower weight to stay below
+    // saturation.
+    function qe_query skip_query(string name, int terms, int skips);
+      qe_query query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
+      int window = random.range(0, 10000);
+      add_shared_window(query, window, 20, 4, 15, 0);
+      window++;
+      add_shared_window(query, window, 16, 1, 0, 1);
+      window++;
+      for (int i = 0; i < skips; i++) begin
+        bit any = 0;
+        foreach (query.terms[t]) begin
+          int blocks = terms == 1 ? 1 : terms == 2 ? (t == 0 ? i % 3 + 1 : (i + 2) % 3 + 1) : (t + i) % 5;
+          if (t == terms - 1 && !any && blocks == 0) begin
+            blocks = 1;
+          end
+          if (blocks > 0) begin
+            add_term_blocks(query.terms[t], window, blocks, 4, 1, 0, 1);
+            any = 1;
+          end
+        end
+        window++;
+      end
+      add_shared_window(query, window, 4, 8, 255, 0);
+      builder.finish(query, 0);
+      return query;
+    endfunction
+
+    function bit same_results(qe_query first, qe_query second);
+      if (first.result_beats.size() != second.result_beats.size()) begin
+        return 0;
+      end
+      foreach (first.result_beats[i]) begin
+        if (first.result_beats[i] != second.result_beats[i]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // tests
+
+    task test_peak();
+      qe_query weights = new_query("peak weights", 8, 2000, 4000, 0);
+      longint measured = 0;
+      longint stated = 0;
+      bus_mode = BUS_TOGGLE;
+      memory.latency = 64;
+      for (int m = 0; m < 3; m++) begin
+        qe_query full = peak_query($sformatf("peak %0d", m), weights, 5);
+        qe_query cut = builder.prefix(full, full.survivor_window(1), 0);
+        longint full_cycles;
+        longint cut_cycles;
+        if (full.windows_scored != 5) begin
+          fail($sformatf("%s: only %0d of 5 windows survive in the model", full.name, full.windows_scored));
+        end
+        run_query(cut, cut_cycles);
+        run_query(full, full_cycles);
+        $display("%s: %0d cycles, %0d for its first two windows, %0d stated for the rest",
+                 full.name, full_cycles, cut_cycles, full.cycles_after_survivor(1));
+        measured += full_cycles - cut_cycles;
+        stated += full.cycles_after_survivor(1);
+        release_image(cut);
+        release_image(full);
+      end
+      $display("FIGURE cycles %0d", measured);
+      $display("FIGURE stated_cycles %0d", stated);
+      print_enables();
+    endtask
+
+    task test_load();
+      qe_query weights = new_query("load weights", 8, 2000, 4000, 0);
+      memory.latency = 48;
+      for (int m = 0; m < 3; m++) begin
+        qe_query query = peak_query($sformatf("load %0d", m), weights, 3);
+        run_checked(query);
+        release_image(query);
+      end
+      print_enables();
+    endtask
+
+    task test_idle();
+      wait_cycles(4000);
+      print_enables();
+    endtask
+
+    task test_quarter();
+      memory.latency = 40;
+      for (int m = 0; m < 4; m++) begin
+        qe_query query = quarter_query($sformatf("quarter %0d", m), 8);
+        run_checked(query);
+        release_image(query);
+      end
+      print_enables();
+    endtask
+
+    // reset helpers
+
+    task wait_data_bursts(int count);
+      longint begin_cycle = cycle;
+      while (memory.kind_bursts[BEAT_DATA] < count && query_active && cycle - begin_cycle < 20000) begin
+        @(posedge drive.clk);
+      end
+    endtask
+
+    task wait_result_offered();
+      longint begin_cycle = cycle;
+      while (!(sense.res_valid && drive.rst_n) && cycle - begin_cycle < 50000) begin
+        @(posedge drive.clk);
+      end
+      if (!sense.res_valid) begin
+        stop($sformatf("%s offered no result", expect_name));
+      end
+    endtask
+
+    // A write in the first clk_reg cycle after rst_n rises is captured at the
+    // second edge and so is stale. When rst_reg_n ends later, the write waits for
+    // the register side and is performed.
+    task access_after_core_reset(bit performed);
+      logic [31:0] value;
+      logic [31:0] pattern = {16'b0, random.word() >> 16} | 32'h1;
+      bit acked;
+      reg_transfer(1, reg_weight(0), pattern, value, acked);
+      if (!acked) begin
+        fail("first write after the core reset not acknowledged");
+      end
+      shadow[reg_weight(0)] = performed ? pattern : 0;
+      reg_check(reg_weight(0));
+    endtask
+
+    task check_reset_values();
+      reg_check(REG_STATUS);
+      reg_check(REG_TERMS);
+      reg_check(REG_WINDOWS_SCORED);
+      reg_check(REG_WINDOWS_SKIPPED);
+      reg_check(REG_POSTINGS);
+      reg_check(reg_list_low(3));
+      reg_check(reg_norm(7, 15));
+    endtask
+
+    task check_stopped(int status);
+      if (final_status != status) begin
+        fail($sformatf("%s ended with status %0d, expected %0d", expect_name, final_status, status));
+      end
+      enables_exact = 0;
+      reg_check(REG_STATUS);
+      memory.check_reads(0);
+    endtask
+
+    // a query of one term and one window on a table of zeros, K = 0 gives W - 1
+    function qe_query tiny_query(string name, int documents);
+      qe_query query = new(name);
+      qe_term term = query.add_term();
+      int docs[$];
+      term.weight = random.range(100, 60000);
+      builder.pick(0, WINDOW_DOCS, documents, docs);
+      term.blocks.push_back(builder.make_block(random.range(0, 1000), docs, 4, 0, 15, 1));
+      builder.finish(query, 0);
+      return query;
+    endfunction
+
+    task test_resets();
+      qe_query query;
+      int performed;
+      memory.junk = 1;
+      memory.latency = 24;
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+
+      // rst_n alone in mid-traffic from a random state
+      for (int i = 0; i < 6; i++) begin
+        int address = random.range(0, 255);
+        reg_write(address, random.word());
+      end
+      query = small_query("core reset", 3, 6);
+      load_query(query);
+      start_query(query, EXPECT_EXACT);
+      wait_data_bursts(2);
+      #(clk_period * real'(random.range(0, 99)) / 100.0);
+      core_reset(CORE_RESET_NS);
+      access_after_core_reset(0);
+      check_reset_values();
+      run_checked(query);
+
+      // rst_reg_n alone in mid-traffic, the query runs on
+      query = small_query("register reset", 3, 6);
+      load_query(query);
+      start_query(query, EXPECT_EXACT);
+      wait_data_bursts(1);
+      fork
+        begin
+          logic [31:0] value;
+          bit acked;
+          reg_transfer(0, REG_STATUS, 0, value, acked);
+        end
+        begin
+          wait_reg_cycles(random.range(1, 4));
+          reg_reset(REG_RESET_NS);
+        end
+      join
+      reg_check(reg_weight(0));
+      wait_query_end(query_limit(query));
+      check_query_end(query);
+
+      // both together
+      query = small_query("both resets", 2, 5);
+      load_query(query);
+      start_query(query, EXPECT_EXACT);
+      wait_data_bursts(1);
+      fork
+        begin
+          logic [31:0] value;
+          bit acked;
+          reg_transfer(1, reg_weight(2), 32'h1234, value, acked);
+          if (acked) begin
+            fail("a write under both resets was acknowledged");
+          end
+        end
+        begin
+          wait_reg_cycles(1);
+          fork
+            core_reset(CORE_RESET_NS);
+            reg_reset(REG_RESET_NS);
+          join
+        end
+      join
+      access_after_core_reset(1);
+      check_reset_values();
+      reg_check(reg_weight(2));
+      run_checked(query);
+
+      // a request held high through rst_reg_n is taken only after it falls
+      begin
+        longint acks_before;
+        @(posedge drive.clk_reg);
+        #(REG_SKEW);
+        drive.reg_we = 0;
+        drive.reg_addr = 8'(REG_STATUS);
+        drive.reg_req = 1;
+        wait_reg_cycles(1);
+        reg_reset(REG_RESET_NS);
+        acks_before = acks;
+        repeat (30) @(posedge drive.clk_reg);
+        if (acks != acks_before) begin
+          fail("a request held high through rst_reg_n was taken before it fell");
+        end
+        #(REG_SKEW);
+        drive.reg_req = 0;
+        reg_check(REG_STATUS);
+      end
+
+      // rst_n in each cycle of a register write, which completes and has no effect
+      for (int k = 0; k <= 10; k++) begin
+        logic [31:0] value;
+        bit acked;
+        fork
+          reg_transfer(1, reg_weight(1), 32'h5a00 + k, value, acked);
+          begin
+            wait_reg_cycles(k);
+            core_reset(CORE_RESET_NS);
+          end
+        join
+        if (!acked) begin
+          fail($sformatf("write with rst_n in its cycle %0d not acknowledged", k));
+        end
+        reg_check(reg_weight(1));
+        reg_check(REG_STATUS);
+      end
+
+      // rst_n in each cycle of a START
+      memory.latency = 4;
+      for (int k = 0; k <= 10; k++) begin
+        qe_query tiny = tiny_query($sformatf("start %0d under core reset", k), random.range(1, 20));
+        logic [31:0] value;
+        bit acked;
+        load_query(tiny);
+        prepare_start(tiny, EXPECT_EXACT);
+        fork
+          reg_transfer(1, REG_CONTROL, 32'h1, value, acked);
+          begin
+            wait_reg_cycles(k);
+            core_reset(CORE_RESET_NS);
+          end
+        join
+        if (!acked) begin
+          fail($sformatf("START with rst_n in its cycle %0d not acknowledged", k));
+        end
+        wait_cycles(300);
+        reg_check(REG_STATUS);
+      end
+
+      // rst_reg_n in each cycle of a START, which is performed once or not at all
+      performed = 0;
+      for (int k = 0; k <= 10; k++) begin
+        qe_query tiny = tiny_query($sformatf("start %0d under register reset", k), random.range(1, 20));
+        logic [31:0] value;
+        bit acked;
+        bit done_before = status_done;
+        int code_before = status_end_code;
+        longint begin_cycle;
+        load_query(tiny);
+        prepare_start(tiny, EXPECT_EXACT);
+        fork
+          reg_transfer(1, REG_CONTROL, 32'h1, value, acked);
+          begin
+            wait_reg_cycles(k);
+            reg_reset(REG_RESET_NS);
+          end
+        join
+        begin_cycle = cycle;
+        while (query_active && cycle - begin_cycle < 1500) begin
+          @(posedge drive.clk);
+        end
+        if (beats_taken > 0) begin
+          if (query_active) begin
+            fail($sformatf("%s did not finish", tiny.name));
+            query_active = 0;
+          end
+          check_query_end(tiny);
+          performed++;
+        end else begin
+          if (acked) begin
+            fail($sformatf("%s acknowledged but never performed", tiny.name));
+          end
+          if (memory.bursts_issued != 0) begin
+            fail($sformatf("%s read memory but gave no result", tiny.name));
+          end
+          query_active = 0;
+          expect_mode = EXPECT_NONE;
+          status_busy = 0;
+          status_done = done_before;
+          status_end_code = code_before;
+          reg_check(REG_STATUS);
+        end
+      end
+      $display("START under rst_reg_n: performed in %0d of 11 cycles", performed);
+      memory.latency = 24;
+
+      // core reset while a result is held
+      query = small_query("reset while streaming", 3, 4);
+      load_query(query);
+      ready_mode = READY_LOW;
+      start_query(query, EXPECT_EXACT);
+      wait_result_offered();
+      wait_cycles(random.range(1, 10));
+      core_reset(CORE_RESET_NS);
+      ready_mode = READY_RANDOM;
+      check_reset_values();
+      run_checked(query);
+
+      // core reset in idle after an error
+      query = small_query("reset after error", 3, 4);
+      load_query(query);
+      memory.arm_error(BEAT_DATA, 0, 1, 2'b10);
+      start_query(query, EXPECT_ERROR);
+      wait_query_end(query_limit(query));
+      check_stopped(STATUS_AXI_ERROR);
+      wait_cycles(200);
+      core_reset(CORE_RESET_NS);
+      check_reset_values();
+      run_checked(query);
+
+      // resets at random points of a query, the same query checked after each
+      for (int i = 0; i < 6; i++) begin
+        int which = i % 3;
+        query = small_query($sformatf("random reset %0d", i), random.range(1, 4), random.range(2, 5));
+        load_query(query);
+        start_query(query, EXPECT_EXACT);
+        wait_cycles(random.range(1, 600));
+        #(clk_period * real'(random.range(0, 99)) / 100.0);
+        if (which == 0) begin
+          core_reset(CORE_RESET_NS);
+        end else if (which == 1) begin
+          reg_reset(REG_RESET_NS);
+        end else begin
+          fork
+            core_reset(CORE_RESET_NS);
+            reg_reset(REG_RESET_NS);
+          join
+        end
+        if (which == 1) begin
+          reg_check(reg_weight(0));
+          wait_query_end(query_limit(query));
+          check_query_end(query);
+        end else begin
+          access_after_core_reset(which == 2);
+          run_checked(query);
+        end
+      end
+    endtask
+
+    task test_abort();
+      qe_query query;
+      int taken;
+      memory.latency = 64;
+      memory.junk = 1;
+
+      // before data arrives
+      query = small_query("abort early", 4, 8);
+      load_query(query);
+      start_query(query, EXPECT_ABORT);
+      reg_write(REG_CONTROL, 32'h2);
+      wait_query_end(query_limit(query));
+      if (beats_taken != 1) begin
+        fail($sformatf("abort early: %0d beats", beats_taken));
+      end
+      check_stopped(STATUS_ABORT);
+      run_checked(query);
+
+      // while data arrives
+      query = small_query("abort during data", 4, 8);
+      load_query(query);
+      start_query(query, EXPECT_ABORT);
+      wait_data_bursts(2);
+      wait_cycles(random.range(0, 5));
+      reg_write(REG_CONTROL, 32'h2);
+      wait_query_end(query_limit(query));
+      check_stopped(STATUS_ABORT);
+      run_checked(query);
+
+      // after the last data arrived, with the results held
+      query = small_query("abort after data", 3, 3);
+      load_query(query);
+      ready_mode = READY_LOW;
+      start_query(query, EXPECT_ABORT);
+      begin
+        longint begin_cycle = cycle;
+        while ((memory.reads.size() < query.expected_reads.size() || memory.outstanding() != 0) && cycle - begin_cycle < 50000) begin
+          @(posedge drive.clk);
+        end
+      end
+      reg_write(REG_CONTROL, 32'h2);
+      ready_mode = READY_RANDOM;
+      wait_query_end(query_limit(query));
+      if (beats_taken > 2) begin
+        fail($sformatf("abort after data: %0d beats", beats_taken));
+      end
+      check_stopped(STATUS_ABORT);
+      run_checked(query);
+
+      // while streaming: the offered beat stays, then the abort beat
+      do begin
+        query = small_query("abort while streaming", 4, 4);
+      end while (query.result_beats.size() < 4);
+      load_query(query);
+      ready_mode = READY_RANDOM;
+      start_query(query, EXPECT_ABORT);
+      while (beats_taken < 2) begin
+        @(posedge drive.clk);
+      end
+      ready_mode = READY_LOW;
+      wait_result_offered();
+      wait_cycles(2);
+      taken = beats_taken;
+      reg_write(REG_CONTROL, 32'h2);
+      wait_cycles(20);
+      ready_mode = READY_HIGH;
+      wait_query_end(query_limit(query));
+      if (beats_taken != taken + 2) begin
+        fail($sformatf("abort while streaming: %0d beats after the abort, expected the held one and the abort beat", beats_taken - taken));
+      end
+      check_stopped(STATUS_ABORT);
+      run_checked(query);
+
+      // when the offered beat is the last one the query completes
+      query = tiny_query("abort on the last beat", 1);
+      if (query.result_beats.size() != 1) begin
+        fail("tiny query has more than one result");
+      end
+      load_query(query);
+      ready_mode = READY_LOW;
+      start_query(query, EXPECT_EXACT);
+      wait_result_offered();
+      reg_write(REG_CONTROL, 32'h2);
+      wait_cycles(10);
+      ready_mode = READY_HIGH;
+      wait_query_end(query_limit(query));
+      check_query_end(query);
+
+      // abort while idle does nothing
+      reg_write(REG_CONTROL, 32'h2);
+      reg_check(REG_STATUS);
+
+      // AXI errors on a data burst, a header burst and a list header
+      for (int i = 0; i < 7; i++) begin
+        int kind = i < 3 ? BEAT_DATA : i < 6 ? BEAT_BLOCK_HEADER : BEAT_LIST_HEADER;
+        int burst = kind == BEAT_DATA ? 1 : kind == BEAT_BLOCK_HEADER ? random.range(0, 1) : 1;
+        query = new_query($sformatf("error %0d", i), 3, 1000, 20000, 10);
+        for (int w = 0; w < 10; w++) begin
+          builder.add_random_window(query, 100 + 3 * w, 90, 4, 128);
+        end
+        builder.finish(query, 100);
+        load_query(query);
+        memory.arm_error(kind, burst, i % 3, i % 2 == 0 ? 2'b10 : 2'b11);
+        ready_mode = READY_RANDOM;
+        start_query(query, EXPECT_ERROR);
+        wait_query_end(query_limit(query));
+        if (memory.inject_kind != BEAT_OUTSIDE) begin
+          fail($sformatf("%s: no burst of kind %0d number %0d to fail", query.name, kind, burst));
+          memory.inject_kind = BEAT_OUTSIDE;
+        end
+        check_stopped(STATUS_AXI_ERROR);
+        run_checked(query);
+      end
+    endtask
+
+    task test_stream();
+      qe_query query;
+      logic [31:0] weight;
+
+      // writes while the stream is held
+      do begin
+        query = small_query("held stream", 4, 5);
+      end while (query.result_beats.size() < 8);
+      load_query(query);
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+      start_query(query, EXPECT_EXACT);
+      while (beats_taken < 3) begin
+        @(posedge drive.clk);
+      end
+      ready_mode = READY_LOW;
+      wait_result_offered();
+      reg_write(REG_CONTROL, 32'h1);
+      reg_check(REG_STATUS);
+      reg_write(REG_STATUS, 32'h4);
+      reg_check(REG_STATUS);
+      weight = shadow[reg_weight(0)];
+      reg_write(reg_weight(0), ~weight);
+      reg_check(reg_weight(0));
+      reg_check(REG_STATUS);
+      reg_write(REG_STATUS, 32'h4);
+      reg_write(REG_TERMS, shadow[REG_TERMS] ^ 32'h5);
+      reg_write(reg_list_low(1), shadow[reg_list_low(1)] ^ 32'h100);
+      reg_write(reg_list_high(2), shadow[reg_list_high(2)] ^ 32'h1);
+      reg_write(reg_norm(3, 5), shadow[reg_norm(3, 5)] ^ 32'h8);
+      reg_check(REG_TERMS);
+      reg_check(reg_list_low(1));
+      reg_check(reg_list_high(2));
+      reg_check(reg_norm(3, 5));
+      reg_check(REG_STATUS);
+      reg_write(REG_STATUS, 32'h3);
+      reg_check(REG_STATUS);
+      reg_write(REG_STATUS, 32'h4);
+      reg_check(REG_STATUS);
+      wait_cycles(50);
+      ready_mode = READY_RANDOM;
+      wait_query_end(query_limit(query));
+      check_query_end(query);
+      run_checked(query);
+
+      // contributions that all truncate to zero, windows kept by raised maxima
+      query = new_query("zero contributions", 3, 1, 1, 10);
+      for (int w = 0; w < 4; w++) begin
+        builder.add_random_window(query, 10 + w, 100, 2, 128);
+      end
+      builder.finish(query, 100);
+      run_checked(query);
+
+      // the same with true maxima, so every window is skipped
+      query = builder.prefix(query, 1048575, 0);
+      run_checked(query);
+
+      // every list empty
+      query = new_query("empty lists", 2, 1000, 2000, 0);
+      builder.finish(query, 0);
+      run_checked(query);
+
+      // res_ready random and held low for stretches
+      for (int m = 0; m < 3; m++) begin
+        query = small_query($sformatf("ready stretches %0d", m), random.range(1, 8), 4);
+        load_query(query);
+        start_query(query, EXPECT_EXACT);
+        while (query_active) begin
+          ready_mode = random.chance(40) ? READY_LOW : READY_RANDOM;
+          ready_percent = random.range(10, 90);
+          wait_cycles(random.range(1, 60));
+        end
+        check_query_end(query);
+      end
+      ready_mode = READY_HIGH;
+    endtask
+
+    task measure_skip(int terms, int fewer, int more);
+      qe_query short_query = skip_query($sformatf("skip %0d terms, %0d windows", terms, fewer), terms, fewer);
+      qe_query long_query = skip_query($sformatf("skip %0d terms, %0d windows", terms, more), terms, more);
+      longint short_cycles;
+      longint long_cycles;
+      longint measured;
+      longint stated = long_query.stated_cycles - short_query.stated_cycles;
+      if (long_query.windows_skipped != more || short_query.windows_skipped != fewer) begin
+        fail($sformatf("skip query of %0d terms: the model skips %0d and %0d windows", terms, short_query.windows_skipped, long_query.windows_skipped));
+      end
+      run_query(short_query, short_cycles);
+      run_query(long_query, long_cycles);
+      measured = long_cycles - short_cycles;
+      $display("skip %0d terms: %0d cycles for %0d more skipped windows, %0d stated", terms, measured, more - fewer, stated);
+
+      // tolerance 10%
+      if (10 * measured > 11 * stated) begin
+        fail($sformatf("%0d-term skips take %0d cycles, stated %0d", terms, measured, stated));
+      end
+      release_image(short_query);
+      release_image(long_query);
+    endtask
+
+    task test_skip();
+      qe_query query;
+      qe_query raised;
+      int window;
+      memory.latency = 60;
+
+      // cycles per skipped window
+      measure_skip(1, 300, 600);
+      measure_skip(2, 120, 240);
+      measure_skip(8, 40, 80);
+
+      // warm-up of a fresh query, scores rising with docID so every document is a candidate
+      begin
+        int docs[$];
+        longint cycles;
+        longint limit;
+        query = plain_query("warm-up", 1, 30000);
+        for (int i = 0; i < 128; i++) begin
+          docs.push_back(i);
+        end
+        query.terms[0].blocks.push_back(flat_block(5, docs, 8, 0, 0));
+        foreach (query.terms[0].blocks[0].tf_field[p]) begin
+          query.terms[0].blocks[0].tf_field[p] = p;
+        end
+        builder.finish(query, 0);
+        memory.latency = 8;
+        run_query(query, cycles);
+
+        // three reads at the memory latency, 16 groups, the scan bound, 16 results and 150 of pipeline
+        limit = 3 * (memory.latency + 1) + 16 + query.windows[0].scan_bound + 16 + 150;
+        $display("warm-up: %0d cycles, limit %0d with a scan bound of %0d", cycles, limit, query.windows[0].scan_bound);
+        if (cycles > limit) begin
+          fail($sformatf("warm-up takes %0d cycles, limit %0d", cycles, limit));
+        end
+        memory.latency = 60;
+      end
+
+      // dense windows, eight terms: 2, 13, 16 and 32 blocks; 32 fills a term's share
+      query = plain_query("dense 8 terms", 8, 4000);
+      window = 7;
+      add_shared_window(query, window, 20, 4, 15, 0);
+      add_spread_window(query, window + 1, 16, 1, 0, 1);
+      foreach (query.terms[t]) begin
+        int blocks = t == 0 ? 2 : t == 1 ? 13 : t == 2 ? 16 : t == 3 ? 32 : 1;
+        add_term_blocks(query.terms[t], window + 2, blocks, 96, 1, 0, 1);
+      end
+      add_spread_window(query, window + 3, 16, 1, 0, 1);
+      foreach (query.terms[t]) begin
+        int blocks = t == 1 ? 13 : t == 2 ? 16 : 1;
+        add_term_blocks(query.terms[t], window + 4, blocks, 128, 8, 255, 0);
+      end
+      builder.finish(query, 0);
+      if (!query.windows[2].saturated || !query.windows[2].survived || query.windows[3].survived) begin
+        fail("dense 8 terms: the model does not survive the saturated window");
+      end
+      run_checked(query);
+
+      // one term: 32 blocks kept, 13 and 2 skipped
+      query = plain_query("dense 1 term", 1, 10000);
+      add_shared_window(query, 40, 20, 4, 15, 0);
+      add_shared_window(query, 41, 16, 1, 0, 1);
+      add_term_blocks(query.terms[0], 42, 32, 128, 8, 255, 0);
+      add_term_blocks(query.terms[0], 43, 13, 100, 1, 0, 1);
+      add_term_blocks(query.terms[0], 44, 2, 100, 1, 0, 1);
+      add_term_blocks(query.terms[0], 45, 16, 128, 8, 255, 0);
+      builder.finish(query, 0);
+      run_checked(query);
+
+      // two terms: 16 and 32 blocks in one window, 32 skipped in another
+      query = plain_query("dense 2 terms", 2, 10000);
+      add_shared_window(query, 70, 20, 4, 15, 0);
+      add_shared_window(query, 71, 16, 1, 0, 1);
+      add_term_blocks(query.terms[0], 72, 16, 128, 8, 255, 0);
+      add_term_blocks(query.terms[1], 72, 32, 128, 8, 255, 0);
+      add_term_blocks(query.terms[0], 73, 32, 64, 1, 0, 1);
+      add_term_blocks(query.terms[1], 73, 1, 64, 1, 0, 1);
+      builder.finish(query, 0);
+      run_checked(query);
+
+      // maxima above the true ones leave the results as they are
+      query = new_query("true maxima", 4, 1000, 20000, 10);
+      for (int w = 0; w < 10; w++) begin
+        builder.add_random_window(query, 300 + w, 80, 3, 128);
+      end
+      builder.finish(query, 0);
+      raised = builder.prefix(query, 1048575, 70);
+      raised.name = "raised maxima";
+      if (!same_results(raised, query)) begin
+        fail("the model's results change with raised maxima");
+      end
+      run_checked(query);
+      run_checked(raised);
+
+      // one block a window, window 0 sets a threshold above every later bound, and
+      // the last window's bound equals it
+      query = plain_query("threshold from window 0", 2, 10000);
+      add_shared_window(query, 0, 20, 4, 15, 0);
+      for (int w = 1; w <= 20; w++) begin
+        add_spread_window(query, w, 12, 1, 0, 1);
+      end
+      add_spread_window(query, 21, 3, 4, 15, 0);
+      builder.finish(query, 0);
+      if (query.windows_scored != 2 || query.windows[21].bound != query.windows[21].threshold) begin
+        fail("threshold from window 0: the model does not keep windows 0 and 1 alone");
+      end
+      run_checked(query);
+    endtask
+
+    task test_limits();
+      qe_query query;
+      int docs[$];
+      memory.latency = 16;
+      memory.junk = 1;
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+
+      // widths and counts at their limits, windows at both ends, lists above 4 GB
+      builder.leading_delta_percent = 0;
+      query = new_query("widths", 4, 2000, 60000, 10);
+      for (int i = 0; i < 128; i++) begin
+        docs.push_back(100 + i);
+      end
+      query.terms[0].blocks.push_back(builder.make_block(0, docs, 1, 0, 1, 1));
+      query.terms[1].blocks.push_back(builder.make_block(0, '{5, 3000}, 8, 255, 255, 1));
+      query.terms[2].blocks.push_back(builder.make_block(0, '{4095}, 8, 0, 255, 1));
+      builder.pick(0, WINDOW_DOCS, 128, docs);
+      query.terms[3].blocks.push_back(builder.make_block(0, docs, 3, 0, 7, 12));
+      query.terms[3].blocks[0].delta_field = random.range(12, 15);
+      query.terms[0].blocks.push_back(builder.make_block(1, '{0}, 1, 1, 1, 1));
+      builder.pick(0, WINDOW_DOCS, 128, docs);
+      query.terms[1].blocks.push_back(builder.make_block(1, docs, 8, 0, 255, 12));
+      builder.add_random_window(query, 1048574, 80, 2, 128);
+      builder.add_random_window(query, 1048575, 80, 2, 128);
+      builder.leading_delta_percent = 15;
+      builder.move_high();
+      builder.finish(query, 0);
+      run_checked(query);
+
+      // every contribution 65534: scores and bounds saturate and the threshold reaches the top
+      query = new_query("saturation at the top", 8, 65535, 65535, 100);
+      add_shared_window(query, 500, 20, 2, 3, 0);
+      add_spread_window(query, 501, 30, 2, 1, 0);
+      add_shared_window(query, 502, 10, 2, 0, 0);
+      add_spread_window(query, 503, 10, 2, 2, 0);
+      builder.finish(query, 0);
+      if (query.windows_scored != 2) begin
+        fail("saturation at the top: the model does not skip the saturated bounds");
+      end
+      run_checked(query);
+
+      // a bound of 79998 saturates to 65535 and survives a threshold of 39999
+      query = new_query("bound saturation", 2, 40000, 40000, 100);
+      add_spread_window(query, 600, 20, 2, 0, 0);
+      add_spread_window(query, 601, 4, 2, 0, 0);
+      add_shared_window(query, 602, 4, 2, 0, 0);
+      builder.finish(query, 0);
+      if (query.windows_scored != 3) begin
+        fail("bound saturation: the model skips the saturated window");
+      end
+      run_checked(query);
+
+      // equal scores, lower docID first
+      query = plain_query("ties", 1, 30000);
+      add_shared_window(query, 900, 40, 4, 15, 0);
+      add_shared_window(query, 901, 40, 4, 15, 0);
+      add_shared_window(query, 902, 6, 8, 255, 0);
+      builder.finish(query, 0);
+      run_checked(query);
+      query = plain_query("ties of two terms", 2, 20000);
+      add_shared_window(query, 910, 12, 4, 15, 0);
+      add_spread_window(query, 911, 30, 8, 255, 0);
+      add_shared_window(query, 912, 30, 4, 15, 0);
+      builder.finish(query, 0);
+      run_checked(query);
+
+      // bank conflicts: a group in one bank, four updates a word, repeated documents
+      query = new_query("bank conflicts", 4, 2000, 20000, 10);
+      builder.add_term_window(query.terms[0], 1200, 2, 64, 128, DOCS_ONE_BANK);
+      docs.delete();
+      for (int i = 0; i < 128; i++) begin
+        docs.push_back(1024 + 3 + 8 * i);
+      end
+      query.terms[1].blocks.push_back(builder.make_block(1200, docs, 5, 0, 31, 1));
+      query.terms[2].blocks.push_back(builder.make_block(1200, docs, 6, 0, 63, 1));
+      docs.delete();
+      for (int i = 0; i < 96; i++) begin
+        docs.push_back(2000 + i / 3);
+      end
+      query.terms[3].blocks.push_back(builder.make_block(1200, docs, 8, 0, 255, 1));
+      builder.add_term_window(query.terms[0], 1201, 3, 100, 128, DOCS_DENSE);
+      builder.add_term_window(query.terms[1], 1201, 1, 100, 128, DOCS_WRAP);
+      builder.add_term_window(query.terms[2], 1201, 2, 100, 128, DOCS_ONE_BANK);
+      builder.finish(query, 30);
+      run_checked(query);
+
+      // one term, eight terms with empty lists, only the last term
+      query = new_query("one term", 1, 1000, 65535, 10);
+      for (int w = 0; w < 5; w++) begin
+        builder.add_random_window(query, 2000 + w, 100, 3, 128);
+      end
+      builder.finish(query, 20);
+      run_checked(query);
+      query = new_query("eight terms, three empty", 8, 1000, 8000, 10);
+      for (int w = 0; w < 4; w++) begin
+        builder.add_random_window(query, 2100 + 2 * w, 80, 2, 128);
+      end
+      query.terms[1].blocks.delete();
+      query.terms[4].blocks.delete();
+      query.terms[6].blocks.delete();
+      builder.finish(query, 20);
+      run_checked(query);
+      query = new_query("only the last of eight", 8, 1000, 8000, 10);
+      builder.add_term_window(query.terms[7], 2200, 2, 40, 128, DOCS_SPREAD);
+      builder.add_term_window(query.terms[7], 2201, 1, 40, 128, DOCS_GROUPED);
+      builder.finish(query, 0);
+      run_checked(query);
+
+      // weight zero, a table of zeros and a weight at the top
+      query = new_query("zero weight and table", 3, 1000, 30000, 0);
+      query.terms[0].weight = 0;
+      foreach (query.terms[1].norm_k[n]) begin
+        query.terms[1].norm_k[n] = 0;
+      end
+      query.terms[2].weight = 65535;
+      for (int w = 0; w < 4; w++) begin
+        builder.add_random_window(query, 2300 + w, 100, 2, 128);
+      end
+      builder.finish(query, 10);
+      run_checked(query);
+    endtask
+
+    task test_random();
+      memory.junk = 1;
+      for (int m = 0; m < 14; m++) begin
+        qe_query query = random_query($sformatf("random %0d", m));
+        memory.latency = random.range(1, 64);
+        memory.arready_percent = random.chance(50) ? 100 : random.range(30, 99);
+        memory.gap_percent = random.chance(50) ? 0 : random.range(1, 40);
+        ready_mode = random.chance(30) ? READY_HIGH : READY_RANDOM;
+        ready_percent = random.range(20, 95);
+        junk_registers = random.chance(50);
+        run_checked(query);
+        if (random.chance(25)) begin
+          run_checked(query);
+        end
+        release_image(query);
+      end
+    endtask
+
+    task test_regs();
+      qe_query query;
+
+      // reset values
+      for (int a = 0; a < 256; a++) begin
+        reg_check(a);
+      end
+
+      // every query register written and read back
+      for (int a = 0; a < 256; a++) begin
+        if (query_register_mask(a) != 0) begin
+          reg_write(a, random.word());
+          reg_check(a);
+        end
+      end
+
+      // unmapped and read-only addresses ignore writes, and nothing else moves
+      for (int a = 0; a < 256; a++) begin
+        if (query_register_mask(a) == 0 && a != REG_CONTROL && a != REG_STATUS) begin
+          reg_write(a, random.word());
+          reg_check(a);
+        end
+      end
+      for (int a = 0; a < 256; a++) begin
+        if (query_register_mask(a) != 0) begin
+          reg_check(a);
+        end
+      end
+
+      // status bits other than REFUSED, ABORT and no command while idle
+      reg_write(REG_STATUS, 32'hffff_fffb);
+      reg_check(REG_STATUS);
+      reg_write(REG_CONTROL, 32'h2);
+      reg_check(REG_STATUS);
+      reg_write(REG_CONTROL, 32'hffff_fffc);
+      reg_check(REG_STATUS);
+      reg_check(REG_CONTROL);
+
+      // a query loaded and started from idle after a reset
+      wait_cycles(200);
+      core_reset(CORE_RESET_NS);
+      wait_reg_cycles(2);
+      query = small_query("after reset", 3, 4);
+      run_checked(query);
+
+      // START with ABORT while idle: START wins
+      start_query(query, EXPECT_EXACT, 32'h3);
+      wait_query_end(query_limit(query));
+      check_query_end(query);
+
+      // START with ABORT while busy: ABORT wins and START is refused
+      ready_mode = READY_LOW;
+      start_query(query, EXPECT_ABORT);
+      wait_data_bursts(1);
+      reg_write(REG_CONTROL, 32'h3);
+      ready_mode = READY_RANDOM;
+      wait_query_end(query_limit(query));
+      check_stopped(STATUS_ABORT);
+
+      // START while busy is refused, and REFUSED clears while busy
+      ready_mode = READY_LOW;
+      start_query(query, EXPECT_EXACT);
+      wait_result_offered();
+      reg_write(REG_CONTROL, 32'h1);
+      reg_check(REG_STATUS);
+      reg_check(REG_WINDOWS_SCORED);
+      reg_write(REG_STATUS, 32'h4);
+      reg_check(REG_STATUS);
+      ready_mode = READY_HIGH;
+      wait_query_end(query_limit(query));
+      check_query_end(query);
+
+      // counters restart at START
+      query = small_query("fewer windows", 1, 1);
+      run_checked(query);
+
+      // a query loaded and started from idle after an error
+      query = small_query("error before idle", 2, 4);
+      load_query(query);
+      memory.arm_error(BEAT_LIST_HEADER, 0, 0, 2'b10);
+      start_query(query, EXPECT_ERROR);
+      wait_query_end(query_limit(query));
+      check_stopped(STATUS_AXI_ERROR);
+      wait_cycles(1000);
+      query = small_query("after error", 3, 4);
+      run_checked(query);
+
+      // bus traffic through core resets
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles(random.range(5, 50));
+        #(clk_period * real'(random.range(0, 99)) / 100.0);
+        core_reset(CORE_RESET_NS);
+        check_reset_values();
+      end
+    endtask
+
+    task run();
+      fork
+        memory.run();
+        watch_time();
+        watch_reset();
+        watch_bus();
+        watch_results();
+        watch_register_port();
+      join_none
+
+      // first reset of both domains
+      drive.rst_n = 1;
+      drive.rst_reg_n = 1;
+      #(0.2);
+      drive.rst_n = 0;
+      drive.rst_reg_n = 0;
+      core_reset_bench();
+      #(30.0);
+      drive.rst_n = 1;
+      drive.rst_reg_n = 1;
+      reset_free_since = $realtime;
+      wait_cycles(4);
+
+      case (test_name)
+        "peak": test_peak();
+        "load": test_load();
+        "idle": test_idle();
+        "quarter": test_quarter();
+        "resets": test_resets();
+        "abort": test_abort();
+        "stream": test_stream();
+        "skip": test_skip();
+        "limits": test_limits();
+        "random": test_random();
+        "regs": test_regs();
+        default: fail({"unknown test ", test_name});
+      endcase
+
+      wait_cycles(20);
+      $display("%s: %0d queries checked, %0d register acknowledges, %0d bus beats checked, %0d cycles",
+               test_name, queries_checked, acks, bus_beats, cycle);
+      finish_run();
+    endtask
+  endclass
+
+endpackage
