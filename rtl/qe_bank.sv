@@ -1,0 +1,128 @@
+module qe_bank
+  import qe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                core_rst,
+  input  logic                flush,
+
+  input  logic                update_valid,
+  input  logic [6:0]          update_word,
+  input  logic [1:0]          update_slot,
+  input  logic [SCORE_W-1:0]  update_score,
+
+  input  logic                scan_active,
+  input  logic                scan_step,
+  input  logic [6:0]          step_word,
+  output logic [63:0]         scan_data,
+
+  output logic                busy
+);
+
+  // touched map
+  logic [WORDS-1:0] touched;
+  logic [6:0]       word;
+  logic             word_touched;
+
+  assign word = scan_active ? step_word : update_word;
+  assign word_touched = touched[word];
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      touched <= '0;
+    end else if (update_valid) begin
+      touched[word] <= 1'b1;
+    end else if (scan_step) begin
+      touched[word] <= 1'b0;
+    end
+  end
+
+  // macro
+  logic         read_enable;
+  logic [63:0]  read_data;
+  logic         write_valid;
+  logic [6:0]   write_word;
+  logic [63:0]  write_data;
+
+  assign read_enable = word_touched && (update_valid || scan_step);
+
+  qe_sram #(
+    .DEPTH(128)
+  ) u_sram (
+    .clk(clk),
+    .rd_en(read_enable),
+    .rd_addr(word),
+    .rd_data(read_data),
+    .wr_en(write_valid),
+    .wr_addr(write_word),
+    .wr_data(write_data)
+  );
+
+  // update stage
+  logic [1:0]          write_slot;
+  logic [SCORE_W-1:0]  write_score;
+  logic                write_fresh;
+  logic                write_forward;
+  logic [63:0]         forward_data;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= update_valid;
+    end
+  end
+
+  // A read of the word being written in the same cycle returns unknown data,
+  // so the update behind it takes the written word from forward_data.
+  always_ff @(posedge clk) begin
+    write_word <= update_word;
+    write_slot <= update_slot;
+    write_score <= update_score;
+    write_fresh <= !word_touched;
+    write_forward <= write_valid && (write_word == update_word);
+    forward_data <= write_data;
+  end
+
+  // read-modify-write
+  logic [63:0]         old_data;
+  logic [SCORE_W-1:0]  old_score;
+  logic [SCORE_W:0]    sum;
+  logic [SCORE_W-1:0]  new_score;
+
+  assign old_data = write_fresh ? '0 : (write_forward ? forward_data : read_data);
+
+  always_comb begin
+    case (write_slot)
+      2'd0: old_score = old_data[0*SCORE_W +: SCORE_W];
+      2'd1: old_score = old_data[1*SCORE_W +: SCORE_W];
+      2'd2: old_score = old_data[2*SCORE_W +: SCORE_W];
+      default: old_score = old_data[3*SCORE_W +: SCORE_W];
+    endcase
+  end
+
+  assign sum = {1'b0, old_score} + {1'b0, write_score};
+  assign new_score = sum[SCORE_W] ? '1 : sum[SCORE_W-1:0];
+
+  // a slot select by constant ranges, because a variable part-select on the
+  // left-hand side did not survive the mutation tool's Verilog round trip
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign write_data[slot*SCORE_W +: SCORE_W] = (write_slot == 2'(slot)) ? new_score : old_data[slot*SCORE_W +: SCORE_W];
+  end
+
+  assign busy = write_valid;
+
+  // scan beat, zero for an untouched word
+  logic scan_hit;
+
+  always_ff @(posedge clk) begin
+    if (scan_step) begin
+      scan_hit <= word_touched;
+    end
+  end
+
+  assign scan_data = scan_hit ? read_data : '0;
+
+  // updates and scan steps share the read port
+  port_conflict: assert property (@(posedge clk) disable iff (core_rst) !(update_valid && scan_active));
+
+endmodule
