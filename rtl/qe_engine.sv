@@ -1,7 +1,7 @@
 module qe_engine
   import qe_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,

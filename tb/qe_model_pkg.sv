@@ -1,8 +1,8 @@
 package qe_model_pkg;
 
   // The bench cannot read the lane count of the design it drives, so the model
-  // uses the default of qe_engine. A run with LANES = 4 needs this changed.
-  localparam int LANES = 8;
+  // uses the default of qe_engine. A run with another lane count needs this changed.
+  localparam int LANES = 4;
 
   localparam int TERMS = 8;
   localparam int NORMS = 16;

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+SS in ``func`` with 5% derates and 30 ps of uncertainty, from the flow's own
+report at the stage reached (ideal clocks before the tree). Overflow and DRC
+count are blank where the run stopped before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - r01
+     - a06fc65 with the accumulate unit of f7df373, ``LANES = 8``
+     - detailed placement
+     - -279.6
+     - -268.5
+     - -14.5 (FF)
+     -
+     -
+     - 41,822
+     - r01_place.rst
