@@ -369,7 +369,8 @@ module qe_unpack
   logic [255:0]      term_norms;
   logic [15:0]       term_weight;
   logic [7:0]        posting_valid_next;
-  logic [23:0]       bank_next;
+  logic [23:0]       schedule_bank;
+  logic [7:0]        schedule_valid;
   logic [23:0]       cycle_next;
   logic [2:0]        last_cycle_next;
 
@@ -388,18 +389,63 @@ module qe_unpack
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       doc_next[j] = base_in + prefix_sum[j];
-      bank_next[3*j +: 3] = doc_next[j][2:0];
       tf_next[j] = {1'b0, prefix_tf[j]} + 9'd1;
       k_next[j] = term_norms[{prefix_norm[j], 4'h0} +: 16];
       posting_valid_next[j] = 4'(j) < prefix_group.count;
     end
   end
 
+  // With four lanes the schedule is two stages long, so it starts from the field
+  // registers, before the docIDs exist. It takes the low bits of the prefix sums as
+  // banks. These differ from the true banks by a base common to the group, which
+  // does not change which postings share a bank.
+  if (LANES == 8) begin : g_schedule_eight
+    for (genvar j = 0; j < 8; j++) begin : g_bank
+      assign schedule_bank[3*j +: 3] = doc_next[j][2:0];
+    end
+
+    assign schedule_valid = posting_valid_next;
+  end else begin : g_schedule_four
+    logic [7:0][2:0] bank_offset;
+    logic [7:0][2:0] field_bank;
+
+    for (genvar j = 0; j < 8; j++) begin : g_bank
+      logic [2:0] pairs;
+      logic [2:0] fours;
+
+      if (j >= 1) begin : g_pairs
+        assign pairs = delta_next[j][2:0] + delta_next[j-1][2:0];
+      end else begin : g_pairs_head
+        assign pairs = delta_next[j][2:0];
+      end
+
+      if (j >= 2) begin : g_fours
+        assign fours = pairs + g_bank[j-2].pairs;
+      end else begin : g_fours_head
+        assign fours = pairs;
+      end
+
+      if (j >= 4) begin : g_eights
+        assign bank_offset[j] = fours + g_bank[j-4].fours;
+      end else begin : g_eights_head
+        assign bank_offset[j] = fours;
+      end
+
+      assign schedule_bank[3*j +: 3] = field_bank[j];
+      assign schedule_valid[j] = 4'(j) < field_group.count;
+    end
+
+    always_ff @(posedge field_clk) begin
+      field_bank <= bank_offset;
+    end
+  end
+
   qe_unpack_schedule #(
     .LANES(LANES)
   ) u_schedule (
-    .bank(bank_next),
-    .valid(posting_valid_next),
+    .clk(prefix_clk),
+    .bank(schedule_bank),
+    .valid(schedule_valid),
     .issue_cycle(cycle_next),
     .last_cycle(last_cycle_next)
   );

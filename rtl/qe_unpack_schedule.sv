@@ -1,6 +1,7 @@
 module qe_unpack_schedule #(
   parameter int LANES = 8
 ) (
+  input  logic        clk,
   input  logic [23:0] bank,
   input  logic [7:0]  valid,
   output logic [23:0] issue_cycle,
@@ -61,26 +62,29 @@ module qe_unpack_schedule #(
     // the last two take the early cycles, the second bank avoiding the lane partners
     // of the first. What is left has at most two postings a bank and a lane, so one
     // of the sixteen orderings of the lane pairs splits it over the last two cycles.
+    // The work is split over two stages to meet the clock, so the outputs follow
+    // the inputs by one edge of clk.
+    logic [2:0] later [8];
     logic [3:0] bank_count [8];
     logic [8:3] reached;
     logic [3:0] cycles;
     logic [7:0] big;
     logic [7:0] first_big;
     logic [7:0] in_first;
-    logic [7:0] early_first;
-    logic [2:0] first_cycle [8];
-    logic [7:0] in_second;
+    logic [7:0] early_first_next;
+    logic [2:0] first_cycle_next [8];
+    logic [7:0] in_second_next;
     logic [3:0] second_count;
-    logic [7:0] chosen [4];
-    logic [2:0] second_cycle [8];
-    logic [7:0] early;
-    logic [7:0] late;
-    logic [15:0] order_fits;
-    logic [3:0] order;
-    logic [7:0] late_half;
+    logic [2:0] step_active_next;
+    logic [2:0] step_cycle_next [3];
 
+    // bank sizes and cycle count
     always_comb begin
       for (int j = 0; j < 8; j++) begin
+        later[j] = '0;
+        for (int i = j + 1; i < 8; i++) begin
+          later[j] = later[j] + {2'b00, same[i][j]};
+        end
         bank_count[j] = '0;
         for (int i = 0; i < 8; i++) begin
           bank_count[j] = bank_count[j] + {3'b000, same[i][j]};
@@ -106,8 +110,6 @@ module qe_unpack_schedule #(
       end
     end
 
-    assign last_cycle = 3'(cycles - 4'd1);
-
     // first bank of three or more postings, and its early postings
     always_comb begin
       for (int j = 0; j < 8; j++) begin
@@ -130,40 +132,76 @@ module qe_unpack_schedule #(
         for (int i = 0; i < 8; i++) begin
           in_first[j] = in_first[j] | (first_big[i] & same[i][j]);
         end
-        early_first[j] = in_first[j] & ({1'b0, rank[j]} + 4'd2 < bank_count[j]);
-        first_cycle[j] = 3'(cycles - bank_count[j] + {1'b0, rank[j]});
+        early_first_next[j] = in_first[j] & (later[j] >= 3'd2);
+        first_cycle_next[j] = 3'(cycles - 4'd1 - {1'b0, later[j]});
       end
     end
 
-    // second such bank, filled one early cycle at a time
-    assign in_second = big & ~in_first;
+    // second such bank and its early steps
+    assign in_second_next = big & ~in_first;
 
     always_comb begin
       second_count = '0;
       for (int j = 0; j < 8; j++) begin
-        if (in_second[j]) begin
-          second_count = bank_count[j];
-        end
+        second_count = second_count | ({4{in_second_next[j]}} & bank_count[j]);
       end
     end
 
     always_comb begin
+      for (int s = 0; s < 3; s++) begin
+        step_active_next[s] = 4'(s) + 4'd2 < second_count;
+        step_cycle_next[s] = 3'(cycles - second_count + 4'(s));
+      end
+    end
+
+    // stage register
+    logic [7:0] posting_valid;
+    logic [7:0] pair_same [8];
+    logic [2:0] late_cycle [2];
+    logic [7:0] early_first;
+    logic [2:0] first_cycle [8];
+    logic [7:0] in_second;
+    logic [2:0] step_active;
+    logic [2:0] step_cycle [3];
+
+    always_ff @(posedge clk) begin
+      posting_valid <= valid;
+      pair_same <= same;
+      late_cycle[0] <= 3'(cycles - 4'd2);
+      late_cycle[1] <= 3'(cycles - 4'd1);
+      early_first <= early_first_next;
+      first_cycle <= first_cycle_next;
+      in_second <= in_second_next;
+      step_active <= step_active_next;
+      step_cycle <= step_cycle_next;
+    end
+
+    // second bank, filled one early cycle at a time
+    logic [7:0] chosen [4];
+    logic [2:0] second_cycle [8];
+    logic [7:0] early;
+    logic [7:0] late;
+    logic [15:0] order_fits;
+    logic [3:0] order;
+    logic [7:0] late_half;
+
+    assign last_cycle = late_cycle[1];
+
+    always_comb begin
       logic [7:0] candidates;
-      logic [2:0] step_cycle;
       chosen[0] = '0;
       for (int j = 0; j < 8; j++) begin
         second_cycle[j] = '0;
       end
       for (int s = 0; s < 3; s++) begin
-        step_cycle = 3'(cycles - second_count + 4'(s));
         candidates = in_second & ~chosen[s];
         for (int j = 0; j < 8; j++) begin
-          if (early_first[j ^ 4] && first_cycle[j ^ 4] == step_cycle) begin
+          if (early_first[j ^ 4] && first_cycle[j ^ 4] == step_cycle[s]) begin
             candidates[j] = 1'b0;
           end
         end
         chosen[s + 1] = chosen[s];
-        if (4'(s) + 4'd2 < second_count) begin
+        if (step_active[s]) begin
           for (int j = 7; j >= 0; j--) begin
             if (candidates[j]) begin
               chosen[s + 1] = chosen[s] | 8'(1 << j);
@@ -171,7 +209,7 @@ module qe_unpack_schedule #(
           end
           for (int j = 0; j < 8; j++) begin
             if (chosen[s + 1][j] & ~chosen[s][j]) begin
-              second_cycle[j] = step_cycle;
+              second_cycle[j] = step_cycle[s];
             end
           end
         end
@@ -179,7 +217,7 @@ module qe_unpack_schedule #(
     end
 
     assign early = early_first | chosen[3];
-    assign late = valid & ~early;
+    assign late = posting_valid & ~early;
 
     // last two cycles: the first ordering of the lane pairs that splits every bank
     always_comb begin
@@ -188,7 +226,7 @@ module qe_unpack_schedule #(
         for (int i = 0; i < 8; i++) begin
           for (int j = i + 1; j < 8; j++) begin
             if ((i % 4 != j % 4) && ((((f >> (i % 4)) & 1) ^ (i / 4)) == (((f >> (j % 4)) & 1) ^ (j / 4)))) begin
-              order_fits[f] = order_fits[f] & ~(same[i][j] & late[i] & late[j]);
+              order_fits[f] = order_fits[f] & ~(pair_same[i][j] & late[i] & late[j]);
             end
           end
         end
@@ -217,7 +255,7 @@ module qe_unpack_schedule #(
         end else if (chosen[3][j]) begin
           issue_cycle[3*j +: 3] = second_cycle[j];
         end else begin
-          issue_cycle[3*j +: 3] = 3'(cycles - 4'd2) + {2'b00, late_half[j]};
+          issue_cycle[3*j +: 3] = late_cycle[late_half[j]];
         end
       end
     end
