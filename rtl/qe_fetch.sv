@@ -112,6 +112,20 @@ module qe_fetch
     ring_add = sum[6:0];
   endfunction
 
+  function automatic logic [6:0] slot_add(
+    input logic [6:0] slot,
+    input logic [1:0] step,
+    input logic [7:0] slot_end,
+    input logic [7:0] size
+  );
+    logic [7:0] sum;
+    sum = {1'b0, slot} + {6'd0, step};
+    if (sum >= slot_end) begin
+      sum = sum - size;
+    end
+    slot_add = sum[6:0];
+  endfunction
+
   function automatic logic [5:0] pair_after(
     input logic [6:0] position,
     input logic [5:0] pairs
@@ -155,39 +169,67 @@ module qe_fetch
   );
 
   // header share per term
+  // The query's term count is taken at start, so that its decode stays off the read and
+  // refill paths. The count register cannot change while the query runs.
+  logic [2:0] terms_m1;
   logic [6:0] half;
   logic [7:0] share;
   logic [7:0] limit;
   logic [5:0] term_base [TERMS];
   logic [TERMS-1:0] term_mask;
+  logic       single_term;
+  logic [6:0] half_next;
 
   always_comb begin
     case (term_count_m1)
-      3'd0: half = 7'd64;
-      3'd1: half = 7'd32;
-      3'd2: half = 7'd21;
-      3'd3: half = 7'd16;
-      3'd4: half = 7'd12;
-      3'd5: half = 7'd10;
-      3'd6: half = 7'd9;
-      default: half = 7'd8;
+      3'd0: half_next = 7'd64;
+      3'd1: half_next = 7'd32;
+      3'd2: half_next = 7'd21;
+      3'd3: half_next = 7'd16;
+      3'd4: half_next = 7'd12;
+      3'd5: half_next = 7'd10;
+      3'd6: half_next = 7'd9;
+      default: half_next = 7'd8;
     endcase
   end
 
-  assign share = {half, 1'b0};
-  assign limit = share - 8'd4;
-
-  // half is 64 only for one term, whose base is zero
-  for (genvar t = 0; t < TERMS; t++) begin : g_term_base
-    assign term_base[t] = 6'(t) * half[5:0];
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      terms_m1 <= '0;
+      half <= 7'd64;
+      limit <= 8'd124;
+      term_mask <= 8'h01;
+      single_term <= 1'b1;
+    end else if (query_start) begin
+      terms_m1 <= term_count_m1;
+      half <= half_next;
+      limit <= {half_next, 1'b0} - 8'd4;
+      term_mask <= 8'hff >> (3'd7 - term_count_m1);
+      single_term <= term_count_m1 == 3'd0;
+    end
   end
 
-  assign term_mask = 8'hff >> (3'd7 - term_count_m1);
+  assign share = {half, 1'b0};
+
+  // half is 64 only for one term, whose base is zero
+  logic [5:0] base_next [TERMS];
+  logic [6:0] term_end [TERMS];
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_term_base
+    assign base_next[t] = 6'(t) * half_next[5:0];
+
+    always_ff @(posedge gclk) begin
+      if (query_start) begin
+        term_base[t] <= base_next[t];
+        term_end[t] <= 7'(t + 1) * half_next;
+      end
+    end
+  end
 
   // per-term state
   logic [7:0]          allocated [TERMS];
   logic [6:0]          write_pos [TERMS];
-  logic [6:0]          look_pos [TERMS];
+  logic [6:0]          look_slot [TERMS];
   logic [7:0]          look_avail [TERMS];
   logic [6:0]          commit_pos [TERMS];
   logic [TERMS-1:0]    written_all;
@@ -332,9 +374,9 @@ module qe_fetch
     end else begin
       if (ar_load && ar_list) begin
         list_term <= list_term + 3'd1;
-        list_pending <= list_term != term_count_m1;
+        list_pending <= list_term != terms_m1;
       end
-      refill_term <= (refill_term == term_count_m1) ? 3'd0 : refill_term + 3'd1;
+      refill_term <= (refill_term == terms_m1) ? 3'd0 : refill_term + 3'd1;
     end
   end
 
@@ -540,25 +582,40 @@ module qe_fetch
   assign e1_a = e1_a_macro ? g_summary[1].summary : g_summary[0].summary;
   assign e1_b = e1_a_macro ? g_summary[0].summary : g_summary[1].summary;
 
+  // The loop from a header read to the next read address runs through the macro, so only
+  // the window flags and the head comparisons below see its output. Everything else
+  // in the issue stage is prepared from registers for both outcomes.
+  logic [20:0]   lowest;
+  logic [1:0]    rd_above;
+  logic          e1_read;
+  logic          a_last;
+  logic          b_last;
+  logic          e1_above;
+  logic          carry_above;
+  logic          head_above;
+
+  for (genvar m = 0; m < 2; m++) begin : g_flags
+    assign rd_above[m] = header_rd_data[m].list_end | (lowest <= {1'b0, header_rd_data[m].next_window});
+  end
+
+  assign a_last = e1_a.window_last;
+  assign b_last = e1_b.window_last;
+  assign e1_read = e1_kind == VISIT_READ;
+
+  assign e1_done = ~e1_read | a_last | (e1_pair & b_last) | e1_at_limit;
+  assign e1_saturated = e1_read & ~a_last & ~(e1_pair & b_last) & e1_at_limit;
+  assign e1_take_b = e1_read & ~a_last & e1_pair;
+  assign e1_overread = e1_read & a_last & e1_pair;
+
   always_comb begin
-    e1_done = 1'b1;
-    e1_saturated = 1'b0;
-    e1_take_b = 1'b0;
-    e1_overread = 1'b0;
     e1_head = head[e1_term];
     if (e1_kind == VISIT_CARRY) begin
       e1_head = e1_p_end ? NO_WINDOW : {1'b0, e1_p_next};
     end else if (e1_kind == VISIT_READ) begin
-      if (e1_a.window_last) begin
-        e1_overread = e1_pair;
+      if (a_last) begin
         e1_head = e1_a.list_end ? NO_WINDOW : {1'b0, e1_a.next_window};
-      end else if (e1_pair && e1_b.window_last) begin
-        e1_take_b = 1'b1;
-        e1_head = e1_b.list_end ? NO_WINDOW : {1'b0, e1_b.next_window};
       end else begin
-        e1_take_b = e1_pair;
-        e1_done = e1_at_limit;
-        e1_saturated = e1_at_limit;
+        e1_head = e1_b.list_end ? NO_WINDOW : {1'b0, e1_b.next_window};
       end
     end
   end
@@ -567,12 +624,28 @@ module qe_fetch
   assign e1_complete_head = e1_complete ? e1_head : NO_WINDOW;
   assign e1_continue = e1_valid & ~e1_done;
 
+  // lowest against the completed head, per source
+  assign carry_above = e1_p_end | (lowest <= {1'b0, e1_p_next});
+  assign head_above = lowest <= head[e1_term];
+
+  always_comb begin
+    e1_above = 1'b1;
+    if (e1_complete) begin
+      if (e1_kind == VISIT_CARRY) begin
+        e1_above = carry_above;
+      end else if (e1_kind == VISIT_READ) begin
+        e1_above = a_last ? (e1_a_macro ? rd_above[1] : rd_above[0]) : (e1_a_macro ? rd_above[0] : rd_above[1]);
+      end else begin
+        e1_above = head_above;
+      end
+    end
+  end
+
   // evaluation, stage 0 issue
   logic          eval_started;
   logic          eval_done;
   logic [2:0]    visit_term;
   logic [19:0]   cand;
-  logic [20:0]   lowest;
   logic [2:0]    windows_open;
   logic [4:0]    record_total;
 
@@ -587,80 +660,138 @@ module qe_fetch
   logic [7:0]    e0_count;
   logic          window_start;
   logic [20:0]   cand_next;
-  logic          member;
   logic          carry_fresh;
   logic          p_valid;
   logic          p_last;
   logic [15:0]   p_max;
   logic [19:0]   p_next;
   logic          p_end;
-  logic [7:0]    avail;
-  logic          room_two;
   logic          pair_ok;
-  logic          single_ok;
   logic [1:0]    e0_kind;
-  logic          e0_ready;
   logic          e0_issue;
   logic          e0_read;
   logic          e0_finish;
   logic [1:0]    e0_reads;
   logic          pass_read;
 
+  // continuing term
+  logic [2:0]    term_c;
+  logic [7:0]    count_c;
+  logic [7:0]    avail_c;
+  logic          room_two_c;
+  logic          pair_ok_c;
+  logic          single_ok_c;
+  logic          issue_c;
+
+  // next term in turn
+  logic          start_n;
+  logic          member_n;
+  logic          head_is_lowest;
+  logic          cand_member;
+  logic [7:0]    avail_n;
+  logic          pair_ok_n;
+  logic          single_ok_n;
+  logic          single_zero;
+  logic          single_one;
+  logic          pair_one;
+  logic [1:0]    kind_n;
+  logic          ready_n;
+  logic          issue_n;
+  logic          ready_base;
+
+  assign ready_base = eval_started & ~eval_done & ~halt & ~pass_read & (record_total <= 5'd13);
+
+  assign term_c = hold_valid ? hold_term : e1_term;
+  assign count_c = hold_valid ? hold_count : e1_count;
+  assign avail_c = look_avail[term_c];
+  assign room_two_c = (limit - count_c) >= 8'd2;
+  assign pair_ok_c = room_two_c & (avail_c >= 8'd2);
+  assign single_ok_c = (avail_c != 8'd0) & (~room_two_c | (written_all[term_c] & (avail_c == 8'd1)));
+  assign issue_c = ready_base & (pair_ok_c | single_ok_c);
+
+  assign start_n = visit_term == 3'd0;
+  assign head_is_lowest = head[0] == lowest;
+  assign cand_member = head[visit_term] == {1'b0, cand};
+  assign avail_n = look_avail[visit_term];
+
+  // a carried header counts one block against the limit
+  assign pair_one = ((limit - 8'd1) >= 8'd2) & (avail_n >= 8'd2);
+  assign single_zero = (avail_n != 8'd0) & (~(limit >= 8'd2) | (written_all[visit_term] & (avail_n == 8'd1)));
+  assign single_one = (avail_n != 8'd0) & (~((limit - 8'd1) >= 8'd2) | (written_all[visit_term] & (avail_n == 8'd1)));
+
   assign cont = e1_continue | hold_valid;
-  assign e0_term = e1_continue ? e1_term : (hold_valid ? hold_term : visit_term);
-  assign window_start = ~cont & (visit_term == 3'd0);
-  assign cand_next = lower(lowest, e1_complete_head);
+  assign e0_term = cont ? term_c : visit_term;
+  assign window_start = ~cont & start_n;
+  assign cand_next = e1_above ? lowest : e1_complete_head;
 
   always_comb begin
-    if (term_count_m1 == 3'd0) begin
-      member = ~cand_next[20];
-    end else if (window_start) begin
-      member = (head[0] == lowest) & (lowest <= e1_complete_head) & ~cand_next[20];
+    if (single_term) begin
+      member_n = ~cand_next[20];
+    end else if (start_n) begin
+      member_n = head_is_lowest & e1_above & ~cand_next[20];
     end else begin
-      member = head[visit_term] == {1'b0, cand};
+      member_n = cand_member;
     end
   end
 
   // one term reads its own over-read header in the next cycle
-  assign carry_fresh = e1_valid & e1_overread & (e1_term == e0_term);
-  assign p_valid = ~cont & (carry_fresh | carry_valid[e0_term]);
-  assign p_last = carry_fresh ? e1_b.window_last : carry_last[e0_term];
-  assign p_max = carry_fresh ? e1_b.cost.block_max : carry_max[e0_term];
-  assign p_next = carry_fresh ? e1_b.next_window : carry_next[e0_term];
-  assign p_end = carry_fresh ? e1_b.list_end : carry_end[e0_term];
+  assign carry_fresh = e1_valid & e1_overread & (e1_term == visit_term);
+  assign p_valid = ~cont & (carry_fresh | carry_valid[visit_term]);
+  assign p_last = carry_fresh ? b_last : carry_last[visit_term];
+  assign p_max = carry_fresh ? e1_b.cost.block_max : carry_max[visit_term];
+  assign p_next = carry_fresh ? e1_b.next_window : carry_next[visit_term];
+  assign p_end = carry_fresh ? e1_b.list_end : carry_end[visit_term];
+
+  assign pair_ok_n = p_valid ? pair_one : ((limit >= 8'd2) & (avail_n >= 8'd2));
+  assign single_ok_n = p_valid ? single_one : single_zero;
 
   always_comb begin
-    if (e1_continue) begin
-      e0_count = e1_count;
-    end else if (hold_valid) begin
-      e0_count = hold_count;
+    if (member_n && !(p_valid && p_last)) begin
+      kind_n = VISIT_READ;
+    end else if (member_n) begin
+      kind_n = VISIT_CARRY;
     end else begin
-      e0_count = {7'd0, p_valid};
-    end
-  end
-
-  assign avail = look_avail[e0_term];
-  assign room_two = (limit - e0_count) >= 8'd2;
-  assign pair_ok = room_two & (avail >= 8'd2);
-  assign single_ok = (avail != 8'd0) & (~room_two | (written_all[e0_term] & (avail == 8'd1)));
-
-  always_comb begin
-    if (cont || (member && !(p_valid && p_last))) begin
-      e0_kind = VISIT_READ;
-    end else if (member) begin
-      e0_kind = VISIT_CARRY;
-    end else begin
-      e0_kind = VISIT_ABSENT;
+      kind_n = VISIT_ABSENT;
     end
   end
 
   // a new window needs every head, a free decision slot and a window to visit
-  assign e0_ready = eval_started & ~eval_done & ~halt & ~pass_read & (record_total <= 5'd13)
-                  & ~(window_start & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_next[20]));
-  assign e0_issue = e0_ready & ((e0_kind != VISIT_READ) | pair_ok | single_ok);
+  assign ready_n = ready_base
+                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_next[20]));
+  assign issue_n = ready_n & ((kind_n != VISIT_READ) | pair_ok_n | single_ok_n);
+
+  assign e0_count = cont ? count_c : {7'd0, p_valid};
+  assign e0_kind = cont ? VISIT_READ : kind_n;
+  assign pair_ok = cont ? pair_ok_c : pair_ok_n;
+  assign e0_issue = cont ? issue_c : issue_n;
   assign e0_read = e0_issue & (e0_kind == VISIT_READ);
   assign e0_reads = ~e0_read ? 2'd0 : (pair_ok ? 2'd2 : 2'd1);
   assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_next[20];
+
+  // read addresses for both outcomes of the issue stage
+  logic [6:0]  look_pos_c;
+  logic [6:0]  look_pos_n;
+  logic [5:0]  look_pair_b [TERMS];
+  logic [5:0]  look_addr_a_c;
+  logic [5:0]  look_addr_b_c;
+  logic [5:0]  look_addr_a_n;
+  logic [5:0]  look_addr_b_n;
+
+  // Look-ahead positions are kept as macro slots (term base included), so that no adder
+  // sits between the issue decision and the macro address.
+  for (genvar t = 0; t < TERMS; t++) begin : g_look_pair
+    logic [6:0] following;
+
+    assign following = {1'b0, look_slot[t][6:1]} + 7'd1;
+    assign look_pair_b[t] = ~look_slot[t][0] ? look_slot[t][6:1] : ((following == term_end[t]) ? term_base[t] : following[5:0]);
+  end
+
+  assign look_pos_c = look_slot[term_c];
+  assign look_pos_n = look_slot[visit_term];
+  assign look_addr_a_c = look_pos_c[6:1];
+  assign look_addr_b_c = look_pair_b[term_c];
+  assign look_addr_a_n = look_pos_n[6:1];
+  assign look_addr_b_n = look_pair_b[visit_term];
 
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
@@ -674,7 +805,7 @@ module qe_fetch
       eval_started <= eval_started | (&(first_seen | ~term_mask));
       eval_done <= eval_done | e0_finish;
       if (e0_issue && !cont) begin
-        visit_term <= (visit_term == term_count_m1) ? 3'd0 : visit_term + 3'd1;
+        visit_term <= (visit_term == terms_m1) ? 3'd0 : visit_term + 3'd1;
       end
       hold_valid <= cont & ~e0_issue;
       e1_valid <= e0_issue;
@@ -696,7 +827,7 @@ module qe_fetch
       e1_term <= e0_term;
       e1_kind <= e0_kind;
       e1_pair <= e0_reads == 2'd2;
-      e1_a_macro <= look_pos[e0_term][0];
+      e1_a_macro <= cont ? look_pos_c[0] : look_pos_n[0];
       e1_count <= e0_count + {6'd0, e0_reads};
       e1_at_limit <= (e0_count + {6'd0, e0_reads}) == limit;
       e1_new_visit <= ~cont;
@@ -711,7 +842,7 @@ module qe_fetch
         e1_window_end <= hold_window_end;
         e1_window <= hold_window;
       end else begin
-        e1_window_end <= visit_term == term_count_m1;
+        e1_window_end <= visit_term == terms_m1;
         e1_window <= window_start ? cand_next[19:0] : cand;
       end
     end
@@ -725,13 +856,36 @@ module qe_fetch
   logic          e2_saturated;
   logic          e2_window_end;
   logic [19:0]   e2_window;
-  logic          e2_take_p;
-  logic          e2_take_a;
-  logic          e2_take_b;
-  logic          e2_overread;
-  logic [15:0]   e2_p_max;
-  block_cost_t   e2_a;
-  block_cost_t   e2_b;
+  logic [15:0]   e2_in_max;
+  logic [1:0]    e2_in_blocks;
+  logic [5:0]    e2_in_beats;
+
+  // the visit's own headers are summed in stage 1, off the accumulation loop
+  logic [3:0]    beats_a;
+  logic [3:0]    beats_b;
+  logic [3:0]    beats_p;
+  logic [15:0]   max_p;
+  logic [15:0]   max_a;
+  logic [15:0]   max_b;
+  logic [15:0]   max_pa;
+  logic [15:0]   in_max;
+  logic [1:0]    in_blocks;
+  logic [5:0]    in_beats;
+
+  assign beats_a = block_beats(e1_a.cost.groups_m1, e1_a.cost.delta_width_m1, e1_a.cost.tf_width_m1);
+  assign beats_b = block_beats(e1_b.cost.groups_m1, e1_b.cost.delta_width_m1, e1_b.cost.tf_width_m1);
+  assign beats_p = carry_beats[e1_term];
+
+  assign max_p = e1_p_used ? e1_p_max : 16'd0;
+  assign max_a = e1_read ? e1_a.cost.block_max : 16'd0;
+  assign max_b = e1_take_b ? e1_b.cost.block_max : 16'd0;
+  assign max_pa = (max_a > max_p) ? max_a : max_p;
+  assign in_max = (max_b > max_pa) ? max_b : max_pa;
+
+  assign in_blocks = {1'b0, e1_p_used} + {1'b0, e1_read} + {1'b0, e1_take_b};
+  assign in_beats = (e1_p_used ? {2'd0, beats_p} : 6'd0)
+                  + (e1_read ? {2'd0, beats_a} : 6'd0)
+                  + (e1_take_b ? {2'd0, beats_b} : 6'd0);
 
   logic [15:0]   visit_max;
   logic [7:0]    visit_blocks;
@@ -739,9 +893,6 @@ module qe_fetch
   logic [15:0]   acc_max;
   logic [7:0]    acc_blocks;
   logic [10:0]   acc_beats;
-  logic [3:0]    beats_a;
-  logic [3:0]    beats_b;
-  logic [3:0]    beats_p;
   logic [15:0]   bound;
   logic          bound_saturated;
   logic [16:0]   bound_sum;
@@ -768,38 +919,15 @@ module qe_fetch
       e2_saturated <= e1_saturated;
       e2_window_end <= e1_window_end;
       e2_window <= e1_window;
-      e2_take_p <= e1_p_used;
-      e2_take_a <= e1_kind == VISIT_READ;
-      e2_take_b <= e1_take_b;
-      e2_overread <= e1_overread;
-      e2_p_max <= e1_p_max;
-      e2_a <= e1_a.cost;
-      e2_b <= e1_b.cost;
+      e2_in_max <= in_max;
+      e2_in_blocks <= in_blocks;
+      e2_in_beats <= in_beats;
     end
   end
 
-  assign beats_a = block_beats(e2_a.groups_m1, e2_a.delta_width_m1, e2_a.tf_width_m1);
-  assign beats_b = block_beats(e2_b.groups_m1, e2_b.delta_width_m1, e2_b.tf_width_m1);
-  assign beats_p = carry_beats[e2_term];
-
-  always_comb begin
-    visit_max = e2_new_visit ? 16'd0 : acc_max;
-    if (e2_take_p && e2_p_max > visit_max) begin
-      visit_max = e2_p_max;
-    end
-    if (e2_take_a && e2_a.block_max > visit_max) begin
-      visit_max = e2_a.block_max;
-    end
-    if (e2_take_b && e2_b.block_max > visit_max) begin
-      visit_max = e2_b.block_max;
-    end
-  end
-
-  assign visit_blocks = (e2_new_visit ? 8'd0 : acc_blocks) + {7'd0, e2_take_p} + {7'd0, e2_take_a} + {7'd0, e2_take_b};
-  assign visit_beats = (e2_new_visit ? 11'd0 : acc_beats)
-                     + (e2_take_p ? {7'd0, beats_p} : 11'd0)
-                     + (e2_take_a ? {7'd0, beats_a} : 11'd0)
-                     + (e2_take_b ? {7'd0, beats_b} : 11'd0);
+  assign visit_max = (~e2_new_visit && acc_max > e2_in_max) ? acc_max : e2_in_max;
+  assign visit_blocks = (e2_new_visit ? 8'd0 : acc_blocks) + {6'd0, e2_in_blocks};
+  assign visit_beats = (e2_new_visit ? 11'd0 : acc_beats) + {5'd0, e2_in_beats};
 
   assign bound_sum = {1'b0, (e2_term == 3'd0) ? 16'd0 : bound} + {1'b0, visit_max};
   assign bound_next = bound_sum[16] ? 16'hffff : bound_sum[15:0];
@@ -1156,8 +1284,6 @@ module qe_fetch
   logic [1:0]  header_wr_en;
   logic [5:0]  header_wr_addr [2];
   header_entry_t header_wr_data [2];
-  logic [6:0]  look_pos_a;
-  logic [5:0]  look_pair_b;
   logic [5:0]  look_addr_a;
   logic [5:0]  look_addr_b;
   logic [5:0]  pass_addr;
@@ -1167,11 +1293,9 @@ module qe_fetch
   logic        pass_read_macro;
   logic        write_macro_a;
 
-  assign look_pos_a = look_pos[e0_term];
-  assign look_pair_b = pair_after(look_pos_a, half[5:0]);
-  assign look_addr_a = term_base[e0_term] + look_pos_a[6:1];
-  assign look_addr_b = term_base[e0_term] + look_pair_b;
-  assign look_macro_a = look_pos_a[0];
+  assign look_addr_a = cont ? look_addr_a_c : look_addr_a_n;
+  assign look_addr_b = cont ? look_addr_b_c : look_addr_b_n;
+  assign look_macro_a = cont ? look_pos_c[0] : look_pos_n[0];
   assign pass_addr = term_base[pass_term] + commit_pos[pass_term][6:1];
   assign pass_read_macro = commit_pos[pass_term][0];
   assign write_addr_a = term_base[beat_term] + write_pos_a[6:1];
@@ -1230,13 +1354,26 @@ module qe_fetch
     end
   end
 
+  // look-ahead steps, ready before the issue decision
+  logic [6:0] look_pos_one [TERMS];
+  logic [6:0] look_pos_two [TERMS];
+  logic [7:0] look_avail_base [TERMS];
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_look_step
+    assign look_pos_one[t] = slot_add(look_slot[t], 2'd1, {term_end[t], 1'b0}, share);
+    assign look_pos_two[t] = slot_add(look_slot[t], 2'd2, {term_end[t], 1'b0}, share);
+    assign look_avail_base[t] = look_avail[t]
+                              + ((header_beat && beat_term == 3'(t)) ? {6'd0, write_count} : 8'd0)
+                              - {7'd0, pass_read && pass_beyond && pass_term == 3'(t)};
+  end
+
   // per-term control state
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       for (int t = 0; t < TERMS; t++) begin
         allocated[t] <= '0;
         write_pos[t] <= '0;
-        look_pos[t] <= '0;
+        look_slot[t] <= {((query_start || core_rst) ? base_next[t] : term_base[t]), 1'b0};
         look_avail[t] <= '0;
         commit_pos[t] <= '0;
       end
@@ -1255,15 +1392,20 @@ module qe_fetch
         if (header_beat && beat_term == 3'(t)) begin
           write_pos[t] <= ring_add(write_pos[t], {6'd0, write_count}, share);
         end
-        if (e0_reads != 2'd0 && e0_term == 3'(t)) begin
-          look_pos[t] <= ring_add(look_pos[t], {6'd0, e0_reads}, share);
+        if (e0_reads == 2'd2 && e0_term == 3'(t)) begin
+          look_slot[t] <= look_pos_two[t];
+        end else if (e0_reads == 2'd1 && e0_term == 3'(t)) begin
+          look_slot[t] <= look_pos_one[t];
         end else if (pass_read && pass_beyond && pass_term == 3'(t)) begin
-          look_pos[t] <= ring_add(look_pos[t], 8'd1, share);
+          look_slot[t] <= look_pos_one[t];
         end
-        look_avail[t] <= look_avail[t]
-                       + ((header_beat && beat_term == 3'(t)) ? {6'd0, write_count} : 8'd0)
-                       - ((e0_term == 3'(t)) ? {6'd0, e0_reads} : 8'd0)
-                       - {7'd0, pass_read && pass_beyond && pass_term == 3'(t)};
+        if (e0_reads == 2'd2 && e0_term == 3'(t)) begin
+          look_avail[t] <= look_avail_base[t] - 8'd2;
+        end else if (e0_reads == 2'd1 && e0_term == 3'(t)) begin
+          look_avail[t] <= look_avail_base[t] - 8'd1;
+        end else begin
+          look_avail[t] <= look_avail_base[t];
+        end
         if (commit_skip && record_head.term == 3'(t)) begin
           commit_pos[t] <= ring_add(commit_pos[t], {1'b0, record_head.blocks}, share);
         end else if (pass_read && pass_term == 3'(t)) begin
@@ -1295,6 +1437,12 @@ module qe_fetch
     end
   end
 
+  // data address step, shared because a skip commit and a data read never meet
+  logic [BEAT_ADDR_W-1:0] data_step;
+
+  assign data_step = block_valid ? block_addr + {31'd0, block_burst}
+                                 : data_addr[record_head.term] + {24'd0, record_head.beats};
+
   // per-term data state
   always_ff @(posedge gclk) begin
     for (int t = 0; t < TERMS; t++) begin
@@ -1305,9 +1453,9 @@ module qe_fetch
         header_tail[t] <= list_blocks[1:0];
       end else begin
         if (commit_skip && record_head.term == 3'(t)) begin
-          data_addr[t] <= data_addr[t] + {24'd0, record_head.beats};
+          data_addr[t] <= data_step;
         end else if (ar_load && ar_data && block_desc.term == 3'(t)) begin
-          data_addr[t] <= data_addr[t] + {31'd0, block_burst};
+          data_addr[t] <= data_step;
         end
         if (ar_load && ar_header && refill_term == 3'(t)) begin
           header_addr[t] <= header_addr[t] + {30'd0, refill_len};
@@ -1330,7 +1478,7 @@ module qe_fetch
         carry_last[t] <= e1_b.window_last;
         carry_end[t] <= e1_b.list_end;
       end
-      if (e2_valid && e2_overread && e2_term == 3'(t)) begin
+      if (e1_valid && e1_overread && e1_term == 3'(t)) begin
         carry_beats[t] <= beats_b;
       end
     end
