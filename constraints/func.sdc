@@ -76,6 +76,14 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[0]}]
 set_input_delay {*}$register -max 1200 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 
+# In the flow's own runs scan_en is live for hold repair only. Its setup to
+# 20,000 scan-enable pins within 283 ps cannot be met, is not a functional path
+# (sign-off holds scan_en at 0 in func) and is timed in shift at 3 ns, so the
+# repair must not spend buffers on it.
+if {[info exists ::env(QE_SCAN_EN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # register port crossing
 # The handshake passes a request level and an acknowledge level through
 # two-flop synchronizers, and the request fields are stable for the whole

@@ -22,11 +22,12 @@ module qe_lane (
   // lane clock gate
   logic                     lane_clk;
   logic                     gate_enable;
+  logic                     entry_valid;
   logic [DIVIDE_STAGES-1:0] stage_valid;
   logic                     product_valid;
   logic                     busy;
 
-  assign busy = (|stage_valid) | product_valid | out_valid;
+  assign busy = entry_valid | (|stage_valid) | product_valid | out_valid;
   assign gate_enable = ((in_valid | busy) & ~hold) | core_rst | flush;
   assign idle = ~busy;
 
@@ -36,6 +37,31 @@ module qe_lane (
     .scan_en(scan_en),
     .gclk(lane_clk)
   );
+
+  // entry stage, divisor and its triple
+  // The posting is registered before the divider because the issue select of
+  // the unpacker and the divisor sums did not fit one cycle together.
+  logic [8:0]  entry_tf;
+  logic [16:0] entry_divisor;
+  logic [18:0] entry_divisor_triple;
+  logic [15:0] entry_weight;
+  logic [11:0] entry_doc;
+
+  always_ff @(posedge lane_clk) begin
+    if (core_rst | flush) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    entry_tf <= in_tf;
+    entry_divisor <= {in_tf, 8'h00} + {1'b0, in_k};
+    entry_divisor_triple <= {1'b0, in_tf, 9'h000} + {2'b00, in_tf, 8'h00} + {2'b00, in_k, 1'b0} + {3'b000, in_k};
+    entry_weight <= in_weight;
+    entry_doc <= in_doc;
+  end
 
   // divider, one radix-4 digit a stage
   for (genvar stage = 0; stage < DIVIDE_STAGES; stage++) begin : g_divide
@@ -58,12 +84,12 @@ module qe_lane (
     if (stage == 0) begin : g_first
       // a K of zero makes the starting remainder equal to the divisor, so every
       // digit is three and the quotient saturates at 65535 with no special case
-      assign valid_in = in_valid;
-      assign four_remainder = {in_tf, 10'h000};
-      assign divisor_in = {in_tf, 8'h00} + {1'b0, in_k};
-      assign divisor_triple_in = {1'b0, in_tf, 9'h000} + {2'b00, in_tf, 8'h00} + {2'b00, in_k, 1'b0} + {3'b000, in_k};
-      assign weight_in = in_weight;
-      assign doc_in = in_doc;
+      assign valid_in = entry_valid;
+      assign four_remainder = {entry_tf, 10'h000};
+      assign divisor_in = entry_divisor;
+      assign divisor_triple_in = entry_divisor_triple;
+      assign weight_in = entry_weight;
+      assign doc_in = entry_doc;
     end else begin : g_next
       assign valid_in = g_divide[stage-1].valid;
       assign four_remainder = {g_divide[stage-1].g_carry.remainder, 2'b00};

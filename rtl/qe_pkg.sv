@@ -17,7 +17,7 @@ package qe_pkg;
   localparam int WORDS = 128;
   localparam int SLOTS = 4;
   localparam int TOPK = 16;
-  localparam int LANE_LATENCY = 10;
+  localparam int LANE_LATENCY = 11;
 
   // block descriptor for the unpacker
   typedef struct packed {
