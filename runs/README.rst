@@ -29,3 +29,13 @@ count are blank where the run stopped before routing.
      -
      - 41,822
      - r01_place.rst
+   * - r02
+     - a016d4e, ``LANES = 4``
+     - detailed placement
+     - -512.2
+     - -473.0
+     - -15.1 (FF)
+     -
+     -
+     - 35,695
+     - r02_place.rst
