@@ -35,5 +35,58 @@ sim:
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
 
+# continuous integration
+# The steps run in order and stop at the first failure. CI reads the last
+# line, which counts the steps that passed and failed.
+CI_STEPS = ci-bench ci-mutants gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_SDC = constraints/func.sdc
+CI_LEGAL = $(FLOW_RESULTS)/ci_legal.odb
+
+.PHONY: ci-bench ci-mutants ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+
+ci:
+	@passed=0; failed=0; number=0; left="$(CI_STEPS)"; \
+	for step in $(CI_STEPS); do \
+	  number=$$((number + 1)); \
+	  left=$${left#*$$step}; \
+	  echo "step $$number of $(words $(CI_STEPS)): make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=1; \
+	    echo "make $$step failed$${left:+, not run:$$left}"; \
+	    break; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/ci-bench
+
+ci-mutants:
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/ci-mutants
+
+ci-checks:
+	CI_ODB=$(abspath $(CI_ODB)) CI_SDC=$(abspath $(CI_SDC)) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+ci-early:
+	signoff run $(CONFIG) --early $(CI_ODB) -j $(JOBS) --out build/signoff/ci-early
+
+# legal copy of the global placement
+$(CI_LEGAL): $(FLOW_RESULTS)/3_3_place_gp.odb flow/ci_legalize.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=ci_legalize
+
+ci-floorplan: $(CI_LEGAL)
+	openroad -python -exit -no_splash -no_init scripts/check_floorplan.py $(CI_LEGAL)
+
+ci-floorplan-selftest: $(CI_LEGAL)
+	bash tests/check_floorplan_selftest.sh $(CI_LEGAL)
+
+ci-checks-selftest:
+	bash tests/ci_checks_selftest.sh $(CI_ODB)
+
 clean:
 	rm -rf build/signoff build/sim

@@ -14,10 +14,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RTL = $(if $(QE_RTL),$(wildcard $(QE_RTL)/*.sv),$(wildcard rtl/*.sv))
 
-.PHONY: synth floorplan place clean-flow
+.PHONY: synth floorplan gp place clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place_summary.txt
 
 # synthesis
