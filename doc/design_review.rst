@@ -8,21 +8,26 @@ second review of the fixed plan followed. Every fault shown with a failing
 case is listed below with its fix and the test or run that covers it. Rows
 1 to 13 come from the first review, rows S1 to S3 from the second, and rows
 C1 and C2 record changes to the plan made while the specification was
-written, which were reviewed in the same way.
+written, which were reviewed in the same way. Rows F1 to F4 record findings
+made while the RTL was simulated, synthesized and placed.
 
-Testbench runs are named by their ``+test`` option. Flow and power items are
-marked planned. At the time of writing no covering item has been run, the
-testbench runs included.
+Testbench runs are named by their ``+test`` option and flow runs by their
+name in the run table. The status column is for the RTL at commit 3187e3d
+with four lanes. On it ``+test`` peak, load, idle, quarter, resets, abort,
+stream, limits, regs and random with seeds 1 and 2 pass, and ``+test=skip``
+fails only its 8-term rate check (row F3). Shift-mode timing, power by unit,
+the IR estimate and sign-off ``ir`` have not been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 28 8 25 18 16
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - 1
      - Fixed 16-entry header queues per term refill too slowly for 64 cycles
        of memory latency, so a one-term query skips a window in about 4.4
@@ -30,12 +35,15 @@ testbench runs included.
        and the skip unit waits for ever.
      - serious
      - The 128 header entries are shared among the terms and refilled ahead.
-       A staging register flags the last header of each window. A term that
-       overflows its share counts as 65535. Skip cost is max(1, ceil(b/2))
+       A staging register flags the last header of each window. Each term
+       gets S = 2 floor(64/T) entries, and a term with more than K = S - 4
+       blocks in one window counts as 65535. Skip cost is max(1, ceil(b/2))
        a term.
      - ``+test=skip`` (1, 2 and 8 terms, cycles per skipped window against
        the formula), ``+test=limits`` (2, 13, 16 and 32 blocks of a term in
        one window)
+     - ``+test=limits`` passes. ``+test=skip`` fails only its 8-term rate
+       check (F3).
    * - 2
      - The bus pipeline was reset with ``rst_n`` and held in the clear pass.
        The bus has no ready, so about 64 beats are lost after an engine
@@ -45,6 +53,7 @@ testbench runs included.
        two cycles after ``bus_in[544]``, within the minimum reset length.
      - ``+test=resets`` (bus traffic through ``rst_n``, every beat
        checked), four-state run (planned)
+     - ``+test=resets`` passes. No four-state run is recorded.
    * - 3
      - After an abort or an AXI error mid-window, partial sums and the old
        query's FIFO, queues and threshold remain, so the next query returns
@@ -55,6 +64,7 @@ testbench runs included.
      - ``+test=abort`` (abort, and an error on the first, a middle and the
        last beat of a data and a header burst, each followed by a checked
        query)
+     - Passes.
    * - 4
      - With the engine gate closed, a register write is acknowledged but the
        query registers see no clock edge, so a loaded query and its START
@@ -64,17 +74,19 @@ testbench runs included.
        free clock.
      - ``+test=regs`` (load and start from idle after reset and after an
        error)
+     - Passes.
    * - 5
      - The top-k takes one candidate a cycle, so with the list empty the
        first words hold the scan. A one-term window of docIDs 0 to 127 was
        estimated at about 189 cycles against 144.
      - serious
      - The warm-up cost and its bound are stated (at most 268 cycles for that
-       window). Throughput is measured after each query's first two
-       surviving windows. A faster filter (32 to 4 compaction) was left out
-       for its area.
-     - ``+test=load`` (FIGURE lines), ``+test=limits`` (a fresh query held
+       window at eight lanes, 284 at four). Throughput is measured after
+       each query's first two surviving windows. A faster filter (32 to 4
+       compaction) was left out for its area.
+     - ``+test=peak`` (FIGURE lines), ``+test=limits`` (a fresh query held
        to the bound)
+     - Both pass. M / N is 0.9986 in ``+test=peak``.
    * - 6
      - A synchronous reset cannot reach flops behind gates that are closed
        when ``rst_n`` falls (in a scan hold, or in idle after an error), so
@@ -84,6 +96,7 @@ testbench runs included.
        minimum reset length counts the gate latch and the reset stages.
      - ``+test=resets`` (minimum length in a scan hold and in idle after an
        error, from a random state), four-state run (planned)
+     - ``+test=resets`` passes. No four-state run is recorded.
    * - 7
      - With ``res_ready`` low mid-stream, software could start the next
        query, whose scan inserts into the list being sent. A query with no
@@ -94,6 +107,7 @@ testbench runs included.
        START. An empty result sends one beat with status 1.
      - ``+test=stream`` (``res_ready`` low with START and query writes, a
        query whose contributions all truncate to zero)
+     - Passes.
    * - 8
      - Sizing to the nearest 50,000 instances picked seven lanes, which
        dispatch a group over two cycles, the throughput of four lanes at
@@ -101,7 +115,8 @@ testbench runs included.
      - serious
      - ``LANES`` is 4 or 8. Port and hold buffers are counted at placement.
      - First synthesis cell count by unit, with the choice of ``LANES``
-       (planned)
+     - Ran in r01 (133,851 cells) and r02 (109,220 cells). ``LANES`` is 4
+       (F4).
    * - 9
      - At quarter rate the scan runs three cycles in four and keeps
        accumulate and top-k clocked, about 45% of full load by estimate
@@ -112,6 +127,7 @@ testbench runs included.
        words. Each unit has a power budget (37.6% by estimate).
      - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
        power by unit on the routed netlist (planned)
+     - The three runs pass. Power by unit has not been run.
    * - 10
      - With one source point a bump, the static drop scales to 4.4 to 5.1%
        against 2.4%, and the macros alone reach 2.3%.
@@ -121,12 +137,16 @@ testbench runs included.
        estimated on the floorplan grid before the outline is frozen.
      - ``+test=peak`` for activity, IR estimate on the floorplan grid
        (planned), sign-off ``ir`` at the peak workload (planned)
+     - ``+test=peak`` passes. The IR estimate and sign-off ``ir`` have not
+       been run.
    * - 11
      - The region heights were understated. The macro rows and the bus band
        take about half the core height.
      - minor
      - The specification derives each region's height and density.
-     - Floorplan check of region densities at placement (planned)
+     - Floorplan check of region densities at placement
+     - Placement ran in r01 and r02. The region densities have not been
+       checked.
    * - 12
      - The skip bound adds block maxima whatever weight and norm table is
        loaded, so a weight above the index's skips windows that hold
@@ -136,12 +156,14 @@ testbench runs included.
        and the interface states what a higher or lower maximum does.
      - ``+test=skip`` (maxima above the true ones, results unchanged), the
        interface (Block maximum)
+     - ``+test=skip`` fails only its 8-term rate check (F3).
    * - 13
      - ``scan_en`` was a constant in both modes, so its fanout and the
        change from shift to capture were timed in neither.
      - minor
      - ``scan_en`` is a timed input in ``shift``.
      - Sign-off timing in shift mode (planned)
+     - Not run.
    * - S1
      - ABORT is written while a result beat waits on ``res_ready``. The list
        is emptied, so the offered beat is withdrawn and no last flag
@@ -152,6 +174,7 @@ testbench runs included.
        offered beat is held until accepted. BUSY falls when the last-flag
        beat is accepted.
      - ``+test=abort``, ``+test=stream``
+     - Both pass.
    * - S2
      - The core performs START and raises its acknowledge. ``rst_n``,
        asserted alone 2 ns later, clears the acknowledge while the
@@ -162,6 +185,7 @@ testbench runs included.
        stale and acknowledged without being performed.
      - ``+test=resets`` (``rst_n`` in each cycle of a register transfer),
        ``+test=regs``
+     - Both pass.
    * - S3
      - Fetch commits windows 1 to 16 as survivors at threshold zero while
        window 0 is scored and never rechecks them, about 2,080 cycles in
@@ -170,6 +194,8 @@ testbench runs included.
      - One surviving window of look-ahead with a deterministic threshold
        (row C1), in place of a recheck at the unpacker.
      - ``+test=skip``, ``+test=load``
+     - ``+test=load`` passes. ``+test=skip`` fails only its 8-term rate check
+       (F3).
    * - C1
      - With the threshold taken whenever the top-k updates it, the skip
        decisions, counters and SRAM enable counts of a query depend on
@@ -180,6 +206,9 @@ testbench runs included.
        insertion of survivors 0 to m-1, and fetch waits for those.
      - ``+test=random`` seeds 1 and 2 (random latency, counters checked
        against the model), SRAM enable counts of the power runs (planned)
+     - Both seeds pass. The power runs, and with them the enable-count
+       comparison with the model, have not been run. The model still counts
+       one header read a header.
    * - C2
      - The plan's 128-cycle clear pass after every reset and abort holds
        the register port after reset and writes every bank word outside a
@@ -190,10 +219,58 @@ testbench runs included.
        clear pass exists.
      - ``+test=resets`` (access in the first cycle after reset),
        ``+test=abort``, ``+test=idle`` (no macro enabled)
+     - The three runs pass.
+   * - F1
+     - A bank's touched-word slot update, written as a variable
+       part-select, simulated wrongly after the mutation tool's Yosys round
+       trip, so a bank kept only slot 0 of each word.
+     - serious
+     - The update is written with constant slot ranges.
+     - Every bench run on the RTL as read back by Yosys
+     - Passes.
+   * - F2
+     - ``axi_arvalid``, ``axi_rready`` and ``res_valid`` were released one
+       ``clk`` edge before the distributed reset released the fetch unit.
+     - serious
+     - The ports are held at 0 through the reset distribution stage as well
+       as the synchronizer, until the third ``clk`` edge after ``rst_n``
+       rises.
+     - The reset check of every bench run
+     - Passes.
+   * - F3
+     - Eight terms with 0 to 4 blocks a term in each window skip 40 windows
+       in 632 cycles against 448 stated, 1.41 times, at about 60 cycles of
+       memory latency. The header store cannot keep enough headers in
+       flight for eight terms.
+     - serious
+     - None yet. The miss is stated with the throughput in the
+       specification.
+     - ``+test=skip`` (8-term rate check, limit 1.1 times the stated cost)
+     - Open, fails.
+   * - F4
+     - The first synthesis counted 133,851 cells with eight lanes (r01) and
+       109,220 with four (r02), 2.2 times the planned 50,000 instances. ASAP7
+       has no enable flops, its scan flops have only QN, the fetch unit keeps
+       state for each term and the unpacker needs wide shifters. Run r02
+       placed 122,721 instances, above the ceiling of 100,000.
+     - serious
+     - ``LANES`` is 4, the value nearer 50,000. The counts by unit are
+       recorded in the specification (Size).
+     - First synthesis cell count by unit (r01, r02), instance count at
+       placement
+     - Recorded. Above the ceiling in r02.
 
 The first review also recomputed these budgets by reading and found them met:
 the read-modify-write through a bank at about 840 ps of the 913 ps left after
 setup uncertainty, the bus band's 1,056 tracks in 18 um against 908 needed,
 the I/O budgets, and the conversion of 3% at 1.25 times peak power to 2.4%
-at the workload's own power. They remain estimates until the first placed
-run.
+at the workload's own power.
+
+Placement has since run in r01 and r02, with ideal clocks. In r02 the worst
+setup slack at SS was -512.2 ps, in the fetch unit, against a target of
+-47 ps. The lanes missed the target at -94 to -121 ps on the RTL before the
+lane entry stage of 3187e3d, which has not yet been placed. The accumulate
+unit's worst slack was +39.1 ps and the I/O paths' +60.5 ps. The flow sized
+the bus band at 15.66 um (58 rows), about 919 tracks, which leaves no room
+for the M4 tracks lost at the M5 straps (qe_engine specification, Bus band). The
+budgets remain estimates until the clock tree and routing have run.

@@ -208,12 +208,15 @@ rising edges counted from the rise of the reset pin.
      - ``rst_reg_n``
    * - ``axi_arvalid``, ``axi_rready``, ``res_valid``
      - 0 from the fall of ``rst_n`` through the third ``clk`` edge. The
-       engine takes part in a transfer from the fourth edge on.
+       engine takes part in a transfer from the fourth edge on. The ports
+       are held at 0 until the distributed reset has released every unit.
      - no effect
    * - ``reg_req`` to ``reg_ack``
      - A transfer open while ``rst_n`` is low, or captured at or before the
        second ``clk_reg`` edge, completes without effect (stale). One
-       captured at the third edge or later is performed.
+       captured at the third edge or later is performed, so software waits
+       three ``clk_reg`` cycles after ``rst_n`` rises before its first
+       transfer.
      - ``reg_ack`` is 0 from the fall of ``rst_reg_n`` through the third
        ``clk_reg`` edge. A request sampled from the fourth edge on is taken
        once the core's acknowledge is seen low. A ``reg_req`` held high
@@ -260,10 +263,10 @@ The ``clk_reg`` side carries a synchronized copy of ``rst_n``, asserted at
 once when ``rst_n`` falls and released at the second ``clk_reg`` edge after it
 rises. A request is marked stale when that copy is asserted at any ``clk_reg``
 edge from the one that captures the request until the transfer completes. The
-core acknowledges a stale request without performing it, so a write is dropped
-and a read returns 0, and the transfer completes with ``reg_ack`` at the port.
-Every core register is reset by ``rst_n``, so software reloads the query after
-a core reset.
+core acknowledges a stale request without performing it, so a write or a
+START is dropped and a read returns 0, and the transfer completes with
+``reg_ack`` at the port. Every core register is reset by ``rst_n``, so
+software reloads the query after a core reset.
 
 Register map
 ============
@@ -359,6 +362,9 @@ Register rules
   refused, has no effect and sets REFUSED.
 * ABORT while busy ends the query as aborted (see `Result stream`_). ABORT
   while not busy has no effect and does not set REFUSED.
+* When START and ABORT are written together while busy, the abort is
+  performed and START is refused, which sets REFUSED. When not busy, START
+  is performed and ABORT is ignored.
 * Reads have no side effects and are allowed at any time.
 * Writing 1 to STATUS bit 2 clears REFUSED, also while busy.
 * The query registers and CONTROL are clocked through their own write gates,

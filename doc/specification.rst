@@ -7,7 +7,7 @@ a query of one to eight terms. Software loads the query over the register port
 and starts it. The engine then walks the index in windows of 4,096 documents,
 in ascending window order. A window whose summed block-max bound cannot beat
 the current top-k threshold is skipped. The blocks of every other window are
-read over AXI4, unpacked and scored eight postings a cycle, and the scores are
+read over AXI4, unpacked and scored in four lanes, and the scores are
 accumulated per document in eight SRAM banks. At the end of the window the
 banks are scanned into a 16-entry top-k list. When every window has been
 visited, the list leaves on a 64-bit valid/ready result stream.
@@ -31,7 +31,7 @@ Names
    * - Top module and level
      - ``qe_engine``, flat
    * - Lane count
-     - parameter ``LANES`` of ``qe_engine``, 8 (4 is the only other
+     - parameter ``LANES`` of ``qe_engine``, 4 (8 is the only other
        supported value)
    * - Query size
      - 1 to 8 terms, 16 norm codes a term
@@ -63,7 +63,8 @@ synchronizers are used only through their wrappers.
    * - ``qe_engine``
      - Top level. Holds the reset synchronizers and their distribution
        stages, the engine clock gate, and the masking of ``axi_arvalid``,
-       ``axi_rready`` and ``res_valid`` during a core reset.
+       ``axi_rready`` and ``res_valid`` during a core reset and its
+       distribution stage.
    * - ``qe_regs``
      - Register port. The ``clk_reg`` side captures a request and runs the
        four-phase handshake, including the stale mark. The core side decodes
@@ -86,8 +87,8 @@ synchronizers are used only through their wrappers.
        sum, splits groups with bank conflicts and selects each posting's
        K and weight.
    * - ``qe_lane``
-     - One BM25 lane (``LANES`` copies). A pipelined divider and multiplier
-       compute one contribution a cycle.
+     - One BM25 lane (``LANES`` copies). An entry stage, a pipelined divider
+       and a multiplier compute one contribution a cycle.
    * - ``qe_accum``
      - Scatter crossbar (``qe_scatter``), the eight accumulator banks
        (``qe_bank``) with their touched-word maps and forwarding, the
@@ -120,7 +121,8 @@ Fetch and skip
 Block headers are read four to a beat and written two a cycle into the header
 macros. Header i of a term goes to macro i mod 2, so a term's next two headers
 are read in one cycle. The 128 header entries are shared among the T terms of
-the query, and each term refills its share as entries are consumed. A staging
+the query. Each term gets S = 2 floor(64/T) entries, half in each macro, and
+refills its share as entries are consumed. A staging
 register per term holds the newest header until the term's next header
 arrives, so every header is written with a flag that marks the last header of
 its window.
@@ -146,6 +148,12 @@ is dispatched in one cycle. A group with at most m postings in one bank is
 dispatched over m cycles. With four lanes a group takes at least two cycles.
 
 Each lane computes a posting's contribution as given in `Lane arithmetic`_.
+An entry stage registers the posting and the two divisor sums, an 8-stage
+radix-4 divider forms q, and a two-stage multiplier forms the contribution.
+A posting therefore reaches the scatter crossbar ``LANE_LATENCY`` = 11
+cycles after the unpacker dispatches it. With four lanes the entry stage
+gives the unpacker's dispatch select (posting j or j + 4) a cycle of its
+own, ahead of the divider.
 
 Accumulate
 ----------
@@ -405,10 +413,11 @@ The bound of a window is::
     bound = min(65535, sum over the terms of the largest block maximum
                        of the term's blocks in the window)
 
-A term with no block in the window adds 0. A term with more blocks in one
-window than its share of the header macros holds counts as 65535, because the
-flag that closes its window cannot arrive while its share is full. The share
-is floor(128/T) entries:
+A term with no block in the window adds 0. A term whose blocks in one window
+exceed K = S - 4 counts as 65535 (saturated), because the flag that closes
+its window cannot arrive while its share is full. S is the term's share of
+the header entries (`Fetch and skip`_), and K leaves one header beat of the
+share free:
 
 .. list-table::
    :header-rows: 1
@@ -422,15 +431,24 @@ is floor(128/T) entries:
      - 6
      - 7
      - 8
-   * - Entries a term
+   * - Entries a term, S
      - 128
      - 64
      - 42
      - 32
-     - 25
-     - 21
+     - 24
+     - 20
      - 18
      - 16
+   * - Saturation limit, K
+     - 124
+     - 60
+     - 38
+     - 28
+     - 20
+     - 16
+     - 14
+     - 12
 
 A window is skipped when bound <= threshold_used and scored otherwise.
 
@@ -469,7 +487,15 @@ At eight lanes and at most 24 packed bits a posting, a group needs at most
 192 bits, so the FIFO's 256 bits a cycle keep the lanes supplied.
 
 For example, one term of 128 postings at docIDs 0 to 127 has 16 groups, each
-spread over eight banks, and its window takes 16 + 128 = 144 cycles.
+spread over eight banks, and its window takes 16 + 128 = 144 cycles at eight
+lanes and 32 + 128 = 160 cycles at four.
+
+The skip cost is not met by eight-term queries with several blocks a term in
+a window. With 0 to 4 blocks a term in each window and about 60 cycles of
+memory latency, skipped windows take 1.41 times the stated cost, because the
+header store cannot keep enough headers in flight for eight terms. This is a
+known miss, and ``+test=skip`` fails on it (see `Measured figures`_). One and
+two terms meet the formula.
 
 Scan warm-up
 ------------
@@ -496,19 +522,53 @@ with k_w the scores of word w above the threshold at the start of the scan.
   every document then beats the list.
 * One-term window of docIDs 0 to 127 in a fresh query. The 128 documents lie
   in words 0 to 3, 32 to a word. The scan takes at most 128 + 128 - 4 = 252
-  cycles and the window at most 16 + 252 = 268 cycles, against 144 once the
-  threshold has risen. For scores in no particular order the window was
-  estimated by reading at about 189 cycles. No run has measured it yet.
+  cycles and the window at most 16 + 252 = 268 cycles at eight lanes and
+  32 + 252 = 284 at four, against 144 and 160 once the threshold has risen.
+  For scores in no particular order the eight-lane window was estimated by
+  reading at about 189 cycles, which no run has measured.
 
-Measured figure
----------------
+Measured figures
+----------------
 
-The sustained workload of the testbench (``+test=load``) prints ``FIGURE
-cycles N`` for its measured windows and ``FIGURE stated_cycles M`` for the
-same windows by the formulas above. The measured windows follow each query's
-first two surviving windows, so the warm-up is excluded. The goal holds
-M / N at 0.95 or above, which leaves 5% for fill and drain at window
-boundaries.
+The peak workload of the testbench (``+test=peak``, 64 cycles of memory
+latency) prints ``FIGURE cycles N`` for its measured windows and ``FIGURE
+stated_cycles M`` for the same windows by the formulas above. The measured
+windows follow each query's first two surviving windows, so the warm-up is
+excluded. The goal holds M / N at 0.95 or above, which leaves 5% for fill and
+drain at window boundaries. Two such costs are known. A surviving window
+costs one cycle more in the accumulate unit, because the scan starts in the
+cycle after the last update is written, and the unpacker ends each window
+one cycle late.
+
+In ``+test=peak`` the measured windows took 19,612 cycles against 19,584
+stated, so M / N is 0.9986.
+
+``+test=skip`` measures the cycles taken by a number of extra skipped windows
+at about 60 cycles of memory latency. It fails when they exceed 1.1 times the
+stated cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``+test=skip`` case
+     - Measured (cycles)
+     - Stated (cycles)
+     - Measured / stated
+   * - 1 term, 300 skipped windows
+     - 305
+     - 303
+     - 1.01
+   * - 2 terms, 120 skipped windows
+     - 289
+     - 322
+     - 0.90
+   * - 8 terms, 40 skipped windows, 0 to 4 blocks a term in each
+     - 632
+     - 448
+     - 1.41, fails
+
+The runs were made on the RTL at commit 3187e3d with four lanes.
 
 SRAM enables
 ============
@@ -530,11 +590,16 @@ completed query the enable counts are fixed by the index and the query:
    * - FIFO (4 of 128x64)
      - Each macro is written once and read once for each data beat.
    * - Header (2 of 64x64)
-     - Macro i mod 2 is written once and read once for each block header i
-       of each term.
+     - Macro i mod 2 is written once for each block header i of each term.
+       It is read once while the header's window is evaluated, except for
+       the headers of a saturated term beyond the first K in that window,
+       and read once more when the window survives, to build the block
+       descriptors.
 
 In idle no macro is enabled. The power workloads compare these counts, taken
-from the model, with the enable cycles counted on the netlist.
+from the model, with the enable cycles counted on the netlist. The model
+still counts one header read for each header, as first planned, so the
+header counts of the two do not yet agree.
 
 Clocks
 ======
@@ -730,8 +795,9 @@ Budget by unit
 --------------
 
 The budget below is an estimate, to be replaced by the measured figures of
-the routed netlist. It rests on the flop and cell counts of `Size`_ and on
-these assumptions at TT, 0.7 V and 1.06 GHz:
+the routed netlist. It was made for eight lanes from the flop and cell
+estimates of `Size`_, before the RTL, and has not been redone for the
+synthesized counts. It rests on these assumptions at TT, 0.7 V and 1.06 GHz:
 
 * 1.5 fJ a flop for each cycle in which its clock runs (clock pin of
   ``SDFHx1`` from the library, its pin capacitance and a share of leaf
@@ -832,52 +898,106 @@ idle. The quarter-rate margin is small. Each 0.01 of lane clock duty at
 quarter rate is worth 0.6 points of the ratio, and touched-word maps clocked
 every cycle would add 1.6 mW and raise the ratio to about 41%. The maps are
 therefore gated in groups of 16 words, each clocked only in a cycle that sets
-or clears one of its bits. The size table does not yet count the 1,024 map
-flops.
+or clears one of its bits. The estimate in the size table did not count the
+1,024 map flops, and the synthesized count includes them.
 
 Size
 ====
 
+The table gives the synthesized count of run r02 (``LANES`` = 4) by unit
+beside the estimate made before the RTL was written. The estimate was made
+for eight lanes, and its lane row is halved here.
+
 .. list-table::
    :header-rows: 1
+   :widths: 34 22 11 11 11 11
 
    * - Unit
+     - Module
+     - Cells, r02
+     - Flops, r02
      - Cells (estimate)
      - Flops (estimate)
-   * - Lanes, 8
-     - 24,000
-     - 7,700
+   * - Lanes, 4
+     - ``g_lane[0..3].u_lane``
+     - 25,024
+     - 3,000
+     - 12,000
+     - 3,850
    * - Unpacker
+     - ``u_unpack``
+     - 18,002
+     - 2,185
      - 7,000
      - 1,500
    * - Query registers and register port
+     - ``u_regs``
+     - 9,605
+     - 2,628
      - 6,800
      - 3,000
-   * - Accumulate (scatter, banks' logic)
+   * - Accumulate, with the touched-word maps
+     - ``u_accum``
+     - 13,843
+     - 2,276
      - 6,000
      - 1,200
    * - Top-k
+     - ``u_topk``
+     - 8,900
+     - 1,401
      - 4,000
      - 900
    * - Header, skip and fetch
+     - ``u_fetch``
+     - 30,242
+     - 4,686
      - 3,500
      - 1,200
    * - Bus pipeline
+     - ``u_bus_pipe``
+     - 2,183
+     - 1,090
      - 1,200
      - 1,090
-   * - FIFO control, clock gates, resets
+   * - FIFO control, query control, clock gates, resets
+     - ``u_fifo``, ``u_control``, top level
+     - 1,407
+     - 399
      - 1,000
      - 300
+   * - Macros, counted as flops by the report
+     -
+     - 14
+     - 14
+     -
+     -
    * - Total
-     - about 53,500
-     - about 16,900
+     -
+     - 109,220
+     - 17,679
+     - about 41,500
+     - about 13,050
 
-The first synthesis counts the cells of each unit. ``LANES`` is then set to
-8 or 4, whichever brings the block nearer 50,000 instances. No other value is
-useful, because a group of eight takes 8/LANES cycles, so six or seven lanes
-cost area and give the throughput of four. The flow adds about 1,600 port
-buffers (one a port bit, 1,579 bits) and several thousand hold buffers at the
-macro inputs, which are counted at placement. The ceiling is 100,000
+The synthesized count is 2.2 times the 50,000 instances aimed at, and 2.6
+times the estimate at four lanes. The estimate missed four things:
+
+* ASAP7 has no flop with an enable, so every enabled flop takes a
+  multiplexer in front of it.
+* The scan flops have only a QN output, so most flops need an inverter.
+* The fetch unit keeps its state for each of the eight terms (share
+  positions, header addresses, refill counts and staging registers).
+* The unpacker's field extraction needs wide shifters over its 512-bit
+  window.
+
+The first synthesis (run r01, ``LANES`` = 8) counted 133,851 cells and 20,572
+flops, and four lanes (run r02) 109,220 cells and 17,679 flops. ``LANES`` is
+4 because four lanes come nearer 50,000. No other value is useful, because a
+group of eight takes 8/LANES cycles, so six or seven lanes cost area and give
+the throughput of four. The flow adds about 1,600 port buffers (one a port
+bit, 1,579 bits) and hold buffers at the macro inputs. Run r02 reached
+122,721 instances at placement, 116,119 of them standard cells, before the
+clock tree and hold repair. Both figures are above the ceiling of 100,000
 instances.
 
 Floorplan
@@ -888,7 +1008,9 @@ Core outline
 
 The core is a rectangle 1.2 times as tall as wide, at 52% utilization at the
 floorplan stage, taking standard cells with scan flops and macros over the
-core area. The macros are:
+core area. The flow computes it from the synthesized netlist. Synthesis
+buffers are left out, since the floorplan removes them, and every plain flop
+is counted at the area of its scan twin. The macros are:
 
 .. list-table::
    :header-rows: 1
@@ -914,16 +1036,23 @@ core area. The macros are:
      - 14
      - 3,839.0
 
-With the size estimate of 9,300 um2 of cells, the core area is
-(9,300 + 3,839) / 0.52 = 25,267 um2, so the width is
-sqrt(25,267 / 1.2) = 145.1 um and the height 174.1 um. On the placement grid
-(0.054 um sites, 0.27 um rows) this is 2,687 sites by 645 rows, 145.10 um by
-174.15 um, at 52.0%. The outline is recomputed from the synthesized area of
-the first synthesis and frozen at RTL freeze. Every figure below scales with
+In run r02 the cells took 13,404.8 um2, the growth to scan flops 1,287.3 um2
+and the macros 3,838.9 um2. The core area is then 18,531.0 / 0.52 =
+35,637 um2, so the width is sqrt(35,637 / 1.2) = 172.33 um and the height
+206.80 um. On the placement grid (0.054 um sites, 0.27 um rows) this rounds
+up to 3,192 sites by 767 rows, 172.368 um by 207.090 um, at 51.9%. The die
+adds a margin of 2.16 um (eight rows) on each side and measures 176.688 um by
+211.410 um. The outline follows the netlist until RTL freeze and is frozen
+only then. That point has not been reached. Every figure below scales with
 it.
 
 Regions
 -------
+
+The region heights and densities below were derived from the eight-lane
+size estimate before synthesis and have not been redone for the r02
+outline. In r02 the flow sized the bus band at 15.66 um and the south band
+at 12.69 um, and kept a macro halo of 1.08 um.
 
 The macros keep a 2 um halo, as the kit's macro rows do. Each macro row is
 three or four back-to-back pairs whose pin edges face a shared channel 12 um
@@ -1024,11 +1153,14 @@ band. The tracks come from the kit's technology LEF and track definitions:
      -
      - 58.7
 
-545 wires at 60% need 908 tracks, so the band must be at least
-908 / 58.7 = 15.5 um (58 rows). It is 67 rows, 18.09 um, which gives 1,062
-tracks and 51% use. The spare covers the M4 tracks that the rails' M2 to M5
-via stacks block where M5 straps cross the band, about one track a row. With
-those lost, about 995 tracks remain, 55% use.
+The flow derives the band height from the track grids, not counting the M2
+track under each rail. The 545 bus bits over 0.6 x 58.7 tracks a um need
+15.47 um, which rounds up to 58 rows, 15.66 um. The band as built in r02
+holds about 919 tracks at 59% use. The derivation leaves out the M4 tracks
+that the rails' M2 to M5 via stacks block where M5 straps cross the band,
+estimated at about one track a row. With those lost, about 861 tracks
+remain, 63% use by estimate, which is above the 60% aimed at. Routing has
+not yet been run to show whether the band needs more rows.
 
 The bus pins lie on M4 and M6 over 40 um of the west and east edges, centred
 on the band. On every second track, 40 um holds 729 pins, against the 545
@@ -1056,15 +1188,17 @@ um2, about 8.9 uW/um2, against about 1.7 uW/um2 for the cells over the free
 rows, so the grid over the two macro rows is the densest.
 
 Each rail is fed from bumps on a 50 um square pitch, the two rails offset by
-25 um. A core of 145 um by 174 um lies under 2 or 3 bump columns and 3 or 4
-bump rows of each rail, depending on where the chip's bump grid falls, so 6 to
-12 bumps a rail. At 6 bumps each carries about 15.5 mA, so the path from a
-bump to the farthest cell it feeds may have no more than about 1.1 ohm. A bump
+25 um. A core of 172 um by 207 um lies under 3 or 4 bump columns and 4 or 5
+bump rows of each rail, depending on where the chip's bump grid falls. The
+r02 floorplan has 16 bumps on VDD and 12 on VSS. At 12 bumps each carries
+about 7.8 mA, so the path from a bump to the farthest cell it feeds may have
+no more than about 2.2 ohm (estimate). A bump
 is taken as a 16 um square pad until its size is given, and is given to
 sign-off as source points at every M9 strap crossing under the pad. With one
-point a bump the drop was estimated by reading at 4.4 to 5.1%, so each rail's
-M8 and M9 straps are laid in groups of four straps 2 um wide at a 4 um pitch
-(M8 allows 2 um at most), one group under every bump row and column of the
-rail. A group spans 14 um, so every pad covers 16 crossings, and the groups of
-the two rails lie 25 um apart. The drop is estimated on this grid at the
-floorplan stage, with the estimated power, before the outline is frozen.
+point a bump the drop was estimated by reading at 4.4 to 5.1%, so each rail
+has two M8 and two M9 straps, 1.6 um wide and 8 um apart, under every bump
+row and column of the rail. Every pad then covers four crossings, which in
+r02 gave 64 source points on VDD and 48 on VSS, and the straps of the two
+rails lie 25 um apart. The drop is estimated on this grid at the
+floorplan stage, with the estimated power, before the outline is frozen. No
+run has made that estimate yet.
