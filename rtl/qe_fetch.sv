@@ -85,18 +85,27 @@ module qe_fetch
     logic       first;
   } record_t;
 
+  // Block lengths come from a constant table rather than a multiplier, because the count
+  // sits right behind the macro outputs. The index is {groups_m1, delta_width_m1, tf_width_m1}.
+  function automatic logic [8191:0] beat_table();
+    logic [8:0] product;
+    logic [3:0] beats;
+    beat_table = '0;
+    for (int index = 0; index < 2048; index++) begin
+      product = 9'((index / 128 + 1) * (index / 8 % 16 + index % 8 + 6));
+      beats = product[8:5] + {3'd0, product[4:0] != 5'd0};
+      beat_table = {beats, beat_table[8191:4]};
+    end
+  endfunction
+
+  localparam logic [8191:0] BEAT_TABLE = beat_table();
+
   function automatic logic [3:0] block_beats(
     input logic [3:0] groups_m1,
     input logic [3:0] delta_width_m1,
     input logic [2:0] tf_width_m1
   );
-    logic [8:0] groups;
-    logic [8:0] width;
-    logic [8:0] product;
-    groups = {5'd0, groups_m1} + 9'd1;
-    width = {5'd0, delta_width_m1} + {6'd0, tf_width_m1} + 9'd6;
-    product = groups * width;
-    block_beats = product[8:5] + {3'd0, product[4:0] != 5'd0};
+    block_beats = BEAT_TABLE[4*{groups_m1, delta_width_m1, tf_width_m1} +: 4];
   endfunction
 
   function automatic logic [6:0] ring_add(
@@ -270,7 +279,15 @@ module qe_fetch
   logic                   ar_header;
   logic [BEAT_ADDR_W-1:0] ar_next_addr;
   logic [3:0]             ar_next_len;
-  logic [7:0]             route_push_data;
+  logic [7:0]             route_next;
+
+  // request register ahead of the read address channel
+  logic                   request_valid;
+  logic [BEAT_ADDR_W-1:0] request_addr;
+  logic [3:0]             request_len;
+  logic [7:0]             request_route;
+  logic                   request_take;
+  logic                   request_load;
   logic [7:0]             route_head;
   logic                   route_valid;
   logic                   route_full;
@@ -279,11 +296,21 @@ module qe_fetch
 
   // header refill candidate, issued as soon as one beat of the share is free
   logic [2:0]  refill_term;
+  logic [2:0]  refill_term_next;
   logic [7:0]  refill_free;
   logic [7:0]  refill_room;
   logic [4:0]  refill_len;
   logic        refill_ok;
   logic [30:0] refill_left;
+  logic [BEAT_ADDR_W-1:0] refill_addr;
+  logic [1:0]  refill_tail;
+  logic        refill_known;
+  logic        refill_repeat;
+  logic [7:0]  allocated_base [TERMS];
+  logic [7:0]  refill_low;
+  logic [5:0]  refill_left_low;
+  logic [BEAT_ADDR_W-1:0] refill_addr_next;
+  logic [30:0] refill_left_next;
 
   // block stage
   logic                   block_valid;
@@ -293,11 +320,35 @@ module qe_fetch
   logic [BEAT_ADDR_W-1:0] block_addr;
   logic [7:0]             block_room;
   logic [3:0]             block_burst;
+  logic [3:0]             block_first;
+  logic [7:0]             block_room_next;
+  logic [8:0]             data_pending;
   logic                   data_request;
 
-  assign refill_left = header_beats_left[refill_term];
-  assign refill_free = share - allocated[refill_term];
-  assign refill_room = 8'd128 - {1'b0, header_addr[refill_term][6:0]};
+  // The refill term turns every cycle, so its header address, count and free share are
+  // picked a cycle ahead. A term whose list header lands in that cycle waits one turn
+  // (refill_known), and a single term skips the cycle after its own refill (refill_repeat),
+  // because the picked copies would be stale.
+  assign refill_term_next = (clear || refill_term == terms_m1) ? 3'd0 : refill_term + 3'd1;
+
+  always_ff @(posedge gclk) begin
+    refill_addr <= header_addr[refill_term_next];
+    refill_left <= header_beats_left[refill_term_next];
+    refill_tail <= header_tail[refill_term_next];
+    refill_free <= share - allocated_base[refill_term_next];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      refill_known <= 1'b0;
+      refill_repeat <= 1'b0;
+    end else begin
+      refill_known <= list_known[refill_term_next];
+      refill_repeat <= single_term & request_load & ar_header;
+    end
+  end
+
+  assign refill_room = 8'd128 - {1'b0, refill_addr[6:0]};
 
   always_comb begin
     refill_len = 5'd16;
@@ -312,34 +363,66 @@ module qe_fetch
     end
   end
 
-  assign refill_ok = term_mask[refill_term] & list_known[refill_term] & (refill_left != 31'd0)
-                   & (refill_free >= 8'd4);
+  assign refill_ok = term_mask[refill_term] & list_known[refill_term] & refill_known & ~refill_repeat
+                   & (refill_left != 31'd0) & (refill_free >= 8'd4);
 
+  // Only the first burst of a block can end at a 128-beat boundary, after which the whole
+  // remainder fits. The room is therefore taken once per block and then set to 128.
   assign block_addr = data_addr[block_desc.term];
-  assign block_room = 8'd128 - {1'b0, block_addr[6:0]};
   assign block_burst = ({4'd0, block_left} > block_room) ? block_room[3:0] : block_left;
+  assign data_pending = {1'b0, data_outstanding} + {5'd0, block_burst};
   assign data_request = block_valid & (block_left != 4'd0)
-                      & ({1'b0, fifo_level} + {1'b0, data_outstanding} + {5'd0, block_burst} <= 9'd128);
+                      & ({1'b0, fifo_level} + data_pending <= 9'd128);
 
+  // A request is chosen into the request register and reaches the read address channel
+  // a cycle later. All unit state moves when the request is chosen.
   assign ar_free = ~ar_valid | axi_arready;
+  assign ar_load = request_valid & ar_free & ~halt & ~route_full;
+  assign request_take = ~request_valid | ar_load;
+
   assign ar_list = list_pending;
   assign ar_data = ~ar_list & data_request;
   assign ar_header = ~ar_list & ~data_request & refill_ok;
-  assign ar_load = ar_free & ~halt & ~clear & ~route_full & (ar_list | ar_data | ar_header);
+  assign request_load = request_take & ~halt & ~clear & (ar_list | ar_data | ar_header);
+
+  // a burst never passes a 128-beat boundary, so only the low bits see the burst length
+  assign refill_low = {1'b0, refill_addr[6:0]} + {3'd0, refill_len};
+  assign refill_left_low = {1'b0, refill_left[4:0]} - {1'b0, refill_len};
+  assign refill_addr_next[6:0] = refill_low[6:0];
+  assign refill_addr_next[BEAT_ADDR_W-1:7] = refill_low[7] ? refill_addr[BEAT_ADDR_W-1:7] + 28'd1
+                                                           : refill_addr[BEAT_ADDR_W-1:7];
+  assign refill_left_next[4:0] = refill_left_low[4:0];
+  assign refill_left_next[30:5] = refill_left_low[5] ? refill_left[30:5] - 26'd1 : refill_left[30:5];
 
   always_comb begin
     if (ar_list) begin
       ar_next_addr = list_addr[ADDR_W*list_term + 5 +: BEAT_ADDR_W];
       ar_next_len = 4'd0;
-      route_push_data = {ROUTE_LIST, list_term, 3'd0};
+      route_next = {ROUTE_LIST, list_term, 3'd0};
     end else if (ar_data) begin
       ar_next_addr = block_addr;
       ar_next_len = block_burst - 4'd1;
-      route_push_data = {ROUTE_DATA, block_desc.term, 3'd0};
+      route_next = {ROUTE_DATA, block_desc.term, 3'd0};
     end else begin
-      ar_next_addr = header_addr[refill_term];
+      ar_next_addr = refill_addr;
       ar_next_len = refill_len[3:0] - 4'd1;
-      route_push_data = {ROUTE_HEADER, refill_term, refill_left == {26'd0, refill_len}, header_tail[refill_term]};
+      route_next = {ROUTE_HEADER, refill_term, refill_left == {26'd0, refill_len}, refill_tail};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear || halt) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_load | (request_valid & ~ar_load);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (request_load) begin
+      request_addr <= ar_next_addr;
+      request_len <= ar_next_len;
+      request_route <= route_next;
     end
   end
 
@@ -353,8 +436,8 @@ module qe_fetch
 
   always_ff @(posedge gclk) begin
     if (ar_load) begin
-      ar_addr <= ar_next_addr;
-      ar_len <= ar_next_len;
+      ar_addr <= request_addr;
+      ar_len <= request_len;
     end
   end
 
@@ -372,11 +455,11 @@ module qe_fetch
       list_term <= '0;
       refill_term <= '0;
     end else begin
-      if (ar_load && ar_list) begin
+      if (request_load && ar_list) begin
         list_term <= list_term + 3'd1;
         list_pending <= list_term != terms_m1;
       end
-      refill_term <= (refill_term == terms_m1) ? 3'd0 : refill_term + 3'd1;
+      refill_term <= refill_term_next;
     end
   end
 
@@ -389,7 +472,7 @@ module qe_fetch
     .core_rst(core_rst),
     .clear(clear),
     .push(ar_load),
-    .push_data(route_push_data),
+    .push_data(request_route),
     .pop(route_pop),
     .valid(route_valid),
     .head(route_head),
@@ -418,6 +501,8 @@ module qe_fetch
   logic [1:0]   beat_phase;
   logic         beat_drop;
   logic         beat_finish;
+  logic [BEAT_ADDR_W-1:0] list_base;
+  logic [BEAT_ADDR_W-1:0] list_header;
 
   assign accept = axi_rvalid & rready;
   assign route_pop = accept & axi_rlast;
@@ -469,6 +554,8 @@ module qe_fetch
       beat_items <= accept_items;
       beat_last_phase <= accept_last_phase;
       beat_drop <= halt | (axi_rresp != 2'd0);
+      list_base <= list_addr[ADDR_W*route_head[5:3] + 5 +: BEAT_ADDR_W];
+      list_header <= list_addr[ADDR_W*route_head[5:3] + 5 +: BEAT_ADDR_W] + 35'd1;
     end
   end
 
@@ -487,12 +574,10 @@ module qe_fetch
   logic        list_seen;
   logic [31:0] list_blocks;
   logic [26:0] list_offset;
-  logic [BEAT_ADDR_W-1:0] list_base;
 
   assign list_seen = beat_valid & (beat_kind == ROUTE_LIST) & ~beat_drop;
   assign list_blocks = beat_data[31:0];
   assign list_offset = beat_data[63:37];
-  assign list_base = list_addr[ADDR_W*beat_term + 5 +: BEAT_ADDR_W];
 
   // header writes, two a cycle in header order
   logic                 header_beat;
@@ -648,6 +733,7 @@ module qe_fetch
   logic [19:0]   cand;
   logic [2:0]    windows_open;
   logic [4:0]    record_total;
+  logic [2:0]    windows_left;
 
   logic          hold_valid;
   logic [2:0]    hold_term;
@@ -657,16 +743,22 @@ module qe_fetch
 
   logic          cont;
   logic [2:0]    e0_term;
-  logic [7:0]    e0_count;
+  logic [1:0]    reads_c;
+  logic [1:0]    reads_n;
+  logic [7:0]    count_one_c;
+  logic [7:0]    count_two_c;
+  logic [1:0]    count_n;
+  logic          read_n;
+  logic          ready_read_n;
   logic          window_start;
   logic [20:0]   cand_next;
   logic          carry_fresh;
   logic          p_valid;
+  logic          p_ready;
   logic          p_last;
   logic [15:0]   p_max;
   logic [19:0]   p_next;
   logic          p_end;
-  logic          pair_ok;
   logic [1:0]    e0_kind;
   logic          e0_issue;
   logic          e0_read;
@@ -728,7 +820,7 @@ module qe_fetch
     if (single_term) begin
       member_n = ~cand_next[20];
     end else if (start_n) begin
-      member_n = head_is_lowest & e1_above & ~cand_next[20];
+      member_n = head_is_lowest & e1_above & ~lowest[20];
     end else begin
       member_n = cand_member;
     end
@@ -736,17 +828,19 @@ module qe_fetch
 
   // one term reads its own over-read header in the next cycle
   assign carry_fresh = e1_valid & e1_overread & (e1_term == visit_term);
-  assign p_valid = ~cont & (carry_fresh | carry_valid[visit_term]);
+  // the next-term branch is only taken without a continuing visit, so it uses p_ready
+  assign p_ready = carry_fresh | carry_valid[visit_term];
+  assign p_valid = ~cont & p_ready;
   assign p_last = carry_fresh ? b_last : carry_last[visit_term];
   assign p_max = carry_fresh ? e1_b.cost.block_max : carry_max[visit_term];
   assign p_next = carry_fresh ? e1_b.next_window : carry_next[visit_term];
   assign p_end = carry_fresh ? e1_b.list_end : carry_end[visit_term];
 
-  assign pair_ok_n = p_valid ? pair_one : ((limit >= 8'd2) & (avail_n >= 8'd2));
-  assign single_ok_n = p_valid ? single_one : single_zero;
+  assign pair_ok_n = p_ready ? pair_one : ((limit >= 8'd2) & (avail_n >= 8'd2));
+  assign single_ok_n = p_ready ? single_one : single_zero;
 
   always_comb begin
-    if (member_n && !(p_valid && p_last)) begin
+    if (member_n && !(p_ready && p_last)) begin
       kind_n = VISIT_READ;
     end else if (member_n) begin
       kind_n = VISIT_CARRY;
@@ -760,13 +854,25 @@ module qe_fetch
                  & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_next[20]));
   assign issue_n = ready_n & ((kind_n != VISIT_READ) | pair_ok_n | single_ok_n);
 
-  assign e0_count = cont ? count_c : {7'd0, p_valid};
+  // A member never has an empty candidate, so the read path leaves out that term of ready_n
+  // and sees the head comparison only at its last gate.
+  assign read_n = member_n & ~(p_ready & p_last) & (pair_ok_n | single_ok_n);
+  assign ready_read_n = ready_base & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4)));
+
   assign e0_kind = cont ? VISIT_READ : kind_n;
-  assign pair_ok = cont ? pair_ok_c : pair_ok_n;
   assign e0_issue = cont ? issue_c : issue_n;
   assign e0_read = e0_issue & (e0_kind == VISIT_READ);
-  assign e0_reads = ~e0_read ? 2'd0 : (pair_ok ? 2'd2 : 2'd1);
+
+  // counts and limit checks for both outcomes, chosen once the issue is known
+  assign reads_c = ~issue_c ? 2'd0 : (pair_ok_c ? 2'd2 : 2'd1);
+  assign reads_n = ~(ready_read_n & read_n) ? 2'd0 : (pair_ok_n ? 2'd2 : 2'd1);
+  assign e0_reads = cont ? reads_c : reads_n;
+  assign count_one_c = count_c + 8'd1;
+  assign count_two_c = count_c + 8'd2;
+  assign count_n = {1'b0, p_ready} + reads_n;
   assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_next[20];
+
+  assign windows_left = windows_open - {2'd0, decide};
 
   // read addresses for both outcomes of the issue stage
   logic [6:0]  look_pos_c;
@@ -809,14 +915,14 @@ module qe_fetch
       end
       hold_valid <= cont & ~e0_issue;
       e1_valid <= e0_issue;
-      windows_open <= windows_open + {2'd0, e0_issue & window_start} - {2'd0, decide};
+      windows_open <= (e0_issue && window_start) ? windows_left + 3'd1 : windows_left;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (cont && !e0_issue) begin
       hold_term <= e0_term;
-      hold_count <= e0_count;
+      hold_count <= count_c;
       hold_window_end <= e1_continue ? e1_window_end : hold_window_end;
       hold_window <= e1_continue ? e1_window : hold_window;
     end
@@ -828,8 +934,13 @@ module qe_fetch
       e1_kind <= e0_kind;
       e1_pair <= e0_reads == 2'd2;
       e1_a_macro <= cont ? look_pos_c[0] : look_pos_n[0];
-      e1_count <= e0_count + {6'd0, e0_reads};
-      e1_at_limit <= (e0_count + {6'd0, e0_reads}) == limit;
+      if (cont) begin
+        e1_count <= pair_ok_c ? count_two_c : count_one_c;
+        e1_at_limit <= pair_ok_c ? count_two_c == limit : count_one_c == limit;
+      end else begin
+        e1_count <= {6'd0, count_n};
+        e1_at_limit <= limit == {6'd0, count_n};
+      end
       e1_new_visit <= ~cont;
       e1_p_used <= p_valid & (e0_kind != VISIT_ABSENT);
       e1_p_max <= p_max;
@@ -858,34 +969,53 @@ module qe_fetch
   logic [19:0]   e2_window;
   logic [15:0]   e2_in_max;
   logic [1:0]    e2_in_blocks;
-  logic [5:0]    e2_in_beats;
+  logic          e2_p_used;
+  logic          e2_read;
+  logic          e2_take_b;
+  logic          e2_overread;
+  block_cost_t   e2_cost_a;
+  block_cost_t   e2_cost_b;
 
-  // the visit's own headers are summed in stage 1, off the accumulation loop
-  logic [3:0]    beats_a;
-  logic [3:0]    beats_b;
-  logic [3:0]    beats_p;
+  // the visit's own maxima are combined in stage 1, off the accumulation loop
   logic [15:0]   max_p;
   logic [15:0]   max_a;
   logic [15:0]   max_b;
-  logic [15:0]   max_pa;
+  logic          a_over_p;
+  logic          b_over_p;
+  logic          b_over_a;
   logic [15:0]   in_max;
   logic [1:0]    in_blocks;
-  logic [5:0]    in_beats;
-
-  assign beats_a = block_beats(e1_a.cost.groups_m1, e1_a.cost.delta_width_m1, e1_a.cost.tf_width_m1);
-  assign beats_b = block_beats(e1_b.cost.groups_m1, e1_b.cost.delta_width_m1, e1_b.cost.tf_width_m1);
-  assign beats_p = carry_beats[e1_term];
 
   assign max_p = e1_p_used ? e1_p_max : 16'd0;
   assign max_a = e1_read ? e1_a.cost.block_max : 16'd0;
   assign max_b = e1_take_b ? e1_b.cost.block_max : 16'd0;
-  assign max_pa = (max_a > max_p) ? max_a : max_p;
-  assign in_max = (max_b > max_pa) ? max_b : max_pa;
+  assign a_over_p = max_a > max_p;
+  assign b_over_p = max_b > max_p;
+  assign b_over_a = max_b > max_a;
+
+  always_comb begin
+    if (a_over_p) begin
+      in_max = b_over_a ? max_b : max_a;
+    end else begin
+      in_max = b_over_p ? max_b : max_p;
+    end
+  end
 
   assign in_blocks = {1'b0, e1_p_used} + {1'b0, e1_read} + {1'b0, e1_take_b};
-  assign in_beats = (e1_p_used ? {2'd0, beats_p} : 6'd0)
-                  + (e1_read ? {2'd0, beats_a} : 6'd0)
-                  + (e1_take_b ? {2'd0, beats_b} : 6'd0);
+
+  // beat counts are formed from the registered headers, away from the macro outputs
+  logic [3:0]    beats_a;
+  logic [3:0]    beats_b;
+  logic [3:0]    beats_p;
+  logic [5:0]    in_beats;
+
+  assign beats_a = block_beats(e2_cost_a.groups_m1, e2_cost_a.delta_width_m1, e2_cost_a.tf_width_m1);
+  assign beats_b = block_beats(e2_cost_b.groups_m1, e2_cost_b.delta_width_m1, e2_cost_b.tf_width_m1);
+  assign beats_p = carry_beats[e2_term];
+
+  assign in_beats = (e2_p_used ? {2'd0, beats_p} : 6'd0)
+                  + (e2_read ? {2'd0, beats_a} : 6'd0)
+                  + (e2_take_b ? {2'd0, beats_b} : 6'd0);
 
   logic [15:0]   visit_max;
   logic [7:0]    visit_blocks;
@@ -896,6 +1026,9 @@ module qe_fetch
   logic [15:0]   bound;
   logic          bound_saturated;
   logic [16:0]   bound_sum;
+  logic [15:0]   bound_base;
+  logic [16:0]   bound_acc;
+  logic [16:0]   bound_in;
   logic [15:0]   bound_next;
   logic          saturated_next;
   logic          window_recorded;
@@ -921,15 +1054,24 @@ module qe_fetch
       e2_window <= e1_window;
       e2_in_max <= in_max;
       e2_in_blocks <= in_blocks;
-      e2_in_beats <= in_beats;
+      e2_p_used <= e1_p_used;
+      e2_read <= e1_read;
+      e2_take_b <= e1_take_b;
+      e2_overread <= e1_overread;
+      e2_cost_a <= e1_a.cost;
+      e2_cost_b <= e1_b.cost;
     end
   end
 
   assign visit_max = (~e2_new_visit && acc_max > e2_in_max) ? acc_max : e2_in_max;
   assign visit_blocks = (e2_new_visit ? 8'd0 : acc_blocks) + {6'd0, e2_in_blocks};
-  assign visit_beats = (e2_new_visit ? 11'd0 : acc_beats) + {5'd0, e2_in_beats};
+  assign visit_beats = (e2_new_visit ? 11'd0 : acc_beats) + {5'd0, in_beats};
 
-  assign bound_sum = {1'b0, (e2_term == 3'd0) ? 16'd0 : bound} + {1'b0, visit_max};
+  // both sums are formed while the maxima are compared
+  assign bound_base = (e2_term == 3'd0) ? 16'd0 : bound;
+  assign bound_acc = {1'b0, bound_base} + {1'b0, acc_max};
+  assign bound_in = {1'b0, bound_base} + {1'b0, e2_in_max};
+  assign bound_sum = (~e2_new_visit && acc_max > e2_in_max) ? bound_acc : bound_in;
   assign bound_next = bound_sum[16] ? 16'hffff : bound_sum[15:0];
   assign saturated_next = ((e2_term != 3'd0) & bound_saturated) | e2_saturated;
   assign record_push = e2_valid & e2_done & (visit_blocks != 8'd0);
@@ -1213,6 +1355,9 @@ module qe_fetch
 
   assign desc_push = block_valid & block_desc_pending & ~desc_full;
 
+  assign block_room_next = 8'd128 - {1'b0, data_addr[pass_term][6:0]};
+  assign block_first = block_beats(pass_count_m1[6:3], pass_delta_width_m1, pass_tf_width_m1);
+
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       block_valid <= 1'b0;
@@ -1243,9 +1388,11 @@ module qe_fetch
         first_doc: pass_first_doc,
         window_last: pass_window_last & pass_last
       };
-      block_left <= block_beats(pass_count_m1[6:3], pass_delta_width_m1, pass_tf_width_m1);
-    end else if (ar_load && ar_data) begin
+      block_left <= block_first;
+      block_room <= block_room_next;
+    end else if (request_load && ar_data) begin
       block_left <= block_left - block_burst;
+      block_room <= 8'd128;
     end
   end
 
@@ -1268,13 +1415,15 @@ module qe_fetch
   assign desc_valid = desc_stored & ~halt;
 
   // outstanding data beats, counted against the fifo room
+  logic [7:0] outstanding_base;
+
+  assign outstanding_base = data_outstanding - {7'd0, beat_valid & (beat_kind == ROUTE_DATA)};
+
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       data_outstanding <= '0;
     end else begin
-      data_outstanding <= data_outstanding
-                        + ((ar_load && ar_data) ? {4'd0, block_burst} : 8'd0)
-                        - {7'd0, beat_valid & (beat_kind == ROUTE_DATA)};
+      data_outstanding <= (request_load && ar_data) ? outstanding_base + {4'd0, block_burst} : outstanding_base;
     end
   end
 
@@ -1337,7 +1486,9 @@ module qe_fetch
     );
   end
 
-  // lowest head over the terms seen in the current window
+  // Lowest head over the terms seen in the current window. Here cand_next is already the
+  // lower of the lowest head and the completed one, and no visit completes while a pass
+  // resolves, because a pass read holds off the issue stage.
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       lowest <= NO_WINDOW;
@@ -1347,9 +1498,9 @@ module qe_fetch
       end else if (first_beat) begin
         lowest <= lower(lowest, {1'b0, beat_header[0][19:0]});
       end else if (pass_resolve) begin
-        lowest <= lower(lower(lowest, e1_complete_head), pass_head);
+        lowest <= lower(lowest, pass_head);
       end else begin
-        lowest <= lower(lowest, e1_complete_head);
+        lowest <= cand_next;
       end
     end
   end
@@ -1365,6 +1516,9 @@ module qe_fetch
     assign look_avail_base[t] = look_avail[t]
                               + ((header_beat && beat_term == 3'(t)) ? {6'd0, write_count} : 8'd0)
                               - {7'd0, pass_read && pass_beyond && pass_term == 3'(t)};
+    assign allocated_base[t] = allocated[t]
+                             - ((commit_skip && record_head.term == 3'(t)) ? {1'b0, record_head.blocks} : 8'd0)
+                             - {7'd0, pass_read && pass_term == 3'(t)};
   end
 
   // per-term control state
@@ -1385,10 +1539,11 @@ module qe_fetch
       carry_valid <= '0;
     end else begin
       for (int t = 0; t < TERMS; t++) begin
-        allocated[t] <= allocated[t]
-                      + ((ar_load && ar_header && refill_term == 3'(t)) ? {1'b0, refill_len, 2'd0} : 8'd0)
-                      - ((commit_skip && record_head.term == 3'(t)) ? {1'b0, record_head.blocks} : 8'd0)
-                      - {7'd0, pass_read && pass_term == 3'(t)};
+        if (request_load && ar_header && refill_term == 3'(t)) begin
+          allocated[t] <= allocated_base[t] + {1'b0, refill_len, 2'd0};
+        end else begin
+          allocated[t] <= allocated_base[t];
+        end
         if (header_beat && beat_term == 3'(t)) begin
           write_pos[t] <= ring_add(write_pos[t], {6'd0, write_count}, share);
         end
@@ -1448,18 +1603,18 @@ module qe_fetch
     for (int t = 0; t < TERMS; t++) begin
       if (list_seen && beat_term == 3'(t)) begin
         data_addr[t] <= list_base + {8'd0, list_offset};
-        header_addr[t] <= list_base + 35'd1;
+        header_addr[t] <= list_header;
         header_beats_left[t] <= list_blocks[31:2] + {30'd0, list_blocks[1:0] != 2'd0};
         header_tail[t] <= list_blocks[1:0];
       end else begin
         if (commit_skip && record_head.term == 3'(t)) begin
           data_addr[t] <= data_step;
-        end else if (ar_load && ar_data && block_desc.term == 3'(t)) begin
+        end else if (request_load && ar_data && block_desc.term == 3'(t)) begin
           data_addr[t] <= data_step;
         end
-        if (ar_load && ar_header && refill_term == 3'(t)) begin
-          header_addr[t] <= header_addr[t] + {30'd0, refill_len};
-          header_beats_left[t] <= header_beats_left[t] - {26'd0, refill_len};
+        if (request_load && ar_header && refill_term == 3'(t)) begin
+          header_addr[t] <= refill_addr_next;
+          header_beats_left[t] <= refill_left_next;
         end
       end
       if (header_beat && beat_term == 3'(t) && beat_finish && !beat_end) begin
@@ -1478,7 +1633,7 @@ module qe_fetch
         carry_last[t] <= e1_b.window_last;
         carry_end[t] <= e1_b.list_end;
       end
-      if (e1_valid && e1_overread && e1_term == 3'(t)) begin
+      if (e2_valid && e2_overread && e2_term == 3'(t)) begin
         carry_beats[t] <= beats_b;
       end
     end
@@ -1488,7 +1643,7 @@ module qe_fetch
   logic reads_idle;
   logic work_idle;
 
-  assign reads_idle = ~ar_valid & ~route_valid & ~beat_valid;
+  assign reads_idle = ~request_valid & ~ar_valid & ~route_valid & ~beat_valid;
   assign work_idle = eval_done & (windows_open == 3'd0) & (record_total == 5'd0)
                    & ~pass_active & ~block_valid & ~desc_stored & ~list_pending;
 
