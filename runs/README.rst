@@ -39,3 +39,13 @@ count are blank where the run stopped before routing.
      -
      - 35,695
      - r02_place.rst
+   * - r03
+     - b917079, ``LANES = 4``
+     - detailed placement
+     - -1.1
+     - -0.0015
+     - -15.6 (FF)
+     -
+     -
+     - 35,525
+     - r03_place.rst
