@@ -49,8 +49,12 @@ The fetch unit's header read loop is the first candidate for another stage.
 The project's floorplan check passed every item on this database
 (utilization 52.0%, aspect 1.201, 14 macros in R0 or MY, no cell in a halo
 or in the bus band, 1,579 pins on their edges on M4 to M7, 18,174 scan flops
-on 16 chains). The flow's ``check_setup`` reported 128 unconstrained scan
-inputs (SI pins in the fetch unit), which are not explained yet.
+on 16 chains). The flow's own ``check_setup``, which
+reads its constraints with ``scan_en`` live, reported 128 unconstrained scan
+inputs in the fetch unit. Sign-off's early run on the same database, with the
+committed constraints in ``func`` and ``shift``, passed ``constrained`` (19
+items), ``sdc`` (21) and ``exceptions`` (3), so they come from the flow's own
+reading and do not reach sign-off.
 
 .. image:: r03_place.png
    :width: 50%

@@ -59,8 +59,9 @@ otherwise.
 - The testbench model counts each block header as read once, while the fetch
   unit reads a surviving window's headers a second time. The enable-count
   comparison on the netlist has not run.
-- The flow's `check_setup` at placement reports 128 unconstrained scan inputs
-  in the fetch unit, not yet explained.
+- The flow's own `check_setup` at placement (with `scan_en` live) reports 128
+  unconstrained scan inputs in the fetch unit. Sign-off's early run on the same
+  database passes `constrained`, `sdc` and `exceptions` in both modes.
 - The block is above the plan's instance ceiling (116,654 placed against
   100,000). The fetch unit alone is 30,000 cells against 3,500 planned.
 - Placement slack is within 5 ps of zero on several paths before the clock
