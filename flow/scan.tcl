@@ -45,6 +45,29 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
+# clock gates held open
+# Synthesis infers some gates whose enable is later folded to a constant 1.
+# Such a gate does nothing, and OpenSTA passes no clock edge through it, so
+# its loads are moved to the gate's clock and the gate is removed.
+set open_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL"} continue
+  set driver [$enable getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach load [$gated getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $clock
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr open_gates
+}
+
 # tie cells left without a load
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
@@ -59,4 +82,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 102 "Scan flops swapped: $swapped. Clock gates moved to scan_en: $gates."
+utl::info FLW 102 "Scan flops swapped: $swapped. Clock gates moved to scan_en: $gates. Open clock gates removed: $open_gates."
