@@ -868,7 +868,7 @@ package qe_bench_pkg;
       print_enables();
     endtask
 
-    // reset helpers
+    // reset tasks
 
     task wait_data_bursts(int count);
       longint begin_cycle = cycle;
