@@ -49,3 +49,13 @@ count are blank where the run stopped before routing.
      -
      - 35,525
      - r03_place.rst
+   * - r04
+     - 99a4735, ``LANES = 4``
+     - detailed placement
+     - -3.8
+     - -0.0046
+     - -15.1 (FF)
+     -
+     -
+     - 35,525
+     - r04_place.rst

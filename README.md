@@ -12,14 +12,14 @@ window, and streams the final results on a 64-bit valid/ready port. A 545-bit
 fabric response bus passes through the block in two register stages. Fourteen
 `fakeregfile` macros hold the FIFO, the block headers and the accumulators.
 
-![placed block](runs/r03_place.png)
+![placed block](runs/r04_place.png)
 
 The block is not signed off. The RTL, the testbench with its reference
 model, the constraints and the flow through detailed placement are in place,
 and the full-size design is placed on its designed floorplan at 943 ps within
-the placement target (run r03). Clock tree, routing, GDS, power, IR drop and
+the placement target (run r04). Clock tree, routing, GDS, power, IR drop and
 the full sign-off run have not run yet. Open items stand in `signoff/pending`
-and in the table below. Figures come from commit b917079 unless a row says
+and in the table below. Figures come from commit 99a4735 unless a row says
 otherwise.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
@@ -30,16 +30,16 @@ otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, placed, ideal clock | worst setup slack at least -47 ps at placement, 0 at sign-off | -1.1 ps setup (TNS -1.5 ps), FF +211 ps | r03 placement |
-| Hold at FF, placed, ideal clock | 0 at sign-off | -15.6 ps before hold repair | r03 placement |
+| Clock at SS, placed, ideal clock | worst setup slack at least -47 ps at placement, 0 at sign-off | -3.8 ps setup (TNS -4.6 ps), FF +212 ps | r04 placement |
+| Hold at FF, placed, ideal clock | 0 at sign-off | -15.1 ps before hold repair | r04 placement |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Skip cost, one cycle a term (two blocks a cycle) | the stated formula | 1 term 305 for 303 stated, 2 terms 289 for 322, 8 dense terms 624 for 448 (missed) | bench `+test=skip` |
 | Bench on the RTL | all 12 runs pass | 11 pass, `+test=skip` fails its 8-term rate check | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while `+test=skip` fails | `make mutants` |
-| Size | about 50,000 instances planned, 100,000 ceiling | 107,329 cells at synthesis, 116,654 instances placed (above the ceiling) | r03 |
-| Outline | 52% utilization, height 1.2 times width | 51.9%, 171.99 by 206.55 um core (not frozen yet) | r03 floorplan |
-| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains | every item of the floorplan check passes | `scripts/check_floorplan.py` on r03 |
-| SLVT share | at most 35% | 0.1% | r03 placement |
+| Size | about 50,000 instances planned, 100,000 ceiling | 107,329 cells at synthesis, 117,036 instances placed (above the ceiling) | r04 |
+| Outline | 52% utilization, height 1.2 times width | 52.0%, 171.99 by 206.55 um core (not frozen yet) | r04 floorplan |
+| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains | every item of the floorplan check passes | `scripts/check_floorplan.py` on r03 and on r04's legalized global placement |
+| SLVT share | at most 35% | 0.2% | r04 placement |
 | Idle and quarter-rate power | at most 16% and 40% of full load | not measured (the specification's estimate was made for eight lanes) | not run |
 | Static IR drop at the peak workload | at most 2.4% | not run | not run |
 | DRC, LVS, antennas, routing | clean | not run | not run |
@@ -59,10 +59,7 @@ otherwise.
 - The testbench model counts each block header as read once, while the fetch
   unit reads a surviving window's headers a second time. The enable-count
   comparison on the netlist has not run.
-- The flow's own `check_setup` at placement (with `scan_en` live) reports 128
-  unconstrained scan inputs in the fetch unit. Sign-off's early run on the same
-  database passes `constrained`, `sdc` and `exceptions` in both modes.
-- The block is above the plan's instance ceiling (116,654 placed against
+- The block is above the plan's instance ceiling (117,036 placed against
   100,000). The fetch unit alone is 30,000 cells against 3,500 planned.
 - Placement slack is within 5 ps of zero on several paths before the clock
   tree and routing.
