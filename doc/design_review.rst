@@ -145,7 +145,7 @@ the IR estimate and sign-off ``ir`` have not been run.
      - minor
      - The specification derives each region's height and density.
      - Floorplan check of region densities at placement
-     - Placement ran in r01 and r02. The region densities have not been
+     - Placement ran in r01 to r04. The region densities have not been
        checked.
    * - 12
      - The skip bound adds block maxima whatever weight and norm table is
@@ -266,11 +266,12 @@ setup uncertainty, the bus band's 1,056 tracks in 18 um against 908 needed,
 the I/O budgets, and the conversion of 3% at 1.25 times peak power to 2.4%
 at the workload's own power.
 
-Placement has since run in r01 and r02, with ideal clocks. In r02 the worst
+Placement has since run in r01 to r04, with ideal clocks. In r02 the worst
 setup slack at SS was -512.2 ps, in the fetch unit, against a target of
--47 ps. The lanes missed the target at -94 to -121 ps on the RTL before the
-lane entry stage of 3187e3d, which has not yet been placed. The accumulate
-unit's worst slack was +39.1 ps and the I/O paths' +60.5 ps. The flow sized
+-47 ps, and the lanes missed it at -94 to -121 ps. After the fetch unit was
+retimed and the lanes got their entry stage, r04 (commit 99a4735) reached
+-3.8 ps at SS and +211.6 ps at FF, with the accumulate unit at +39.5 ps and
+the I/O paths at +29.6 ps. The flow sized
 the bus band at 15.66 um (58 rows), about 919 tracks, which leaves no room
 for the M4 tracks lost at the M5 straps (qe_engine specification, Bus band). The
 budgets remain estimates until the clock tree and routing have run.
