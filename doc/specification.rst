@@ -1070,15 +1070,34 @@ is counted at the area of its scan twin. The macros are:
      - 14
      - 3,839.0
 
-In run r02 the cells took 13,404.8 um2, the growth to scan flops 1,287.3 um2
-and the macros 3,838.9 um2. The core area is then 18,531.0 / 0.52 =
-35,637 um2, so the width is sqrt(35,637 / 1.2) = 172.33 um and the height
-206.80 um. On the placement grid (0.054 um sites, 0.27 um rows) this rounds
-up to 3,192 sites by 767 rows, 172.368 um by 207.090 um, at 51.9%. The die
-adds a margin of 2.16 um (eight rows) on each side and measures 176.688 um by
-211.410 um. The outline follows the netlist until RTL freeze and is frozen
-only then. That point has not been reached. Every figure below scales with
-it.
+The outline is frozen with the RTL at commit 4465c5e, from the synthesis
+of run r06. There the cells took 13,346.9 um2, the growth to scan flops
+1,321.6 um2 and the macros 3,838.9 um2, 18,507.4 um2 in all. The core area
+is then 18,507.4 / 0.52 = 35,591 um2, so the width is
+sqrt(35,591 / 1.2) = 172.22 um and the height 206.66 um. On the placement
+grid (0.054 um sites, 0.27 um rows) the width rounds up to 3,190 sites and
+the height, 1.2 times that width, to 766 rows. The die adds a margin of
+2.16 um (eight rows) on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 172.260
+     - 206.820
+     - 35,626.8
+   * - Die
+     - 176.580
+     - 211.140
+     - 37,283.1
+
+Utilization at the floorplan stage is 51.9%. A later RTL change that moves
+the synthesized area keeps this outline, and the flow's outline step then
+reports the utilization that results.
 
 Regions
 -------

@@ -34,6 +34,17 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
+
+# frozen outline
+# The core was frozen with the RTL at the size derived above from the
+# synthesis of run r06. The derivation is still reported, so that a later
+# netlist shows how far it has moved from the frozen utilization.
+set frozen_width 172.260
+set frozen_height 206.820
+set derived_width $width
+set derived_height $height
+set width $frozen_width
+set height $frozen_height
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
@@ -45,7 +56,8 @@ set report [open $::env(REPORTS_DIR)/2_outline.txt w]
 puts $report [format "standard cells      %10.1f um2" $cell_area]
 puts $report [format "scan flop increase  %10.1f um2" $scan_area]
 puts $report [format "macros              %10.1f um2" $macro_area]
-puts $report [format "core                %10.3f x %.3f um" $width $height]
+puts $report [format "derived core        %10.3f x %.3f um" $derived_width $derived_height]
+puts $report [format "core (frozen)       %10.3f x %.3f um" $width $height]
 puts $report [format "utilization         %10.1f %%" \
   [expr {100 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]
 puts $report "die area            $::env(DIE_AREA)"

@@ -12,6 +12,7 @@ export QE_SDC = $(QE_ROOT)/constraints/func.sdc
 # endpoints, as after the tree.
 export TNS_END_PERCENT = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(QE_ROOT)/flow/grt_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(QE_ROOT)/flow/route_prepare.tcl
 
