@@ -31,6 +31,7 @@ sim:
 	$(SIM_DIR)/obj/Vqe_engine_tb +test=$(TEST) +period_ns=0.943
 
 -include flow/flow.mk
+-include flow/views.mk
 
 # the whole flow to the GDS, then every check of sign-off
 signoff: final

@@ -19,6 +19,10 @@ stages, whatever the engine is doing.
 period of 943 ps. The ports, the registers and the behaviour seen at them are
 given in the interface specification (qe_engine interface).
 
+The RTL is frozen at commit 4465c5e, together with the core outline given
+under Floorplan. A later change to the RTL must carry its reason from a
+report, a review finding or a failing test.
+
 Names
 =====
 
