@@ -1,15 +1,23 @@
-# Timing repair at global route
-# The stock step repairs setup and hold in one call, with the default cap
-# on hold buffers (20% more instances). After the tree, hold repair on this
-# block reaches any cap (RSZ-0060: 7,352 buffers at 6% in run r06) while
-# misses remain at the FIFO macros' data inputs and at scan inputs across
-# tree branches; that error would end the step. The helper is replaced so
-# that setup is repaired first, and hold repair stops at a further 2%,
-# which bounds its run time, and goes on when the cap is reached. The
-# misses that remain are reported by the step and by sign-off.
+# hold repair before global routing
+# With global-route parasitics, hold repair on this block took over an hour
+# and then went on inserting and removing buffers without gain (total hold
+# slack stuck at -3.07 ns for 1,000 iterations in run r06). On placement
+# parasitics, as after the tree, the same repair took 8 minutes for 2,886
+# buffers and left no endpoint below the margin. It is therefore done here,
+# before routing, and capped at 3% more instances; reaching the cap is an
+# error (RSZ-0060) that leaves the buffers in place.
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+report_worst_slack -min -digits 1
+
+# timing repair at global route, setup only
+# The stock step repairs setup and hold together; hold was repaired above.
 proc ::repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
-  if {[catch {log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
-    puts "hold repair stopped: $message"
-  }
 }
