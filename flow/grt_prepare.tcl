@@ -1,11 +1,9 @@
 # hold repair before global routing
-# With global-route parasitics, hold repair on this block took over an hour
-# and then went on inserting and removing buffers without gain (total hold
-# slack stuck at -3.07 ns for 1,000 iterations in run r06). On placement
-# parasitics, as after the tree, the same repair took 8 minutes for 2,886
-# buffers and left no endpoint below the margin. It is therefore done here,
-# before routing, and capped at 3% more instances; reaching the cap is an
-# error (RSZ-0060) that leaves the buffers in place.
+# With global-route parasitics the repair is slow: in run r06 it had taken
+# 2,500 of 7,630 endpoints in over an hour. On placement parasitics, as after the tree, it took all 10,391
+# endpoints below the margin in 17 minutes in run r07. It is therefore done
+# here, before routing, and capped at 3% more instances; reaching the cap
+# is an error (RSZ-0060) that leaves the buffers in place.
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
