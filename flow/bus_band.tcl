@@ -99,7 +99,11 @@ puts $report [format "tracks per um       %.1f (M2 M4 M6, rails excluded)" $trac
 puts $report [format "band                %.2f to %.2f um, %.2f um high" $band_ly $band_uy $band_height]
 puts $report [format "south band          %.2f um" $south_height]
 
-set fence_density 0.65
+# bus fences
+# Placement and its repair added to the fenced cells' area, which took the
+# band from the 65% it was sized at to 66.5% in runs r06 and r07, above the
+# placer's target of 62%. The fences are now sized at 58%.
+set fence_density 0.58
 dict for {stage members} $stages {
   set area 0.0
   foreach inst $members { set area [expr {$area + [scan_area $inst]}] }

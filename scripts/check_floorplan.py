@@ -17,6 +17,11 @@ BUS_WINDOW_UM = 44.0
 SYNC_RESETS = ("u_core_rst_sync", "u_reg_rst_sync", "u_core_rst_seen_sync")
 CHAINS = 16
 
+# Nothing in the database marks where the lanes begin, so the strip for
+# fetch and the unpacker is taken as the 22 rows (5.94 um) planned under the
+# north row's keep-out.
+STRIP_ROWS = 22
+
 parser = argparse.ArgumentParser()
 parser.add_argument("odb", nargs="?", default=os.environ.get("PLACED_ODB"))
 parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk"))
@@ -250,20 +255,25 @@ halo_y, problem_y = setting("MACRO_ROWS_HALO_Y")
 placed = [cell for cell in cells if cell.getPlacementStatus() in ("PLACED", "LOCKED", "FIRM", "COVER")]
 unplaced = f"{len(cells) - len(placed)} standard cells are not placed"
 cell_boxes = {cell: (box.xMin(), box.yMin(), box.xMax(), box.yMax()) for cell in placed for box in [cell.getBBox()]}
+
+
+def keepout(macro):
+    box = macro.getBBox()
+    margin = [int(float(halo_x) * dbu), int(float(halo_y) * dbu)] * 2
+    if macro.getHalo() is not None:
+        own = macro.getHalo()
+        margin = [max(margin[0], own.xMin()), max(margin[1], own.yMin()), max(margin[2], own.xMax()), max(margin[3], own.yMax())]
+    return (box.xMin() - margin[0], box.yMin() - margin[1], box.xMax() + margin[2], box.yMax() + margin[3])
+
+
 if halo_x is None or halo_y is None:
     report("halo", False, "unknown", problem_x or problem_y)
 elif len(placed) < len(cells):
     report("halo", False, "unknown", unplaced)
 else:
     intruders = set()
-    for macro in macros:
-        box = macro.getBBox()
-        margin = [int(float(halo_x) * dbu), int(float(halo_y) * dbu)] * 2
-        if macro.getHalo() is not None:
-            own = macro.getHalo()
-            margin = [max(margin[0], own.xMin()), max(margin[1], own.yMin()), max(margin[2], own.xMax()), max(margin[3], own.yMax())]
-        keepout = (box.xMin() - margin[0], box.yMin() - margin[1], box.xMax() + margin[2], box.yMax() + margin[3])
-        intruders.update(names[cell] for cell, cell_box in cell_boxes.items() if overlaps(cell_box, keepout))
+    for box in map(keepout, macros):
+        intruders.update(names[cell] for cell, cell_box in cell_boxes.items() if overlaps(cell_box, box))
     report("halo", bool(macros) and not intruders, len(intruders),
            sample(intruders) if intruders else f"cells within {halo_x} um by {halo_y} um of a macro" + (f" ({problem_x})" if problem_x else ""))
 
@@ -301,6 +311,81 @@ else:
     intruders = [names[cell] for cell, cell_box in cell_boxes.items() if overlaps(cell_box, band) and not bus_related(cell)]
     report("bus_band", not intruders, len(intruders),
            sample(intruders) if intruders else f"cells outside the bus pipeline in y {band[1] / dbu:.2f} to {band[3] / dbu:.2f} um ({band_source})")
+
+# region density
+def covered(rect, boxes):
+    clipped = [(max(box[0], rect[0]), max(box[1], rect[1]), min(box[2], rect[2]), min(box[3], rect[3])) for box in boxes]
+    clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+    edges = sorted({y for box in clipped for y in (box[1], box[3])})
+    area = 0
+    for low, high in zip(edges, edges[1:]):
+        reach = None
+        for west, east in sorted((box[0], box[2]) for box in clipped if box[1] <= low and high <= box[3]):
+            if reach is None or west > reach:
+                area += (east - west) * (high - low)
+                reach = east
+            elif east > reach:
+                area += (east - reach) * (high - low)
+                reach = east
+    return area
+
+
+density_target, density_problem = setting("PLACE_DENSITY")
+regions = []
+region_problem = None
+if density_target is None:
+    region_problem = density_problem
+elif halo_x is None or halo_y is None:
+    region_problem = problem_x or problem_y
+elif len(placed) < len(cells):
+    region_problem = unplaced
+elif not rows:
+    region_problem = "the database has no rows"
+elif not headers and not fifo:
+    region_problem = "no header or fifo macros to find the north row by"
+elif not banks:
+    region_problem = "no bank macros to find the bank row by"
+elif band is None:
+    region_problem = band_source
+else:
+    row_height = rows[0].getSite().getHeight()
+    row_floor = lambda y: core.yMin() + (y - core.yMin()) // row_height * row_height
+    north_low = row_floor(min(keepout(macro)[1] for macro in headers + fifo))
+    strip_low = north_low - STRIP_ROWS * row_height
+    bank_low = row_floor(min(keepout(macro)[1] for macro in banks))
+
+    # The bank row reaches up to the band, so any rows left between the
+    # bank keep-out and the band are counted with the bank row.
+    regions = [("north_row", north_low, core.yMax()), ("below_north", strip_low, north_low),
+               ("middle", band[3], strip_low), ("bus_band", band[1], band[3]),
+               ("bank_row", bank_low, band[1]), ("south_band", core.yMin(), bank_low)]
+    empty = [name for name, low, high in regions if high <= low]
+    if empty:
+        region_problem = "no rows left for " + ", ".join(empty)
+
+if region_problem:
+    report("region_density", False, "unknown", region_problem)
+else:
+    # Tie cells count. Taps, fill and decaps are left out and are not taken off the rows.
+    blocked = [keepout(macro) for macro in macros]
+    blocked += [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                for blockage in block.getBlockages() if not blockage.isSoft() for box in [blockage.getBBox()]]
+    for name, low, high in regions:
+        free = 0
+        for row in rows:
+            box = row.getBBox()
+            rect = (box.xMin(), max(box.yMin(), low), box.xMax(), min(box.yMax(), high))
+            if rect[1] < rect[3]:
+                free += (rect[2] - rect[0]) * (rect[3] - rect[1]) - covered(rect, blocked)
+        cell_area = sum((box[2] - box[0]) * max(0, min(box[3], high) - max(box[1], low)) for box in cell_boxes.values())
+        span = f"{name} y {low / dbu:.2f} to {high / dbu:.2f} um, cells {cell_area / dbu ** 2:.0f} um2 over {free / dbu ** 2:.0f} um2 free"
+        if free <= 0:
+            report("region_density", False, "unknown", span)
+            continue
+        density = cell_area / free
+        ok = density <= float(density_target)
+        report("region_density", ok, f"{100 * density:.1f}%",
+               span + ("" if ok else f", above PLACE_DENSITY {density_target}") + (f" ({density_problem})" if density_problem else ""))
 
 # pins
 expected = [(r"axi_", "north"), (r"bus_in\b", "west"), (r"bus_out\b", "east"),

@@ -40,7 +40,9 @@ run_check() {
 damage_and_check() {
   local case=$1 items=$2 text=$3
   local copy=$work/$case.odb
-  cp "$config" "$work/$case.mk"
+  # The case's settings include the real file rather than copy it, since a
+  # copy would look for its includes in the scratch folder.
+  echo "include $(realpath "$config")" > "$work/$case.mk"
   case $case in
     *.mk) cat "tests/cases/$case" >> "$work/$case.mk"; cp "$odb" "$copy" ;;
     *) $openroad_python "tests/cases/$case" "$odb" "$copy" > "$work/$case.damage.log" 2>&1 ;;
@@ -87,6 +89,8 @@ macro_off_row.py|bank_row|
 macro_flipped.py|macro_pairs|
 cell_in_halo.py|halo|
 cell_in_band.py|bus_band|
+south_band_crowded.py|region_density|south_band y
+banks_removed.py|region_density|no bank macros to find
 axi_pin_west.py|pin_sides|
 pin_on_m3.py|pin_layers|
 bus_pin_off_band.py|bus_pins|
