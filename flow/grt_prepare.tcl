@@ -1,18 +1,28 @@
 # hold repair before global routing
 # With global-route parasitics the repair is slow: in run r06 it had taken
-# 2,500 of 7,630 endpoints in over an hour. On placement parasitics, as after the tree, it took all 10,391
-# endpoints below the margin in 17 minutes in run r07. It is therefore done
-# here, before routing, and capped at 3% more instances; reaching the cap
+# 2,500 of 7,630 endpoints in over an hour. On placement parasitics, as
+# after the tree, it took all 10,391 endpoints below a 20 ps margin in 17
+# minutes in run r07, but its buffers crowded the channel of the west bank
+# pair, where the bus pins also turn into the band, and global routing kept
+# about 440 tracks of overflow there through 20 extra iterations. The
+# margin here is therefore 10 ps, above the 8 ps of hold uncertainty in the
+# constraints. The repair is capped at 3% more instances; reaching the cap
 # is an error (RSZ-0060) that leaves the buffers in place.
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement
 check_placement -verbose
 report_worst_slack -min -digits 1
+
+# overflow left to detailed routing
+# Should overflow remain after the extra iterations, the step goes on and
+# the detailed router resolves it, rather than the run stopping here. The
+# congestion report then lists what was left.
+append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
 
 # timing repair at global route, setup only
 # The stock step repairs setup and hold together; hold was repaired above.
