@@ -71,8 +71,41 @@ The final congestion report shows no overflow, 28.7% usage (M2 48.7%, M3
 Before the repair at global route, 279 endpoints missed setup at SS, the
 worst by 11.0 ps; after it 3 endpoints miss, the worst by 5.1 ps (total
 -14.6 ps). Hold repair at global route then started on 7,630 failing
-endpoints, the worst at -51 ps, and was still running when this record was
-written. Pin access alone took 17 minutes.
+endpoints, the worst at -51 ps. Pin access alone took 17 minutes.
+
+The global route step was stopped by hand after 2 hours 10 minutes, with
+the hold repair at its 2,500th endpoint of 7,630 and no database written.
+Its total hold slack had fallen from -22.4 ns to -3.07 ns in the first
+1,850 endpoints and then stayed there, while it went on through endpoints
+that missed only the 20 ps margin. A hold repair of the same tree database
+on placement parasitics, capped at 2% more instances, took 8 minutes for
+2,886 buffers and ended with no endpoint below 0 ps. The flow's global
+route hook was changed to repair hold that way ahead of routing (run r07).
+
+The hold misses left on the tree database, with the functional
+constraints and placement parasitics, fall into three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - SS count, worst (ps)
+     - FF count, worst (ps)
+   * - macro data and address inputs
+     - 117, -88.9
+     - 214, -74.4
+   * - scan inputs (SI)
+     - 498, -89.5
+     - 999, -64.0
+   * - other data inputs
+     - 2, -5.0
+     - 667, -22.4
+
+The worst macro case is the FIFO: its write-data flops are clocked at
+471 ps at SS, while the macro's clock pin sees 661 ps, since the FIFO's
+register tree is padded by seven delay buffers and the macro's own buffer
+adds 80 ps driving both clock pins (50 fF). With the macro's 50 ps hold
+time, the path misses by 65 ps before any repair buffer is counted.
 
 .. image:: r06_cts.png
    :width: 50%

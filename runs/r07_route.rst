@@ -1,0 +1,61 @@
+r07: first routed block
+=======================
+
+Run r07 is the first run to reach the GDS. It started from an empty build
+folder in a fresh checkout of commit 3190273 (RTL of 4465c5e, frozen
+outline) with ``make signoff`` on eight threads. Synthesis, floorplan,
+placement and the clock tree ran there. Global routing was started three
+times from the tree database. The first, with that commit's hook, was
+stopped by hand in its hold repair once r06 had shown that repair stalling.
+The second ran with the hook of commit c86c9a3 on eight threads, and the
+third with that of commit b42aaca on twelve threads, from which the run
+went on through detailed routing. Commit 70fcca5, which resizes the bus
+fences, came in between and was not applied to this run's floorplan.
+
+Placement and the tree came out as in r06, from the same netlist
+(107,630 cells) and outline:
+
+.. code-block:: text
+
+   placement  instances 117806, standard cells 111208, SLVT 0.2 %, 18129 scan flops on 16 chains
+     slow  worst setup slack   -5.4 ps   tns    -79.0 ps   worst hold slack    -8.3 ps
+     fast  worst setup slack  243.2 ps   tns      0.0 ps   worst hold slack   -16.8 ps
+   tree       instances 142024, standard cells 135426, SLVT 0.8 %
+     slow  worst setup slack   -0.4 ps   tns     -1.1 ps   worst hold slack  -101.5 ps
+     fast  worst setup slack  190.8 ps   tns      0.0 ps   worst hold slack   -72.4 ps
+
+Global routing
+--------------
+
+The second attempt repaired hold on placement parasitics ahead of routing,
+with the flow's 20 ps margin. It took all 10,391 endpoints below the margin
+in 17 minutes and added 5% to the cell area. Global routing then kept about
+440 tracks of overflow in some 240 gcells through 20 extra iterations
+(977, 522, 442 and 444 tracks after 5, 10, 15 and 20), almost all at
+x 0 to 20 um and y 30 to 50 um. That is the channel of the west bank pair,
+which holds the bank macros' pins and their hold buffers, and which the bus
+pins below the band cross on their way into it:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+        comment: capacity:21 usage:24 overflow:3
+        bbox = (13.1100, 42.7500) - (13.6800, 43.3200) on Layer -
+
+The step was stopped at the 23rd extra iteration. The third attempt
+repaired hold at a 10 ps margin, which is above the constraints' 8 ps of
+hold uncertainty. It found 3,091 endpoints, left none below the margin in
+3 minutes and added 1.6% to the cell area. Global routing then cleared its
+overflow in 7 extra iterations:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        822743   404636      49.18%          0
+   M3       1158847   536249      46.27%          0
+   M4        887132   229732      25.90%          0
+   M5        880261   154076      17.50%          0
+   M6        612535   106362      17.36%          0
+   M7        612957    34821       5.68%          0
+   Total    4974475  1465876      29.47%          0
+   Total wirelength: 1070872 um
