@@ -2,9 +2,9 @@
 # With global-route parasitics the repair is slow: in run r06 it had taken
 # 2,500 of 7,630 endpoints in over an hour. On placement parasitics, as
 # after the tree, it took all 10,391 endpoints below a 20 ps margin in 17
-# minutes in run r07, but its buffers crowded the channel of the west bank
-# pair, where the bus pins also turn into the band, and global routing kept
-# about 440 tracks of overflow there through 20 extra iterations. The
+# minutes in run r07, but with its buffers global routing kept about 440
+# tracks of overflow through 20 extra iterations, at the west end of the
+# bank row where the bus pins turn into the band. The
 # margin here is therefore 10 ps, above the 8 ps of hold uncertainty in the
 # constraints. The repair is capped at 3% more instances; reaching the cap
 # is an error (RSZ-0060) that leaves the buffers in place.

@@ -32,9 +32,10 @@ with the flow's 20 ps margin. It took all 10,391 endpoints below the margin
 in 17 minutes and added 5% to the cell area. Global routing then kept about
 440 tracks of overflow in some 240 gcells through 20 extra iterations
 (977, 522, 442 and 444 tracks after 5, 10, 15 and 20), almost all at
-x 0 to 20 um and y 30 to 50 um. That is the channel of the west bank pair,
-which holds the bank macros' pins and their hold buffers, and which the bus
-pins below the band cross on their way into it:
+x 0 to 20 um and y 30 to 50 um. That is the west end of the bank row, just
+below the bus band's west fence, where the top-k unit is placed and where
+the bus pins below the band cross on their way into it. In r06, without
+these buffers, the same area had cleared after 12 extra iterations:
 
 .. code-block:: text
 
