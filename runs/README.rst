@@ -72,11 +72,21 @@ count are blank where the run stopped before routing.
      - r05_cts.rst
    * - r06
      - 4465c5e, ``LANES = 4``
-     - clock tree, then routing
+     - clock tree; global routing stopped by hand in its hold repair
      - -6.0
      - -0.015
      - -89.5 (SS), -74.4 (FF)
-     -
+     - 0
      -
      - 35,626
      - r06_cts.rst
+   * - r07
+     - 4465c5e, ``LANES = 4``
+     - global routing; detailed routing running
+     - -6.2
+     - -0.034
+     - +10 at placement parasitics after the repair ahead of routing
+     - 0
+     -
+     - 35,626
+     - r07_route.rst

@@ -12,17 +12,22 @@ window, and streams the final results on a 64-bit valid/ready port. A 545-bit
 fabric response bus passes through the block in two register stages. Fourteen
 `fakeregfile` macros hold the FIFO, the block headers and the accumulators.
 
-![block after the clock tree](runs/r06_cts.png)
+![block after the clock tree](runs/r07_cts.png)
 
-The block is not signed off. The RTL, the testbench with its reference
-model, the constraints, the project's own checks and the flow through the
-clock tree are in place, and the full-size design has a clock tree on its
-designed floorplan at 943 ps within 6 ps of setup (run r06, RTL of commit
-4465c5e). Global routing of r06 cleared its overflow (0 after 12 extra
-iterations, 28.7% usage); detailed routing, the GDS, the whole `make
-signoff` and the outline freeze have not been reached. Open items stand in
-`signoff/pending` and in the table below. Figures come from commit 4465c5e
-(runs r06 and the bench) unless a row says otherwise.
+The block is not signed off. The RTL is frozen at commit 4465c5e with its
+outline: a core of 172.260 by 206.820 um and a die of 176.580 by
+211.140 um (37,283.1 um2), derived from the synthesized area at 52%
+utilization and a height of 1.2 times the width (specification, Core
+outline). Later RTL changes need a reason from a report, a review finding
+or a failing test.
+
+Run r07 took that RTL from an empty build folder through synthesis, the
+floorplan, placement, the clock tree and global routing (0 overflow, setup
+-6.2 ps at SS after repair), and detailed routing was running when this
+commit was made. The GDS, the whole `make signoff` on it, and power and IR
+on the routed netlist have not been reached. Open items stand in
+`signoff/pending` and in the list below. Figures come from commit 4465c5e's
+RTL, in runs r06 and r07 and the bench, as each row says.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -32,26 +37,27 @@ signoff` and the outline freeze have not been reached. Open items stand in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS after the clock tree | worst slack at least -47 ps before routing, 0 at sign-off | -6.0 ps (TNS -14.5 ps), FF +188 ps after the tree; -5.1 ps (TNS -14.6 ps, 3 endpoints) after setup repair at global route | r06 clock tree and global route |
-| Setup at SS, placed, ideal clock | at least -47 ps | -7.8 ps (TNS -114 ps) | r06 placement |
-| Hold after the clock tree | 0 at sign-off | -89.5 ps at SS, -74.4 ps at FF (FIFO macro data inputs, scan inputs) | r06 clock tree |
+| Setup at SS after the clock tree | worst slack at least -47 ps before routing, 0 at sign-off | -0.4 ps (TNS -1.1 ps), FF +190.8 ps after the tree; -6.2 ps on 11 endpoints after setup repair at global route | r07 clock tree and global route |
+| Setup at SS, placed, ideal clock | at least -47 ps | -5.4 ps (TNS -79 ps) | r07 placement |
+| Hold after the clock tree | 0 at sign-off | -101.5 ps at SS, -72.4 ps at FF after the tree's capped repair (FIFO macro data inputs, scan inputs); every endpoint at +10 ps or more after the repair ahead of global routing, on placement parasitics | r07 clock tree and global route |
 | Port registers against the mean clock arrival | within 30 ps at every corner | 64.1 ps at SS (`axi_*` north), 41.2 ps at TT, within 30 ps at FF | `make clock-skew` on r06 |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Skip cost, one cycle a term (two blocks a cycle) | the stated formula | 1 term 305 for 303 stated, 2 terms 315 for 322, 8 dense terms 566 for 448 (missed) | bench `+test=skip` |
 | Bench on the RTL | all 12 runs pass | 11 pass, `+test=skip` fails its 8-term rate check | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while `+test=skip` fails; 28 of 30 and 17 of 20 in a copy without that run (commit 80665c4) | `make mutants` |
 | Coverage | 90% of lines and branches | not run while `+test=skip` fails; 99.84% of lines and 99.67% of branches in a copy without that run (commit 80665c4) | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 107,630 cells at synthesis, 117,806 instances placed and 144,271 after the tree (above the ceiling) | r06 |
-| Outline | 52% utilization, height 1.2 times width | 51.9%, 172.26 by 206.82 um core (not frozen) | r06 floorplan |
-| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains | every item of the floorplan check passes | `scripts/check_floorplan.py` on r04 |
+| Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 107,630 cells at synthesis, 117,806 instances placed and 142,024 after the tree (above the ceiling) | r07 |
+| Outline | 52% utilization, height 1.2 times width | 51.9%, core 172.260 by 206.820 um, die 176.580 by 211.140 um, frozen with the RTL | r06 synthesis, r07 floorplan |
+| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes; regions 49.1% to 59.1% (bus band 59.1%) | `make ci-floorplan` on the global placement of commit 70fcca5 (r07's own placement, with the earlier bus fences, has the band at 66.5%) |
 | Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r04's placement (commit 372739f) |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544 | `make enable-count` |
 | SLVT share | at most 35% | 0.9% of cells after the tree | r06 clock tree |
 | Idle and quarter-rate power | at most 16% and 40% of full load | 9.0% and 56.7% (quarter missed), standard cells at TT on r06's clock tree with placement parasitics (full load 68.5 mW) | `make power-ratio` on r06 |
 | Static IR drop at the peak workload | at most 2.4% | 6.48% on VDD and 3.81% on VSS (missed), estimate on r04's placement | `make ir-estimate` (commit 0fa37fa) |
-| Global routing overflow | none | 0 after 12 extra iterations, 28.7% usage, worst at the bus band's ends before them | r06 global route |
-| DRC, LVS, antennas, detailed routing | clean | not run | not run |
+| Global routing overflow | none | 0 after 7 extra iterations, 29.5% usage, 1,070,872 um of wire | r07 global route |
+| Antennas at global route | none | 0 net and 0 pin violations after global routing | r07 global route |
+| DRC, LVS, detailed routing | clean | detailed routing running at this commit | r07 |
 
 ## Open items
 
@@ -79,22 +85,25 @@ signoff` and the outline freeze have not been reached. Open items stand in
   strengthened before the outline is frozen.
 - Hold repair after the tree stops at its cap of 6% more instances, leaving
   misses at the FIFO macros' data inputs and on scan inputs whose chain
-  neighbour sits on another clock branch. The clock skew over all registers
-  is 147 ps at SS, and the port registers of `axi_*` lie up to 64 ps from
-  the mean against 30 ps.
-- The stock repair at global route caps hold buffers at the flow's default
-  of 20% more instances and stops the step with an error (RSZ-0060) when it
-  reaches the cap. In r06 it started on 7,630 failing hold endpoints; its
-  end was not seen before this commit.
+  neighbour sits on another clock branch. A second repair ahead of global
+  routing, on placement parasitics at a 10 ps margin, now takes every
+  endpoint to +10 ps (r07). The clock skew over all registers is 147 ps at
+  SS, and the port registers of `axi_*` lie up to 64 ps from the mean
+  against 30 ps.
 - The testbench model counts each block header as read once, while the fetch
   unit reads a surviving window's headers a second time, so the header
   macros' read enables at quarter rate exceed the model's count.
-- The block is above the plan's instance ceiling (144,271 after the tree
-  against 100,000). The fetch unit alone is 30,662 cells.
-- Not reached yet: detailed routing, GDS, the whole `make signoff`, power and IR on
-  the routed netlist, gate-level simulation and the RTL freeze with its
-  outline.
-- `make ci` takes about an hour, most of it the flow through global placement.
+- The block is above the plan's instance ceiling (142,024 after the tree
+  in r07 against 100,000). The fetch unit alone is 30,662 cells.
+- Not reached at this commit: the end of detailed routing, the GDS, the
+  whole `make signoff`, power and IR on the routed netlist, and the
+  hand-off views of a routed database (`make views` ran only on a copy of a
+  tree database).
+- The bus fences were resized (58% in place of 65%) after r07's floorplan,
+  so the floorplan check passes on the current flow, while r07's own
+  placement has the bus band at 66.5%.
+- `make ci` takes about 45 minutes, most of it the flow through global
+  placement.
 
 ## Using the repository
 
@@ -108,6 +117,7 @@ signoff` and the outline freeze have not been reached. Open items stand in
 | `make coverage` | sign-off's coverage check |
 | `make fourstate`, `make scan-shift`, `make enable-count`, `make clock-skew`, `make power-ratio`, `make ir-estimate`, `make vt-share` | the project's own checks, each with a self-test under `tests/` |
 | `make signoff` | the flow to the GDS, the project's own checks, then every check of sign-off |
+| `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each written in its own session, from the constraints without the driving cell), netlists with and without supplies, SPEF, SDC and pin order |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform in
