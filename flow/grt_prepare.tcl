@@ -18,6 +18,16 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -min -digits 1
 
+# layer adjustments
+# With the platform's flat 0.25, global routing in r07 used M2 at 49% and
+# M3 at 46% but M4 to M7 at 26% down to 6%, and the detailed router's first
+# pass ended with 46,915 violations, 29,000 of them on M2 (end-of-line
+# keep-out, shorts, spacing), at about an hour a pass. Less room on M2 and
+# M3 and more on M4 to M7 moves wires up.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # overflow left to detailed routing
 # Should overflow remain after the extra iterations, the step goes on and
 # the detailed router resolves it, rather than the run stopping here. The
