@@ -150,8 +150,11 @@ the IR estimate and sign-off ``ir`` have not been run.
      - minor
      - The specification derives each region's height and density.
      - Floorplan check of region densities at placement
-     - Placement ran in r01 to r04. The region densities have not been
-       checked.
+       (``make ci-floorplan``)
+     - Passes. On the global placement of commit 70fcca5 the six regions
+       lie between 49.1% and 59.1% (bus band), within the placer's 62%.
+       The placements of r06 and r07, with the bus fences then sized at
+       65%, had the band at 66.5%.
    * - 12
      - The skip bound adds block maxima whatever weight and norm table is
        loaded, so a weight above the index's skips windows that hold

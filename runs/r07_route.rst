@@ -60,3 +60,30 @@ overflow in 7 extra iterations:
    M7        612957    34821       5.68%          0
    Total    4974475  1465876      29.47%          0
    Total wirelength: 1070872 um
+
+Setup repair at global route left 11 endpoints below 0 at SS, the worst at
+-6.2 ps, and antenna repair found no violation. The step took 34 minutes.
+
+Detailed routing
+----------------
+
+Detailed routing of that database on twelve threads took 54 minutes for
+its first pass, with a peak of 41 GB, and ended it with 46,915 violations,
+29,000 of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl       0      0      0      0    523      0    355      0
+   EOL             0   2511      0    602      0    301      0     41
+   Metal Spacing 134   1177      0   2927      0    685      0    273
+   Recheck        19   6812      0   4517      0   1128      0    203
+   Short           0   3999    180   1333     22    520     48    208
+   eolKeepOut      0  14448      0   2051      0   1389      0    201
+
+The second pass reached 10% in six minutes, so the run would have needed
+several more hours. It was stopped. Global routing had loaded M2 and M3 to
+49% and 46% of their derated tracks and M4 to M7 to 26%, 18%, 17% and 6%,
+with the platform's flat layer adjustment of 0.25. The global route hook
+now sets 0.45 on M2, 0.35 on M3 and 0.15 on M4 to M7 (commit 0faaa71), and
+global and detailed routing were started again from the tree database.
