@@ -87,3 +87,22 @@ several more hours. It was stopped. Global routing had loaded M2 and M3 to
 with the platform's flat layer adjustment of 0.25. The global route hook
 now sets 0.45 on M2, 0.35 on M3 and 0.15 on M4 to M7 (commit 0faaa71), and
 global and detailed routing were started again from the tree database.
+
+With the new adjustments, global routing again cleared its overflow in 7
+extra iterations, and moved a fifth of the M2 demand up:
+
+.. code-block:: text
+
+   Layer   Demand before   Demand after   Usage after (%)
+   M2            404,636        323,961             55.23
+   M3            536,249        485,451             50.29
+   M4            229,732        291,288             29.45
+   M5            154,076        198,327             20.18
+   M6            106,362        120,800             17.26
+   M7             34,821         38,620              5.50
+   Total wirelength   1,070,872 um   1,068,320 um
+
+Not run in r07 at the time of this record: the end of detailed routing,
+fill, the GDS, the final report, the project's own checks on the final
+netlist and sign-off. The scan shift ran on the first global route
+database (0 of 16 chains failing, 145,678 instances).

@@ -23,11 +23,14 @@ or a failing test.
 
 Run r07 took that RTL from an empty build folder through synthesis, the
 floorplan, placement, the clock tree and global routing (0 overflow, setup
--6.2 ps at SS after repair), and detailed routing was running when this
-commit was made. The GDS, the whole `make signoff` on it, and power and IR
-on the routed netlist have not been reached. Open items stand in
-`signoff/pending` and in the list below. Figures come from commit 4465c5e's
-RTL, in runs r06 and r07 and the bench, as each row says.
+-6.2 ps at SS after repair). Its first detailed routing ended the first pass
+with 46,915 violations (29,000 on M2) after 54 minutes and was stopped;
+global routing was then run again with wires moved from M2 and M3 to M4 to
+M7 (a fifth less M2 demand, 0 overflow), and detailed routing was running
+again when this commit was made. The GDS, the whole `make signoff` on it,
+and power and IR on the routed netlist have not been reached. Open items
+stand in `signoff/pending` and in the list below. Figures come from commit
+4465c5e's RTL, in runs r06 and r07 and the bench, as each row says.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -49,7 +52,7 @@ RTL, in runs r06 and r07 and the bench, as each row says.
 | Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 107,630 cells at synthesis, 117,806 instances placed and 142,024 after the tree (above the ceiling) | r07 |
 | Outline | 52% utilization, height 1.2 times width | 51.9%, core 172.260 by 206.820 um, die 176.580 by 211.140 um, frozen with the RTL | r06 synthesis, r07 floorplan |
 | Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes; regions 49.1% to 59.1% (bus band 59.1%) | `make ci-floorplan` on the global placement of commit 70fcca5 (r07's own placement, with the earlier bus fences, has the band at 66.5%) |
-| Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r04's placement (commit 372739f) |
+| Scan shift through every chain | all 16 chains | 0 of 16 failing, 145,678 instances with the hold buffers | `make scan-shift` on r07's global route database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544 | `make enable-count` |
 | SLVT share | at most 35% | 0.9% of cells after the tree | r06 clock tree |
@@ -57,7 +60,7 @@ RTL, in runs r06 and r07 and the bench, as each row says.
 | Static IR drop at the peak workload | at most 2.4% | 6.48% on VDD and 3.81% on VSS (missed), estimate on r04's placement | `make ir-estimate` (commit 0fa37fa) |
 | Global routing overflow | none | 0 after 7 extra iterations, 29.5% usage, 1,070,872 um of wire | r07 global route |
 | Antennas at global route | none | 0 net and 0 pin violations after global routing | r07 global route |
-| DRC, LVS, detailed routing | clean | detailed routing running at this commit | r07 |
+| DRC, LVS, detailed routing | clean | first pass of detailed routing: 46,915 violations (before the layer adjustments); a second detailed routing was running at this commit | r07 |
 
 ## Open items
 
