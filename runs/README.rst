@@ -83,8 +83,8 @@ count are blank where the run stopped before routing.
    * - r07
      - 4465c5e, ``LANES = 4``
      - global routing; detailed routing running
-     - -6.2
-     - -0.034
+     - +0.1
+     - 0
      - +10 at placement parasitics after the repair ahead of routing
      - 0
      -

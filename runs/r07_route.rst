@@ -102,6 +102,10 @@ extra iterations, and moved a fifth of the M2 demand up:
    M7             34,821         38,620              5.50
    Total wirelength   1,070,872 um   1,068,320 um
 
+Setup repair at global route then left no endpoint below 0 at SS (worst
++0.1 ps, at a header macro's read address), against 11 endpoints and
+-6.2 ps before.
+
 Not run in r07 at the time of this record: the end of detailed routing,
 fill, the GDS, the final report, the project's own checks on the final
 netlist and sign-off. The scan shift ran on the first global route

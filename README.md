@@ -23,7 +23,7 @@ or a failing test.
 
 Run r07 took that RTL from an empty build folder through synthesis, the
 floorplan, placement, the clock tree and global routing (0 overflow, setup
--6.2 ps at SS after repair). Its first detailed routing ended the first pass
++0.1 ps at SS after repair). Its first detailed routing ended the first pass
 with 46,915 violations (29,000 on M2) after 54 minutes and was stopped;
 global routing was then run again with wires moved from M2 and M3 to M4 to
 M7 (a fifth less M2 demand, 0 overflow), and detailed routing was running
@@ -40,7 +40,7 @@ stand in `signoff/pending` and in the list below. Figures come from commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS after the clock tree | worst slack at least -47 ps before routing, 0 at sign-off | -0.4 ps (TNS -1.1 ps), FF +190.8 ps after the tree; -6.2 ps on 11 endpoints after setup repair at global route | r07 clock tree and global route |
+| Setup at SS after the clock tree | worst slack at least -47 ps before routing, 0 at sign-off | -0.4 ps (TNS -1.1 ps), FF +190.8 ps after the tree; +0.1 ps after setup repair at global route (with the layer adjustments; -6.2 ps on 11 endpoints before them) | r07 clock tree and global route |
 | Setup at SS, placed, ideal clock | at least -47 ps | -5.4 ps (TNS -79 ps) | r07 placement |
 | Hold after the clock tree | 0 at sign-off | -101.5 ps at SS, -72.4 ps at FF after the tree's capped repair (FIFO macro data inputs, scan inputs); every endpoint at +10 ps or more after the repair ahead of global routing, on placement parasitics | r07 clock tree and global route |
 | Port registers against the mean clock arrival | within 30 ps at every corner | 64.1 ps at SS (`axi_*` north), 41.2 ps at TT, within 30 ps at FF | `make clock-skew` on r06 |
