@@ -98,6 +98,11 @@ stand in `signoff/pending` and in the list below. Figures come from commit
   macros' read enables at quarter rate exceed the model's count.
 - The block is above the plan's instance ceiling (142,024 after the tree
   in r07 against 100,000). The fetch unit alone is 30,662 cells.
+- Detailed routing is the longest step: on twelve threads r07's first pass
+  took 54 minutes and 41 GB and left 46,915 violations, and the second pass
+  ran at about an hour. The layer adjustments that followed cut the M2
+  demand by a fifth; their effect on detailed routing was not known at this
+  commit.
 - Not reached at this commit: the end of detailed routing, the GDS, the
   whole `make signoff`, power and IR on the routed netlist, and the
   hand-off views of a routed database (`make views` ran only on a copy of a
