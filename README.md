@@ -43,7 +43,7 @@ stand in `signoff/pending` and in the list below. Figures come from commit
 | Setup at SS after the clock tree | worst slack at least -47 ps before routing, 0 at sign-off | -0.4 ps (TNS -1.1 ps), FF +190.8 ps after the tree; +0.1 ps after setup repair at global route (with the layer adjustments; -6.2 ps on 11 endpoints before them) | r07 clock tree and global route |
 | Setup at SS, placed, ideal clock | at least -47 ps | -5.4 ps (TNS -79 ps) | r07 placement |
 | Hold after the clock tree | 0 at sign-off | -101.5 ps at SS, -72.4 ps at FF after the tree's capped repair (FIFO macro data inputs, scan inputs); every endpoint at +10 ps or more after the repair ahead of global routing, on placement parasitics | r07 clock tree and global route |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 64.1 ps at SS (`axi_*` north), 41.2 ps at TT, within 30 ps at FF | `make clock-skew` on r06 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 63.8 ps at SS (`axi_*` north; the `bus_out` fence 30 to 36.7 ps early), 39.6 ps at TT, within 30 ps at FF | `make clock-skew` on r07's global route database |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Skip cost, one cycle a term (two blocks a cycle) | the stated formula | 1 term 305 for 303 stated, 2 terms 315 for 322, 8 dense terms 566 for 448 (missed) | bench `+test=skip` |
 | Bench on the RTL | all 12 runs pass | 11 pass, `+test=skip` fails its 8-term rate check | `make bench` |
@@ -90,9 +90,9 @@ stand in `signoff/pending` and in the list below. Figures come from commit
   misses at the FIFO macros' data inputs and on scan inputs whose chain
   neighbour sits on another clock branch. A second repair ahead of global
   routing, on placement parasitics at a 10 ps margin, now takes every
-  endpoint to +10 ps (r07). The clock skew over all registers is 147 ps at
+  endpoint to +10 ps (r07). The clock skew over all registers is 150 ps at
   SS, and the port registers of `axi_*` lie up to 64 ps from the mean
-  against 30 ps.
+  against 30 ps (r07).
 - The testbench model counts each block header as read once, while the fetch
   unit reads a surviving window's headers a second time, so the header
   macros' read enables at quarter rate exceed the model's count.
