@@ -106,7 +106,20 @@ Setup repair at global route then left no endpoint below 0 at SS (worst
 +0.1 ps, at a header macro's read address), against 11 endpoints and
 -6.2 ps before.
 
-Not run in r07 at the time of this record: the end of detailed routing,
+The second detailed routing took 45.7 minutes for its first pass, with a
+peak of 40 GB, and ended it with 40,067 violations, 24,029 of them on M2:
+
+.. code-block:: text
+
+   Figure after the first pass      0.25 flat    0.45 / 0.35 / 0.15
+   violations                          46,915                40,067
+   on M2                               28,947                24,029
+   end-of-line keep-out on M2          14,448                12,270
+   shorts on M2                         3,999                 2,462
+   time (minutes)                        54.5                  45.7
+
+Not run in r07 at the time of this record: the end of detailed routing
+(its second pass had started),
 fill, the GDS, the final report, the project's own checks on the final
 netlist and sign-off. The scan shift ran on the first global route
 database (0 of 16 chains failing, 145,678 instances).

@@ -60,7 +60,7 @@ stand in `signoff/pending` and in the list below. Figures come from commit
 | Static IR drop at the peak workload | at most 2.4% | 6.48% on VDD and 3.81% on VSS (missed), estimate on r04's placement | `make ir-estimate` (commit 0fa37fa) |
 | Global routing overflow | none | 0 after 7 extra iterations, 29.5% usage, 1,070,872 um of wire | r07 global route |
 | Antennas at global route | none | 0 net and 0 pin violations after global routing | r07 global route |
-| DRC, LVS, detailed routing | clean | first pass of detailed routing: 46,915 violations (before the layer adjustments); a second detailed routing was running at this commit | r07 |
+| DRC, LVS, detailed routing | clean | after the first pass of detailed routing: 46,915 violations, and 40,067 with the layer adjustments; routing not finished, DRC and LVS not run | r07 |
 
 ## Open items
 
@@ -101,8 +101,10 @@ stand in `signoff/pending` and in the list below. Figures come from commit
 - Detailed routing is the longest step: on twelve threads r07's first pass
   took 54 minutes and 41 GB and left 46,915 violations, and the second pass
   ran at about an hour. The layer adjustments that followed cut the M2
-  demand by a fifth; their effect on detailed routing was not known at this
-  commit.
+  demand by a fifth, and the first pass then took 45.7 minutes and left
+  40,067 violations (24,029 on M2). At that rate detailed routing needs
+  more hours than a working session; the M2 end-of-line keep-out
+  violations (12,270) are the largest group.
 - Not reached at this commit: the end of detailed routing, the GDS, the
   whole `make signoff`, power and IR on the routed netlist, and the
   hand-off views of a routed database (`make views` ran only on a copy of a
