@@ -84,8 +84,9 @@ stand in `signoff/pending` and in the list below. Figures come from commit
   that the budget by unit assumed. This needs RTL changes to the gate
   enables.
 - The static drop estimate is 6.48% on VDD against 2.4%, worst at the north
-  FIFO macros, and 3.5% with the macros at 2.5 mW alone. The grid needs to be
-  strengthened before the outline is frozen.
+  FIFO macros, and 3.5% with the macros at 2.5 mW alone (estimate on r04's placement, made
+  before the outline was frozen). The grid needs to be strengthened within
+  the frozen outline.
 - Hold repair after the tree stops at its cap of 6% more instances, leaving
   misses at the FIFO macros' data inputs and on scan inputs whose chain
   neighbour sits on another clock branch. A second repair ahead of global
