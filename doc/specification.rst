@@ -1256,6 +1256,8 @@ point a bump the drop was estimated by reading at 4.4 to 5.1%, so each rail
 has two M8 and two M9 straps, 1.6 um wide and 8 um apart, under every bump
 row and column of the rail. Every pad then covers four crossings, which in
 r02 gave 64 source points on VDD and 48 on VSS, and the straps of the two
-rails lie 25 um apart. The drop is estimated on this grid at the
-floorplan stage, with the estimated power, before the outline is frozen. No
-run has made that estimate yet.
+rails lie 25 um apart. The drop was estimated on this grid with the
+estimated power before the outline was frozen (``make ir-estimate`` on the
+placement of r04): 6.48% on VDD and 3.81% on VSS at the peak workload,
+against 2.4%, worst at the north FIFO macros. The grid is to be
+strengthened within the frozen outline.
