@@ -118,8 +118,13 @@ peak of 40 GB, and ended it with 40,067 violations, 24,029 of them on M2:
    shorts on M2                         3,999                 2,462
    time (minutes)                        54.5                  45.7
 
+Its second pass took 63.4 minutes, peaked at 47.0 GB (all of this
+machine's 47 GB), and brought the violations down to 6,215 (3,209 on M2,
+2,106 of them end-of-line keep-out). The third pass reached 10% in four
+minutes.
+
 Not run in r07 at the time of this record: the end of detailed routing
-(its second pass had started),
+(its third pass had started),
 fill, the GDS, the final report, the project's own checks on the final
 netlist and sign-off. The scan shift ran on the first global route
 database (0 of 16 chains failing, 145,678 instances).

@@ -60,7 +60,7 @@ stand in `signoff/pending` and in the list below. Figures come from commit
 | Static IR drop at the peak workload | at most 2.4% | 6.48% on VDD and 3.81% on VSS (missed), estimate on r04's placement | `make ir-estimate` (commit 0fa37fa) |
 | Global routing overflow | none | 0 after 7 extra iterations, 29.5% usage, 1,070,872 um of wire | r07 global route |
 | Antennas at global route | none | 0 net and 0 pin violations after global routing | r07 global route |
-| DRC, LVS, detailed routing | clean | after the first pass of detailed routing: 46,915 violations, and 40,067 with the layer adjustments; routing not finished, DRC and LVS not run | r07 |
+| DRC, LVS, detailed routing | clean | after the first pass of detailed routing: 46,915 violations, and 40,067 with the layer adjustments, 6,215 after their second pass; routing not finished, DRC and LVS not run | r07 |
 
 ## Open items
 
@@ -103,9 +103,10 @@ stand in `signoff/pending` and in the list below. Figures come from commit
   took 54 minutes and 41 GB and left 46,915 violations, and the second pass
   ran at about an hour. The layer adjustments that followed cut the M2
   demand by a fifth, and the first pass then took 45.7 minutes and left
-  40,067 violations (24,029 on M2). At that rate detailed routing needs
-  more hours than a working session; the M2 end-of-line keep-out
-  violations (12,270) are the largest group.
+  40,067 violations (24,029 on M2). The second pass took 63.4 minutes, peaked at
+  the machine's 47 GB and left 6,215 violations. Detailed routing of this
+  block takes more hours than a working session, and its memory is at the
+  machine's limit on twelve threads.
 - Not reached at this commit: the end of detailed routing, the GDS, the
   whole `make signoff`, power and IR on the routed netlist, and the
   hand-off views of a routed database (`make views` ran only on a copy of a
