@@ -1,20 +1,38 @@
-# timing repair on the routed block
+# timing, clock and grid repair on the routed block
 # The repair reads the final database of the base flow and writes a fill
 # database of its own variant, from which the stock final report and GDS
-# steps run.
+# steps run. Two surveys come first, each in a session with one corner
+# loaded: clock arrivals at the slow corner and clock edges at the typical
+# corner.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/qe_engine/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
-ECO_ORFS = QE_ECO_FROM=$(FLOW_RESULTS) QE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  QE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_CLOCK_SLEW ?= 55
+ECO_PORT_SKEW ?= 35
+ECO_ORFS = QE_ECO_FROM=$(FLOW_RESULTS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_FROM = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 .PHONY: eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(ECO_RESULTS)/6_0_skew.txt: $(ECO_FROM) flow/eco_skew.tcl scripts/clock_skew.tcl
+	mkdir -p $(ECO_RESULTS)
+	QE_ECO_SURVEY=$@.partial QE_ROOT=$(CURDIR) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=6_0_skew
+	mv $@.partial $@
+
+$(ECO_RESULTS)/6_0_slew.txt: $(ECO_FROM) flow/eco_slew.tcl
+	mkdir -p $(ECO_RESULTS)
+	QE_ECO_SURVEY=$@.partial QE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_slew
+	mv $@.partial $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM) $(ECO_RESULTS)/6_0_skew.txt $(ECO_RESULTS)/6_0_slew.txt \
+  flow/eco.tcl flow/eco_grid.tcl
+	QE_ECO_SKEW=$(ECO_RESULTS)/6_0_skew.txt QE_ECO_SLEW=$(ECO_RESULTS)/6_0_slew.txt \
+	QE_ECO_PORT_SKEW=$(ECO_PORT_SKEW) QE_ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
+	QE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) QE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	$(ROUTE_ALLOCATOR) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

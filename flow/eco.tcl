@@ -39,8 +39,126 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [placement_of $inst]
 }
 
-# repair
 global_route -start_incremental
+
+# clock arrivals at the slow corner and clock edges at the typical corner
+set arrival [dict create]
+set ports {}
+set stream [open $::env(QE_ECO_SKEW)]
+while {[gets $stream line] >= 0} {
+  switch [lindex $line 0] {
+    SINK { if {[lindex $line 1] eq "clk"} { dict set arrival [lindex $line 4] [lindex $line 3] } }
+    PORT { lappend ports [lindex $line 2] }
+  }
+}
+close $stream
+if {![llength $ports]} {
+  utl::error FLW 123 "$::env(QE_ECO_SKEW) names no port register"
+}
+set slow_edges {}
+set stream [open $::env(QE_ECO_SLEW)]
+while {[gets $stream line] >= 0} {
+  if {[lindex $line 0] eq "SLEW"} { lappend slow_edges [lindex $line 1] }
+  set last $line
+}
+close $stream
+if {$last ne "END"} {
+  utl::error FLW 124 "$::env(QE_ECO_SLEW) is cut short"
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc db_pin {name} {
+  return [sta::sta_to_db_pin [sta::find_pin [regsub -all {([][])} $name {\\\1}]]]
+}
+
+# a new driver for some sinks of a clock net, placed among them
+proc split_clock_net {name master input sinks} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centre_of $sinks] x y
+  $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+  $cell setPlacementStatus PLACED
+}
+
+# early port registers
+# Port registers hung on an upper level of the tree are a buffer early. Each
+# group on one net gets a buffer of its own near it.
+set port_times {}
+foreach inst $ports {
+  if {[dict exists $arrival $inst]} { lappend port_times [dict get $arrival $inst] }
+}
+set mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+set early [dict create]
+foreach inst [lsort -unique $ports] {
+  if {![dict exists $arrival $inst]} continue
+  if {[dict get $arrival $inst] < $mean - $::env(QE_ECO_PORT_SKEW)} {
+    set iterm [db_pin $inst/CLK]
+    dict lappend early [[$iterm getNet] getName] $iterm
+  }
+}
+set added 0
+dict for {name iterms} $early {
+  incr added
+  split_clock_net clkport_$added $::env(QE_ECO_CLOCK_BUFFER) [$block findNet $name] $iterms
+  puts "eco: [llength $iterms] port registers on $name, [format %.1f $::env(QE_ECO_PORT_SKEW)] ps or more ahead of the [format %.1f $mean] ps mean, buffered"
+}
+
+# slow clock edges
+# A net whose far sinks see too slow an edge gets a copy of its driver,
+# placed among them and fed from the same net, so that the sinks keep their
+# level of the tree.
+set far [dict create]
+foreach name $slow_edges {
+  set iterm [db_pin $name]
+  dict lappend far [[$iterm getNet] getName] $iterm
+}
+set added 0
+dict for {name iterms} $far {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set driver_inst [$driver getInst]
+  set input ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  lassign [centre_of $iterms] far_x far_y
+  lassign [centre_of [list $driver]] near_x near_y
+  set moved {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sinks
+    lassign [centre_of [list $iterm]] x y
+    if {hypot($x - $far_x, $y - $far_y) < hypot($x - $near_x, $y - $near_y)} { lappend moved $iterm }
+  }
+  incr added
+  split_clock_net clkcopy_$added [[$driver_inst getMaster] getName] $input $moved
+  puts "eco: [llength $moved] of $sinks sinks of $name moved to a copy of its driver"
+}
+
+# repair
 if {[catch {repair_design -verbose} message]} {
   puts "design repair stopped: $message"
 }
@@ -92,9 +210,10 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
 }
 
-# fill and supplies
+# fill, top mesh and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
+source [file dirname [info script]]/eco_grid.tcl
 global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -77,8 +77,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl
 # With the allocator's defaults, detailed routing on twelve threads peaked at
 # 47.0 GB in its second pass, the whole machine. A fixed mmap threshold and
 # eight arenas took that peak to 44.1 GB, for 6 to 12% more time a pass.
+ROUTE_ALLOCATOR = MALLOC_ARENA_MAX=8 MALLOC_MMAP_THRESHOLD_=1048576
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	MALLOC_ARENA_MAX=8 MALLOC_MMAP_THRESHOLD_=1048576 $(ORFS) do-5_2_route
+	$(ROUTE_ALLOCATOR) $(ORFS) do-5_2_route
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
