@@ -102,13 +102,14 @@ proc split_clock_net {name master input sinks} {
 # early port registers
 # Port registers hung on an upper level of the tree are a buffer early. Each
 # group on one net gets a buffer of its own near it.
+set ports [lsort -unique $ports]
 set port_times {}
 foreach inst $ports {
   if {[dict exists $arrival $inst]} { lappend port_times [dict get $arrival $inst] }
 }
 set mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
 set early [dict create]
-foreach inst [lsort -unique $ports] {
+foreach inst $ports {
   if {![dict exists $arrival $inst]} continue
   if {[dict get $arrival $inst] < $mean - $::env(QE_ECO_PORT_SKEW)} {
     set iterm [db_pin $inst/CLK]
@@ -129,6 +130,7 @@ dict for {name iterms} $early {
 set far [dict create]
 foreach name $slow_edges {
   set iterm [db_pin $name]
+  if {[string match clkport_* [[$iterm getNet] getName]]} continue
   dict lappend far [[$iterm getNet] getName] $iterm
 }
 set added 0
