@@ -10,10 +10,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top straps, two of each rail on M8 and on M9 under every pad of that rail
+# top mesh
+# Each rail has M8 and M9 straps at a ninth of the bump pitch, and the two
+# rails lie half a strap pitch apart, so every pad covers three straps of
+# its own rail each way.
 source [file dirname [info script]]/bumps.tcl
 set top_width 1.6
-set top_split 8.0
+set mesh_pitch [expr {$bump_pitch / 9}]
 
 # no M6 straps across the bus band
 # A temporary obstruction keeps pdngen out of the band, and is removed once
@@ -23,20 +26,23 @@ odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
   [$core xMin] [$band yMin] [$core xMax] [$band yMax]
 
 # standard cell grid
+# M6 and M7 straps lie at twice the density that the rows need, because
+# they carried about half of the static drop at the north macro row.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-dict for {net first} $bump_first {
-  foreach side {-1 1} {
-    set centre [expr {$first + $side * $top_split / 2}]
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $top_width -pitch $bump_pitch \
-      -offset [expr {$centre - $core_ly}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $top_width -pitch $bump_pitch \
-      -offset [expr {$centre - $core_lx}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+dict for {net shift} {VDD 0.0 VSS 0.5} {
+  set centre [expr {[dict get $bump_first VDD] + $shift * $mesh_pitch}]
+  while {$centre - $mesh_pitch >= $core_lx + $top_width / 2} {
+    set centre [expr {$centre - $mesh_pitch}]
   }
+  add_pdn_stripe -grid core -layer M8 -nets $net -width $top_width -pitch $mesh_pitch \
+    -offset [expr {$centre - $core_ly}]
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $top_width -pitch $mesh_pitch \
+    -offset [expr {$centre - $core_lx}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -91,7 +91,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set length 0
   set end "nothing"
   while {$net ne "NULL"} {
-    lassign [scan_next $net 16] kind item
+    lassign [scan_next $net 32] kind item
     if {$kind eq "flop"} {
       incr length
       set net [[$item findITerm QN] getNet]

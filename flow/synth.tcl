@@ -31,13 +31,25 @@ foreach module $units {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
+# register arrays as word registers
+# Arrays are mapped here, before synth can widen their ports or move
+# registers through their read logic, so that every word keeps the name
+# of its RTL register.
+memory -nowiden -nordff
+
 # generic synthesis
-synth -top $::env(DESIGN_NAME) -flatten -booth -run :fine \
+# No state machine is recoded, for the same reason.
+synth -top $::env(DESIGN_NAME) -flatten -booth -nofsm -nordff -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -booth -noabc -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
+opt
+
+# Flops take the name of their own register before the purge, which would
+# otherwise name them after an output port or an unused duplicate.
+yosys rename -wire t:*DFF*
 opt -purge
 
 # clock gates from register enables
