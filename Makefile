@@ -34,17 +34,19 @@ sim:
 -include flow/views.mk
 -include flow/eco.mk
 
-# the whole flow to the GDS, then every check of sign-off, recorded in
-# runs/signoff.csv, with the own checks beside it
+# the whole flow to the GDS with the top mesh, then every check of
+# sign-off, recorded in runs/signoff.csv, with the own checks beside it
+# The timing repair (make eco) is left out until its routing completes.
 # A miss of an own check shows in its figure and does not stop the target.
-signoff: final
+SIGNOFF_RESULTS = $(GRID_RESULTS)
+signoff: grid
 	$(MAKE) -k own-checks > build/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/qe_engine; status=$$?; \
 	wait $$own || echo "own checks: misses or failures, see build/own_checks.log"; \
 	exit $$status
 
 # own checks
-SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.odb))
 .PHONY: fourstate fourstate-selftest enable-count enable-count-selftest scan-shift scan-shift-selftest
 
 fourstate:
@@ -65,9 +67,11 @@ scan-shift:
 scan-shift-selftest:
 	bash tests/scan_shift_selftest.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_scan_chains.txt
 
-# own checks on the newest database
-CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb)))
-CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_ODB)),--spef $(FLOW_RESULTS)/6_final.spef)
+# own checks on the newest database, a repaired one once it exists
+CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb) \
+  $(SIGNOFF_RESULTS)/6_final.odb))
+CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_ODB)),--spef $(dir $(CHECK_ODB))6_final.spef)
+CHECK_SOURCES = $(if $(filter-out $(FLOW_RESULTS)/%,$(CHECK_ODB)),--sources $(subst /results/,/reports/,$(dir $(CHECK_ODB)))6_bump_sources.txt)
 
 .PHONY: power-ratio ir-estimate clock-skew vt-share own-checks own-checks-selftest
 
@@ -75,7 +79,7 @@ power-ratio:
 	python3 scripts/power_ratio.py $(CHECK_ODB) $(CHECK_SPEF) --work $(CURDIR)/build/power
 
 ir-estimate:
-	python3 scripts/ir_estimate.py $(CHECK_ODB) $(CHECK_SPEF) --work $(CURDIR)/build/ir
+	python3 scripts/ir_estimate.py $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SOURCES) --work $(CURDIR)/build/ir
 
 clock-skew:
 	python3 scripts/clock_skew.py $(CHECK_ODB) $(CHECK_SPEF)

@@ -36,3 +36,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM) $(ECO_RESULTS)/6_0_skew.txt $(ECO_RESUL
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
+
+# top mesh alone
+# The metal-only part of the repair, in a variant of its own, for a block
+# whose timing repair has not been routed.
+GRID_RESULTS = $(FLOW_WORK)/results/asap7/qe_engine/grid
+GRID_ORFS = QE_ECO_FROM=$(FLOW_RESULTS) $(ORFS) FLOW_VARIANT=grid
+
+.PHONY: grid
+
+grid: $(GRID_RESULTS)/6_final.gds
+
+$(GRID_RESULTS)/6_1_fill.odb: $(ECO_FROM) flow/grid_only.tcl flow/eco_grid.tcl
+	mkdir -p $(GRID_RESULTS)
+	$(GRID_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grid_only.tcl RUN_LOG_NAME_STEM=6_0_grid
+
+$(GRID_RESULTS)/6_final.gds: $(GRID_RESULTS)/6_1_fill.odb
+	$(GRID_ORFS) do-6_report do-gds

@@ -1,6 +1,7 @@
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_CORNERS = ss tt ff
-VIEWS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef constraints/func.sdc
+VIEWS_FROM ?= $(GRID_RESULTS)
+VIEWS_INPUTS = $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final.spef constraints/func.sdc
 VIEWS_FILES = qe_engine.gds qe_engine.lef qe_engine.v qe_engine_pg.v qe_engine.spef qe_engine.sdc qe_engine_pins.txt \
   $(foreach corner,$(VIEWS_CORNERS),qe_engine_$(corner).lib)
 VIEWS_SDC = $(FLOW_RESULTS)/7_views.sdc
@@ -14,15 +15,15 @@ VIEWS_LIBS_ff = FAST_LIB_FILES
 # flow/config.mk and the Vt flavours it sets.
 views_orfs = $$($(ORFS) $(addprefix print-,$(1)) | sed -n $(foreach name,$(1),-e 's|^$(name): ||p') | paste -sd ' ' -)
 
-VIEWS_OPENROAD = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
-  VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_SDC=$(VIEWS_SDC) \
+VIEWS_OPENROAD = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_FROM)/6_final.odb \
+  VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef VIEWS_SDC=$(VIEWS_SDC) \
   openroad -exit -no_splash -threads $(FLOW_CORES)
 
 .PHONY: views views-inputs views-layout $(addprefix views-,$(VIEWS_CORNERS))
 
 views: views-layout $(addprefix views-,$(VIEWS_CORNERS))
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/qe_engine.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/qe_engine.spef
+	cp $(VIEWS_FROM)/6_final.gds $(VIEWS_DIR)/qe_engine.gds
+	cp $(VIEWS_FROM)/6_final.spef $(VIEWS_DIR)/qe_engine.spef
 	VIEWS_STEP=abstract VIEWS_TECH_LEF="$(call views_orfs,TECH_LEF)" \
 	  $(VIEWS_OPENROAD) -log $(FLOW_LOGS)/7_views_abstract.log flow/views.tcl
 	set -o pipefail; VIEWS_STEP=models VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
