@@ -10,13 +10,10 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top mesh
-# Each rail has M8 and M9 straps at a ninth of the bump pitch, and the two
-# rails lie half a strap pitch apart, so every pad covers three straps of
-# its own rail each way.
+# top straps, two of each rail on M8 and on M9 under every pad of that rail
 source [file dirname [info script]]/bumps.tcl
 set top_width 1.6
-set mesh_pitch [expr {$bump_pitch / 9}]
+set top_split 8.0
 
 # no M6 straps across the bus band
 # A temporary obstruction keeps pdngen out of the band, and is removed once
@@ -34,15 +31,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-dict for {net shift} {VDD 0.0 VSS 0.5} {
-  set centre [expr {[dict get $bump_first VDD] + $shift * $mesh_pitch}]
-  while {$centre - $mesh_pitch >= $core_lx + $top_width / 2} {
-    set centre [expr {$centre - $mesh_pitch}]
+dict for {net first} $bump_first {
+  foreach side {-1 1} {
+    set centre [expr {$first + $side * $top_split / 2}]
+    add_pdn_stripe -grid core -layer M8 -nets $net -width $top_width -pitch $bump_pitch \
+      -offset [expr {$centre - $core_ly}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $top_width -pitch $bump_pitch \
+      -offset [expr {$centre - $core_lx}]
   }
-  add_pdn_stripe -grid core -layer M8 -nets $net -width $top_width -pitch $mesh_pitch \
-    -offset [expr {$centre - $core_ly}]
-  add_pdn_stripe -grid core -layer M9 -nets $net -width $top_width -pitch $mesh_pitch \
-    -offset [expr {$centre - $core_lx}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
