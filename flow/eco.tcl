@@ -170,7 +170,21 @@ if {[catch {repair_timing -hold -hold_margin $::env(QE_ECO_HOLD_MARGIN) -max_buf
 if {[catch {repair_timing -setup -setup_margin $::env(QE_ECO_SETUP_MARGIN) -skip_pin_swap -verbose} message]} {
   puts "setup repair stopped: $message"
 }
+# legalization
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move and few routed nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets to draw again
@@ -203,8 +217,33 @@ puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 # detailed routing of the touched nets, then antennas
+# The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231). The wires of the nets it names are then removed and the
+# routing runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set log $::env(LOG_DIR)/6_0_eco.log
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  set pins {}
+  if {[file exists $log]} {
+    set stream [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} [read $stream]]
+    close $stream
+  }
+  set nets 0
+  foreach {line pin} $pins {
+    set iterm [db_pin [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+  if {!$nets || $attempt == 3} {
+    utl::error FLW 125 "detailed routing stopped: $message"
+  }
+  puts "eco: routing stopped on pins without access, wires of $nets nets removed"
+}
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
