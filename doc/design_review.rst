@@ -140,10 +140,11 @@ the IR estimate and sign-off ``ir`` have not been run.
        under it. M8 and M9 straps are grouped under every pad. The drop is
        estimated on the floorplan grid before the outline is frozen.
      - ``+test=peak`` for activity, IR estimate on the floorplan grid
-       (``make ir-estimate``), sign-off ``ir`` at the peak workload (planned)
-     - Open, fails. The estimate on r04's placement is 6.48% on VDD and
-       3.81% on VSS, worst at the north FIFO macros. Sign-off ``ir`` has not
-       been run.
+       (``make ir-estimate``), sign-off ``ir`` at the peak workload
+     - Open, fails. The estimate on r04's placement was 6.48% on VDD and
+       3.81% on VSS, and sign-off read 6.70% and 4.68% on r07's routed
+       block, worst at the north macro row. With the M8 and M9 mesh of
+       r07e sign-off reads 2.79% on VDD, and VSS passes.
    * - 11
      - The region heights were understated. The macro rows and the bus band
        take about half the core height.

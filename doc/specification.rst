@@ -1251,13 +1251,21 @@ r02 floorplan has 16 bumps on VDD and 12 on VSS. At 12 bumps each carries
 about 7.8 mA, so the path from a bump to the farthest cell it feeds may have
 no more than about 2.2 ohm (estimate). A bump
 is taken as a 16 um square pad until its size is given, and is given to
-sign-off as source points at every M9 strap crossing under the pad. With one
-point a bump the drop was estimated by reading at 4.4 to 5.1%, so each rail
-has two M8 and two M9 straps, 1.6 um wide and 8 um apart, under every bump
-row and column of the rail. Every pad then covers four crossings, which in
-r02 gave 64 source points on VDD and 48 on VSS, and the straps of the two
-rails lie 25 um apart. The drop was estimated on this grid with the
-estimated power before the outline was frozen (``make ir-estimate`` on the
-placement of r04): 6.48% on VDD and 3.81% on VSS at the peak workload,
-against 2.4%, worst at the north FIFO macros. The grid is to be
-strengthened within the frozen outline.
+sign-off as source points at every M9 strap crossing under the pad.
+
+The floorplan grid has two M8 and two M9 straps of each rail, 1.6 um wide
+and 8 um apart, under every bump row and column of the rail, so every pad
+covers four crossings (64 source points on VDD and 48 on VSS). Its drop
+was estimated before the outline was frozen (``make ir-estimate`` on the
+placement of r04) at 6.48% on VDD and 3.81% on VSS, and sign-off measured
+6.70% and 4.68% on the routed block of r07, worst at the north macro row,
+which lies 13 to 47 um beyond the last row of VDD pads. M8 and M9 carry no
+signals, so the routed block then gets a mesh in their place (``make
+grid``): 1.6 um straps every 50/9 um (5.56 um) for each rail, the two
+rails half that pitch apart, so that every pad covers three straps of its
+rail each way. That gives nine source points a pad, 144 on VDD and 108 on
+VSS, and a drop in sign-off of 2.79% on VDD (19.5 mV at header macro 0)
+while VSS passes. The M6 and M7 straps of the
+floorplan grid are at twice the density that the rows need (2.7 um and
+5.4 um pitch), which on a copy of r07's routed block with the mesh took
+the own estimate from 2.86% to 2.29% on VDD.

@@ -87,6 +87,18 @@ count are blank where the run stopped before routing.
      - -0.449
      - -8.8 (FF)
      - 0
-     - 0 in the router (GDS not yet checked)
+     - 0 in the router, sign-off DRC passes (80 of 396 windows)
      - 35,626
      - r07_route.rst
+   * - r07e
+     - 4465c5e, ``LANES = 4``
+     - r07's routed block with the top mesh, sign-off (SIGNOFF FAIL on a
+       pending row that no longer failed, misses in signoff/pending); its
+       timing repair stopped in detailed routing
+     - -69.0 (sign-off)
+     - -0.435 (sign-off)
+     - -3.5 (FF, sign-off)
+     - 0
+     - sign-off DRC passes (80 of 396 windows)
+     - 35,626
+     - r07e_eco.rst

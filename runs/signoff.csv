@@ -6,11 +6,11 @@ qe_engine,core_area_um2,35626.8
 qe_engine,die_area_um2,37283.1
 qe_engine,excepted_endpoints,47220
 qe_engine,exceptions,13
-qe_engine,hold_slack_ns,-0.003459
+qe_engine,hold_slack_ns,-0.003512
 qe_engine,max_delays_ns,10.943
 qe_engine,period_ns,0.943
-qe_engine,power_mw,142.757
-qe_engine,setup_slack_ns,-0.068185
+qe_engine,power_mw,142.766
+qe_engine,setup_slack_ns,-0.068983
 qe_engine,synth_cells,107631
 qe_engine,throughput_ratio,0.998572
 qe_engine,timed_endpoints,95396
