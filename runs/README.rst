@@ -92,9 +92,8 @@ count are blank where the run stopped before routing.
      - r07_route.rst
    * - r07e
      - 4465c5e, ``LANES = 4``
-     - r07's routed block with the top mesh, sign-off (SIGNOFF FAIL on a
-       pending row that no longer failed, misses in signoff/pending); its
-       timing repair stopped in detailed routing
+     - r07's routed block with the top mesh, sign-off (SIGNOFF OPEN, misses
+       in signoff/pending); its timing repair stopped in detailed routing
      - -69.0 (sign-off)
      - -0.435 (sign-off)
      - -3.5 (FF, sign-off)

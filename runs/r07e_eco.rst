@@ -137,7 +137,10 @@ the mesh's feed points (``-j 10``, 66 minutes beside other runs):
    SIGNOFF FAIL qe_engine (not signed off): 19 passed; failed: ir; open: bench, coverage, mutants, gatesim, rtl, slack, clocks, electrical
 
 The one failure was the pending row for the VSS drop, which no longer
-failed, and it has been removed. The other misses are r07's, a few ps or
+failed. With that row removed, a second run on the same GDS at commit
+3901b51 (59 minutes) ended in ``SIGNOFF OPEN qe_engine (not signed off):
+19 passed; open: bench, coverage, mutants, gatesim, rtl, ir, slack,
+clocks, electrical``. The other misses are r07's, a few ps or
 pins apart, since the mesh changed only the extraction's coupling above
 M7:
 

@@ -34,10 +34,11 @@ at SS, port skew at SS on 5 registers, the clock slew limit at TT on 32
 pins and the IR limit on VDD (2.79%, from 6.70% in r07), all as r07 did
 apart from the drop, which now passes on VSS.
 Its RTL comparison fails on 930 registers that r07's synthesis renamed,
-which the synthesis script now avoids. The verdict was SIGNOFF FAIL only
-because the VSS drop now passes while `signoff/pending` still listed it.
-That row is removed, every other miss stands in `signoff/pending`, and
-the run's figures are recorded in `runs/signoff.csv`.
+which the synthesis script now avoids. A first run's verdict was SIGNOFF
+FAIL only because the VSS drop now passed while `signoff/pending` still
+listed it. With that row removed, a second run on the same GDS at commit
+3901b51 gave SIGNOFF OPEN: every miss stands in `signoff/pending`, and the
+run's figures are recorded in `runs/signoff.csv`.
 The ECO stage that repairs slew, hold, setup and the clock on the routed
 block (`make eco`) ran in r07e and stopped in its detailed routing. Open
 items stand in `signoff/pending` and in the list below. Figures come from
