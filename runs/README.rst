@@ -101,3 +101,13 @@ count are blank where the run stopped before routing.
      - sign-off DRC passes (80 of 396 windows)
      - 35,626
      - r07e_eco.rst
+   * - r08
+     - 4465c5e, ``LANES = 4``, synthesis and grid of commit 24e0fcf
+     - global routing, with overflow; stopped
+     - -43.3 (tree)
+     -
+     - -68.2 (tree, SS)
+     - 18
+     -
+     - 35,626
+     - r08_grt.rst

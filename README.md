@@ -104,8 +104,11 @@ synthesis script and floorplan grid, which no routed run has used yet.
   feed points a pad) takes it to 2.79% on VDD in
   sign-off and VSS passes. Copies of that block with the
   M6 and M7 straps at twice their density gave 2.29% in the own estimate,
-  so the floorplan grid now has them so (run r07e's record), while no
-  floorplan of that grid has been routed. pdngen laid the VSS straps of
+  so the floorplan grid now has them so (run r07e's record). The first
+  run of that grid, r08, ended its global routing with 18 tracks of
+  overflow at the west end of the bank row, where r07 had its congestion
+  too, since the straps take 12.5% more of M6 and M7, so that change is
+  not yet proven. pdngen laid the VSS straps of
   the mesh at no place, so the floorplan keeps two straps under each pad
   row and column and the mesh comes in on the routed block.
 - Hold repair after the tree stops at its cap of 6% more instances, leaving
