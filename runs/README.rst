@@ -103,7 +103,7 @@ count are blank where the run stopped before routing.
      - r07e_eco.rst
    * - r08
      - 4465c5e, ``LANES = 4``, synthesis and grid of commit 24e0fcf
-     - global routing, with overflow; stopped
+     - global routing, with overflow; stopped in the repair after it
      - -43.3 (tree)
      -
      - -68.2 (tree, SS)

@@ -6,8 +6,9 @@ Run r08 started from an empty build folder in a fresh checkout of commit
 floorplan with the grid of commit 24e0fcf. Its synthesis keeps the RTL's
 register names (see r07e's record), and its floorplan grid has M6 straps
 every 2.7 um and M7 straps every 5.4 um, twice r07's density. The run was
-stopped after global routing, since detailed routing could not end in the
-time left.
+stopped by hand in the repair that follows global routing, since detailed
+routing could not end in the time left, so it left databases up to the
+tree and no global-route database.
 
 The tree came out with setup -43.3 ps at SS (r07: -0.4 ps) and hold
 -68.2 ps, with hold repair at its cap after 7,396 buffers, at the FIFO
