@@ -23,10 +23,15 @@ report_worst_slack -min -digits 1
 # M3 at 46% but M4 to M7 at 26% down to 6%, and the detailed router's first
 # pass ended with 46,915 violations, 29,000 of them on M2 (end-of-line
 # keep-out, shorts, spacing), at about an hour a pass. Less room on M2 and
-# M3 and more on M4 to M7 moves wires up.
+# M3 and more on M4 to M7 moves wires up. With the M6 and M7 straps at
+# twice r07's density, run r08 kept 18 tracks of overflow (10 on M4, 6 on
+# M6, 2 on M2) in one column at the west end of the bank row after 30
+# extra iterations, with M4 to M7 at 32% of their resources or less, and
+# the router advised an adjustment of 11% or less there (GRT-0704). M4 to
+# M7 therefore keep 10%.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # overflow left to detailed routing
 # Should overflow remain after the extra iterations, the step goes on and
