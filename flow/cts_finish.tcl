@@ -96,6 +96,7 @@ foreach entry $::macro_clock_pins {
   puts "[$macro getName]/[[$iterm getMTerm] getName] beside [$best getName] at [format %.1f [expr {$best_latency * 1e12}]] ps, median [format %.1f [expr {$median * 1e12}]] ps"
 }
 global_connect
+source [file dirname [info script]]/restitch.tcl
 
 # constraints again, now against the built tree
 # The port budgets are taken from the mean arrival of each clock's
@@ -105,17 +106,164 @@ source $::env(QE_SDC)
 estimate_parasitics -placement
 report_clock_min_period
 
+# macro clock skew
+# A macro whose clock copy sits at the tree's median latency comes out 35
+# to 70 ps late at SS, since its copy is fed over a long wire (run r09).
+# The fakeregfile wants 50 ps of hold on every input, so that lateness
+# cost about 11,000 hold buffers at the macro inputs, while the header
+# macros' read data missed setup. Each copy is therefore moved up its own
+# buffer chain by as much as the macro's input setup slack allows, far
+# enough to clear the hold misses or its output setup misses, whichever
+# needs more, but never across a clock gate.
+set macro_setup_reserve 40e-12
+set macro_hold_target 15e-12
+proc macro_pin_slacks {macro} {
+  set setup_in 1; set setup_out 1; set hold_in 1
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+    if {[get_property $pin is_clock]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq ""} continue
+    set setup [expr {$setup * 1e-12}]
+    if {[get_property $pin direction] eq "input"} {
+      set hold [expr {[get_property $pin slack_min] * 1e-12}]
+      set setup_in [expr {min($setup_in, $setup)}]
+      set hold_in [expr {min($hold_in, $hold)}]
+    } else {
+      set setup_out [expr {min($setup_out, $setup)}]
+    }
+  }
+  return [list $setup_in $setup_out $hold_in]
+}
+proc fast_latency {iterm} {
+  set pin [get_pins -quiet [$iterm getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict get $arrivals clk fast]
+}
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set macro_moves {}
+foreach macro [array names macro_buffer] {
+  set net $macro_buffer($macro)
+  set copy [[$net getFirstOutput] getInst]
+  set copy_input ""
+  foreach pin [$copy getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set copy_input $pin }
+  }
+  set clock_pin [$macro findITerm rclk]
+  set latency [slow_latency $clock_pin]
+  set ratio [expr {[fast_latency $clock_pin] / $latency}]
+  lassign [macro_pin_slacks $macro] setup_in setup_out hold_in
+  set advance_hold [expr {($macro_hold_target - $hold_in) / $ratio}]
+  set advance_out [expr {$macro_setup_reserve - $setup_out}]
+  set advance [expr {min(max($advance_hold, $advance_out), $setup_in - $macro_setup_reserve)}]
+  puts [format "macro clock %s: latency %.1f ps, input setup %.1f, output setup %.1f, input hold %.1f ps, advance %.1f ps" \
+    [$macro getName] [expr {$latency * 1e12}] [expr {$setup_in * 1e12}] [expr {$setup_out * 1e12}] [expr {$hold_in * 1e12}] [expr {$advance * 1e12}]]
+  if {$advance <= 0} continue
+
+  # ancestors through plain buffers, with the latency the copy would get
+  set driver_arrival [slow_latency [[$copy_input getNet] getFirstOutput]]
+  set best_net [$copy_input getNet]
+  set best_error $advance
+  set up [$copy_input getNet]
+  while {1} {
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} break
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal]} { set up [$pin getNet] }
+    }
+    set up_driver [$up getFirstOutput]
+    if {$up_driver eq "NULL"} break
+    set gain [expr {$driver_arrival - [slow_latency $up_driver]}]
+    if {abs($advance - $gain) < $best_error} {
+      set best_net $up
+      set best_error [expr {abs($advance - $gain)}]
+    }
+  }
+  if {$best_net ne [$copy_input getNet]} {
+    $copy_input disconnect
+    $copy_input connect $best_net
+    lappend macro_moves [list $macro $latency $setup_in $setup_out $hold_in $advance [$best_net getName]]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+foreach move $macro_moves {
+  lassign $move macro latency setup_in setup_out hold_in advance name
+  lassign [macro_pin_slacks $macro] new_in new_out new_hold
+  puts [format "macro clock %s on %s: latency %.1f to %.1f ps (advance wanted %.1f), input setup %.1f to %.1f, output setup %.1f to %.1f, input hold %.1f to %.1f ps" \
+    [$macro getName] $name [expr {$latency * 1e12}] [expr {[slow_latency [$macro findITerm rclk]] * 1e12}] [expr {$advance * 1e12}] \
+    [expr {$setup_in * 1e12}] [expr {$new_in * 1e12}] [expr {$setup_out * 1e12}] [expr {$new_out * 1e12}] [expr {$hold_in * 1e12}] [expr {$new_hold * 1e12}]]
+}
+
 # setup and hold repair at both corners
 # Setup is repaired on the worst tenth of the failing endpoints only. The
 # misses left after the tree come from clock gate enables, whose gates sit
 # high in the tree, and buffering cannot remove them.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
-# Hold repair stops at 6% more instances. In the first run its total hold
-# slack stood at -36 ns from about 6,000 buffers on, while it went on
-# adding buffers. Reaching the cap is an error (RSZ-0060) that leaves the
-# buffers in place, so the step goes on and the misses are reported below.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 6 -verbose} message]} {
-  puts "hold repair stopped: $message"
+# flop inputs far below hold
+# Hold repair did not mend some flop inputs far below zero: the scan inputs
+# of the gate-reset flops, whose clock comes late over long wires, and the
+# bus input registers, whose ports are timed at the registers' mean
+# arrival (run r10, where 24 ns of hold slack below zero stayed through
+# 5,500 buffers). Flop inputs more than 25 ps short, with setup slack to
+# spare, therefore get a chain of buffers first, about 18 ps each at SS.
+estimate_parasitics -placement
+sta::worst_slack_cmd min
+sta::worst_slack_cmd max
+set micron [$block getDbUnitsPerMicron]
+set chained 0
+set chained_pins 0
+foreach pin [get_pins -hier * -filter "direction==input"] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack > -25} continue
+  if {[lindex [split [get_full_name $pin] /] end] ni {D SI}} continue
+  set count [expr {int(ceil((20 - $slack) / 18.0))}]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < 25 * $count + 100} continue
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$flop getLocation] x y
+  set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  for {} {$count > 0} {incr count -1} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location $location \
+      -buffer_name hold_chain_$chained -net_name hold_chain_net_$chained
+    incr chained
+  }
+  incr chained_pins
+}
+puts "flop inputs below -25 ps of hold: $chained buffers on $chained_pins inputs"
+
+# hold repair in slices
+# In run r10 the repair's printed worst and total slack stayed flat for
+# thousands of buffers while the shortfall below its margin, summed over
+# flop inputs, fell by about 5 ns every 650 buffers, so that sum is what
+# shows its progress. The repair runs in slices of 0.5% more instances until a slice
+# takes less than 2% off the shortfall or the 6% cap is reached. Reaching a
+# slice's cap is an error (RSZ-0060) that leaves the buffers in place.
+proc hold_shortfall {margin} {
+  set total 0
+  foreach pin [get_pins -hier * -filter "direction==input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ni {D SI}} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $margin} { set total [expr {$total + $margin - $slack}] }
+  }
+  return $total
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_cap [expr {int(0.06 * [llength [$block getInsts]])}]
+set hold_start [llength [$block getInsts]]
+set shortfall [hold_shortfall $hold_margin]
+while {$shortfall > 0} {
+  set room [expr {$hold_cap - ([llength [$block getInsts]] - $hold_start)}]
+  if {$room <= 0} break
+  set percent [expr {min(0.5, 100.0 * $room / [llength [$block getInsts]])}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set previous $shortfall
+  set shortfall [hold_shortfall $hold_margin]
+  puts [format "hold repair slice: shortfall %.1f to %.1f ps, %d cells added" $previous $shortfall [expr {[llength [$block getInsts]] - $hold_start}]]
+  if {$shortfall > 0.98 * $previous} break
 }
 detailed_placement
 check_placement -verbose

@@ -67,7 +67,8 @@ $(FLOW_REPORTS)/3_place_summary.txt: $(FLOW_RESULTS)/3_place.odb flow/place_repo
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_REPORTS)/3_place_shapes.txt $(FLOW_REPORTS)/3_place.png
 
 # clock tree
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/route.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/route.mk flow/cts_prepare.tcl flow/cts_finish.tcl \
+  flow/cts_trim.tcl flow/restitch.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 # routing, one database a step

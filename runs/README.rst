@@ -111,3 +111,24 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r08_grt.rst
+   * - r09
+     - 4465c5e, ``LANES = 4``, r08's databases to the tree, global route
+       hook of commit de4ad89
+     - detailed routing (see its record)
+     - -57.0 (global route)
+     -
+     - +7.8 (global route, SS)
+     - 0
+     - see its record
+     - 35,626
+     - r09_route.rst
+   * - r10
+     - 4465c5e, ``LANES = 4``, r08's placement
+     - clock tree, five attempts at the tree step's hook
+     - see its record
+     -
+     - see its record
+     -
+     -
+     - 35,626
+     - r10_cts.rst

@@ -44,7 +44,12 @@ block (`make eco`) ran in r07e and stopped in its detailed routing. Open
 items stand in `signoff/pending` and in the list below. Figures come from
 commit 4465c5e's RTL, in runs r06, r07 and r07e and the bench, as each row
 says. The flow at the head of the repository differs from r07's in its
-synthesis script and floorplan grid, which no routed run has used yet.
+synthesis script, floorplan grid, global-route layer adjustments and clock
+tree step. Run r09 took the synthesis and grid through global routing (0
+overflow, setup -57.0 ps at SS) and detailed routing, but not to sign-off
+(see below). The tree step's changes, which move the macros' clocks and
+order the scan chains by clock after the tree, were tried in run r10 up to
+the tree and have not been routed.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -93,11 +98,20 @@ synthesis script and floorplan grid, which no routed run has used yet.
   function; no proof of that has run. Two coverage misses remain there:
   POSTINGS saturation at 2^32 - 1 and a delta width above 11, which the fetch
   unit clamps.
-- The quarter-rate stream draws 56.7% of full-load standard-cell power
-  against 40% on r06's clock tree: at quarter rate the accumulate update gate is open in 90% of
+- The quarter-rate stream draws 57.3% of full-load standard-cell power
+  against 40% (r07): at quarter rate the accumulate update gate is open in 90% of
   cycles, the fetch unit's in 92% and each lane's in 42%, against the 28%
-  that the budget by unit assumed. This needs RTL changes to the gate
-  enables.
+  that the budget by unit assumed. Part of the cause is the workload: the
+  testbench's quarter stream follows the specification's eight-lane
+  figure (a surviving window of 384 postings, eight terms of 48), so with
+  `LANES` at 4 it keeps the lanes busy in 37% of cycles, about 42% of full
+  load's posting rate rather than a quarter. In a simulation copy of the
+  RTL, gating each bank's touched map and update registers, loading lane
+  and scatter data registers only behind their valid bits and stopping the
+  fetch unit's refill turn brought the estimate (synthesized netlist,
+  scaled from r07's routed figures) to about 52%, so 40% needs the workload
+  re-derived for four lanes as well as RTL changes. None of this is in the
+  frozen RTL.
 - The static drop on r07's routed block was 6.70% on VDD in sign-off,
   against 2.4%, worst at the north macro row beyond the last VDD pad row.
   The mesh of r07e (1.6 um M8 and M9 straps every 50/9 um a rail, nine
@@ -106,18 +120,28 @@ synthesis script and floorplan grid, which no routed run has used yet.
   M6 and M7 straps at twice their density gave 2.29% in the own estimate,
   so the floorplan grid now has them so (run r07e's record). The first
   run of that grid, r08, ended its global routing with 18 tracks of
-  overflow at the west end of the bank row, where r07 had its congestion
-  too, since the straps take 12.5% more of M6 and M7, so that change is
-  not yet proven. pdngen laid the VSS straps of
+  overflow at the west end of the bank row, since the straps take 12.5%
+  more of M6 and M7. With M4 to M7 keeping 10% of their tracks in place of
+  15%, r09 cleared it after 9 extra iterations. The drop on that grid has
+  not been read in sign-off. pdngen laid the VSS straps of
   the mesh at no place, so the floorplan keeps two straps under each pad
   row and column and the mesh comes in on the routed block.
 - Hold repair after the tree stops at its cap of 6% more instances, leaving
   misses at the FIFO macros' data inputs and on scan inputs whose chain
-  neighbour sits on another clock branch. A second repair ahead of global
-  routing, on placement parasitics at a 10 ps margin, now takes every
-  endpoint to +10 ps (r07). The clock skew over all registers is 150 ps at
-  SS, and the port registers of `axi_*` lie up to 64 ps from the mean
-  against 30 ps (r07).
+  neighbour sits on another clock branch (r08: 7,396 buffers, worst
+  -69.2 ps). Of r08's hold buffers, 6,595 of 9,141 end on a scan input.
+  The macros' clock copies arrive 35 to 70 ps after the registers' median
+  at SS. The tree step now moves each macro's clock up its buffer chain as
+  far as its input setup allows, orders each scan chain by clock after the
+  tree, and chains buffers ahead of the repair on flop inputs more than
+  25 ps short, which the repair left below zero (bus input registers and
+  the gate-reset flops' scan inputs). In run r10 that took the hold slack
+  below zero after repair from -37.5 ns in all (r08) to -0.57 ns, while
+  the repair still reaches its cap on the 20 ps margin (run r10's record). A
+  second repair ahead of global routing, on placement parasitics at a
+  10 ps margin, takes every endpoint to +10 ps (r07). The clock skew over
+  all registers is 150 ps at SS, and the port registers of `axi_*` lie up
+  to 64 ps from the mean against 30 ps (r07).
 - The fetch unit reads every header of a surviving window a second time to
   build its block descriptors, where the plan turns the headers just read
   into descriptors, and the testbench model counts one read a header. At
