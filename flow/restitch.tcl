@@ -16,7 +16,7 @@ proc leaf_latency {iterm} {
   dict for {clock corners} $arrivals {
     if {[dict exists $corners slow]} { return [dict get $corners slow] }
   }
-  utl::error FLW 109 "no clock arrival at [$iterm getName]"
+  utl::error FLW 112 "no clock arrival at [$iterm getName]"
 }
 
 proc centre {insts} {
@@ -157,4 +157,4 @@ while {[llength $nets]} {
   }
   set nets [lsort -unique $next]
 }
-utl::info FLW 108 "Restitched [dict size $chains] scan chains in clock order, $removed scan buffers removed."
+utl::info FLW 111 "Restitched [dict size $chains] scan chains in clock order, $removed scan buffers removed."

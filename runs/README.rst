@@ -124,11 +124,11 @@ count are blank where the run stopped before routing.
      - r09_route.rst
    * - r10
      - 4465c5e, ``LANES = 4``, r08's placement
-     - clock tree, five attempts at the tree step's hook
-     - see its record
+     - global routing, after seven attempts at the tree step's hook
+     - -55.7 (global route)
      -
-     - see its record
-     -
+     - +12.3 (tree, FF)
+     - 0
      -
      - 35,626
      - r10_cts.rst

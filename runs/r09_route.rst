@@ -4,8 +4,8 @@ r09: the current flow through routing
 Run r09 took r08's databases up to the clock tree (synthesis of commit
 416e0aa, floorplan grid of commit 24e0fcf) into global routing with the
 hook of commit de4ad89, which leaves M4 to M7 10% of their tracks in place
-of 15%, and on through detailed routing. Global and detailed routing ran
-on twelve threads. The stages before the tree are r08's and are not
+of 15%, and into detailed routing. Global and detailed routing ran on twelve
+threads. The stages before the tree are r08's and are not
 repeated here.
 
 Global routing
@@ -49,3 +49,24 @@ FIFO macros 656 to 659 ps), which costs the header macros their output
 setup and every macro's inputs hold buffers. Of the 9,141 hold buffers in
 r08's tree database, 6,595 end on a scan input, 1,085 on a flop's data
 input and 2,893 in logic.
+
+Detailed routing
+----------------
+
+Detailed routing started from that database with r07's settings. It
+converged more slowly than r07's, with about 40 GB in use:
+
+.. code-block:: text
+
+   Pass                    1       2      3      4      5      6
+   r07 violations     40,067   6,215  4,879    301     47      4
+   r09 violations     41,567   8,211  7,128  2,780  2,106  1,527
+
+After the fifth pass 1,824 of the 1,832 violations listed lay at x 0 to
+20 um and y 20 to 60 um, in the top-k unit at the west end of the bank
+row, where the bus pins enter (end-of-line keep-out 831, shorts 464, on
+M2 to M4).
+
+The step was still running when this record was written, so r09 has no
+routed database yet, and its sign-off, the drop on its grid and the RTL
+comparison on its netlist are not measured.

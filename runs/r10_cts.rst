@@ -74,3 +74,57 @@ sum, or at the 6% cap:
    hold repair slice: shortfall 84186.6 to 79742.1 ps, 1285 cells added
    hold repair slice: shortfall 54156.2 to 48962.8 ps, 5211 cells added
    hold repair slice: shortfall 48962.8 to 43580.7 ps, 5876 cells added
+
+Result
+------
+
+The last attempt, r10g, ran the hook of commit 683a08a (its messages
+numbered differently). Its report after the tree, on placement parasitics
+with the constraints as sign-off reads them in ``func``:
+
+.. code-block:: text
+
+   slow  worst setup slack    -43.0 ps   tns     -949.9 ps   worst hold slack     19.7 ps
+   fast  worst setup slack    189.2 ps   tns        0.0 ps   worst hold slack     12.3 ps
+     macro                     -43.0 ps  u_fetch/g_header[1].u_sram.g_64.u_macro/rdata_out[42] -> u_fetch/look_avail[3][7]$_DFFE_PP_/D
+   instances            135420
+   standard cells       128822 (taps and fill aside)
+
+.. code-block:: text
+
+   Figure after the tree        r08                 r10g
+   worst setup at SS            -43.3 ps            -43.0 ps
+   worst hold                   -68.2 ps (SS)       +12.3 ps (FF)
+   hold buffers                 7,396 (cap)         4,541 chained and 7,666 by the repair (cap)
+
+Hold now passes at every endpoint after the tree, but the repair still
+reaches its cap on the 20 ps margin, so the tree adds more cells than
+r08's. Setup is unchanged: the worst path is still the header macros'
+read data into the fetch unit's look-ahead count, and those macros could
+not move. The port registers lie within 39.5 ps of their interface's mean
+arrival at SS and FF (own check on the tree database, 30 ps wanted). 
+r10g then went on to global routing on four threads with the hook of
+commit de4ad89. The hold repair ahead of it found no endpoint below its
+10 ps margin (worst +12.3 ps) and added nothing, where r09's added 4,031
+buffers at its cap. Global routing cleared its overflow after 5 extra
+iterations (r09: 9), and setup repair left 93 endpoints below 0 at SS,
+the worst at -55.7 ps on the same header macro path (r09: 96 and
+-57.0 ps):
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        586352   322076      54.93%          0
+   M3        965334   497314      51.52%          0
+   M4        997670   311304      31.20%          0
+   M5        991342   203469      20.52%          0
+   M6        688971   129181      18.75%          0
+   M7        693289    34427       4.97%          0
+   Total    4922958  1497771      30.42%          0
+   Total wirelength: 1085740 um (r09: 1046320 um)
+
+r09's detailed routing kept most of its violations at x 0 to 20 um and
+y 20 to 60 um (1,824 of 1,832 after its fifth pass), the west end of the
+bank row where the bus pins enter. r10's chained hold buffers on the bus
+input registers lie in the same area, so detailed routing there is the
+risk of the next run. Detailed routing of r10 has not been run.

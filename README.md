@@ -46,10 +46,11 @@ commit 4465c5e's RTL, in runs r06, r07 and r07e and the bench, as each row
 says. The flow at the head of the repository differs from r07's in its
 synthesis script, floorplan grid, global-route layer adjustments and clock
 tree step. Run r09 took the synthesis and grid through global routing (0
-overflow, setup -57.0 ps at SS) and detailed routing, but not to sign-off
-(see below). The tree step's changes, which move the macros' clocks and
-order the scan chains by clock after the tree, were tried in run r10 up to
-the tree and have not been routed.
+overflow, setup -57.0 ps at SS) into detailed routing, which had not
+finished at this commit (see below). The tree step's changes, which move the macros' clocks and
+order the scan chains by clock after the tree, were taken to global
+routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
+0 overflow, setup -55.7 ps at SS), which has not been routed.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -174,8 +175,14 @@ the tree and have not been routed.
   registers have no partner in that netlist, since no output depends on
   them (`u_fetch.refill_free[1:0]` and the unpacker's `first_cycle` of
   posting 6), which the comparison notes without failing.
-- Not reached at this commit: a full run of the current flow and the ECO
-  stage's routing. The hand-off views (`make views`) were written from
+- Not reached at this commit: a routed run of the current flow and the
+  ECO stage's routing. Run r09 (current synthesis and grid, the tree step
+  before r10's changes) reached global routing with 0 overflow and setup
+  -57.0 ps at SS; its detailed routing converged more slowly than r07's
+  (41,567, 8,211, 7,128, 2,780, 2,106 and 1,527 violations after its
+  first six passes, against r07's 40,067, 6,215, 4,879, 301, 47 and 4) and was still
+  running when this commit was made. Its remaining violations lay at
+  x 0 to 20 um and y 20 to 60 um, where the bus pins enter. The hand-off views (`make views`) were written from
   r07e's final database: GDS, abstract LEF, Liberty for SS, TT and FF
   (1,579 ports and 868 setup arcs each, read back without warnings),
   netlists, SPEF, SDC and pin order. They carry r07's timing misses.
