@@ -129,9 +129,10 @@ the IR estimate and sign-off ``ir`` have not been run.
      - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
        power by unit (``make power-ratio``), on the routed netlist when it
        exists
-     - Open, fails. On r06's clock tree the quarter-rate stream draws 56.7%
-       of full load (idle 9.0%), since the update, fetch and lane gates are
-       open in 90%, 92% and 42% of its cycles.
+     - Open, fails. On r07e's final database the quarter-rate stream draws
+       49.0% of full load (idle 9.9%). The fetch unit draws more at quarter
+       rate than at full load, with its gate open in 91% of the cycles, and
+       the accumulator's update gate is open in 88%.
    * - 10
      - With one source point a bump, the static drop scales to 4.4 to 5.1%
        against 2.4%, and the macros alone reach 2.3%.

@@ -823,11 +823,14 @@ traffic (a valid beat in half the cycles, random payload).
 * Quarter rate (``+test=quarter``): queries at a quarter of the peak posting
   rate, skipping three windows in four. At most 40% of full load.
 
-At quarter rate a surviving window of about 43 dispatch cycles (340
-postings) is followed by 128 scan cycles, so the scan runs in about three
-cycles of four, against fewer than one in thirty at full load. At most 35% of
-the standard-cell instances are SLVT, fill and taps aside, and LVT is the
-main flavour.
+The peak posting rate is ``LANES`` postings a cycle. At quarter rate a
+surviving window holds 48 postings a lane over eight terms (192 with four
+lanes), which dispatch in 48 cycles. It is followed by 128 scan cycles and by
+three skipped windows of eight cycles each, so the stream carries 48 times
+``LANES`` postings in about 200 cycles, a quarter of the peak rate, and the
+scan runs in about two cycles of three, against fewer than one in thirty at
+full load. At most 35% of the standard-cell instances are SLVT, fill and taps
+aside, and LVT is the main flavour.
 
 Budget by unit
 --------------

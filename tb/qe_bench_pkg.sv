@@ -723,6 +723,9 @@ package qe_bench_pkg;
     // window is bounded at 18664, so no skip decision depends on when a threshold
     // update arrives. Survivors carry one term a document (at most 6972 each) and
     // are bounded near 55000, so they never insert and always survive.
+    // A survivor holds 48 times LANES postings over eight terms, which the lanes
+    // take in 48 cycles. With the 128 scan cycles and 24 skip cycles the stream
+    // then runs at a quarter of the lanes' peak rate for any lane count.
     function qe_query quarter_query(string name, int groups);
       qe_query query = new(name);
       int window = random.range(0, 50000);
@@ -740,7 +743,7 @@ package qe_bench_pkg;
       for (int g = 0; g <= groups; g++) begin
         foreach (query.terms[t]) begin
           int docs[$];
-          builder.pick_docs(DOCS_GROUPED, t * 512, t * 512 + 512, 48, docs);
+          builder.pick_docs(DOCS_GROUPED, t * 512, t * 512 + 512, 6 * LANES, docs);
           query.terms[t].blocks.push_back(builder.make_block(window, docs, 8, 0, 255, 1));
           foreach (query.terms[t].blocks[query.terms[t].blocks.size()-1].norm[p]) begin
             query.terms[t].blocks[query.terms[t].blocks.size()-1].norm[p] = 0;

@@ -76,7 +76,7 @@ routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544 | `make enable-count` |
 | SLVT share | at most 35% | 1.24% of 139,946 cells (1.09% of their area) | `make vt-share` on r07's final database |
-| Idle and quarter-rate power | at most 16% and 40% of full load | 9.9% and 57.3% (quarter missed), standard cells at TT with extracted parasitics (full load 69.3 mW) | `make power-ratio` on r07's final database |
+| Idle and quarter-rate power | at most 16% and 40% of full load | 9.9% and 49.0% (quarter missed), standard cells at TT with extracted parasitics (full load 69.3 mW) | `make power-ratio` on r07e's final database |
 | Static IR drop at the peak workload | at most 2.4% | 2.79% on VDD at header macro 0 (missed), VSS passes; 6.70% and 4.68% with r07's own straps; own estimate 2.86% and 2.25% | sign-off and `make ir-estimate` on r07e's GDS |
 | Global routing overflow | none | 0 after 7 extra iterations, 29.5% usage, 1,070,872 um of wire | r07 global route |
 | Antennas at global route | none | 0 net and 0 pin violations after global routing | r07 global route |
@@ -99,20 +99,21 @@ routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
   function; no proof of that has run. Two coverage misses remain there:
   POSTINGS saturation at 2^32 - 1 and a delta width above 11, which the fetch
   unit clamps.
-- The quarter-rate stream draws 57.3% of full-load standard-cell power
-  against 40% (r07): at quarter rate the accumulate update gate is open in 90% of
-  cycles, the fetch unit's in 92% and each lane's in 42%, against the 28%
-  that the budget by unit assumed. Part of the cause is the workload: the
-  testbench's quarter stream follows the specification's eight-lane
-  figure (a surviving window of 384 postings, eight terms of 48), so with
-  `LANES` at 4 it keeps the lanes busy in 37% of cycles, about 42% of full
-  load's posting rate rather than a quarter. In a simulation copy of the
-  RTL, gating each bank's touched map and update registers, loading lane
-  and scatter data registers only behind their valid bits and stopping the
-  fetch unit's refill turn brought the estimate (synthesized netlist,
-  scaled from r07's routed figures) to about 52%, so 40% needs the workload
-  re-derived for four lanes as well as RTL changes. None of this is in the
-  frozen RTL.
+- The quarter-rate stream draws 49.0% of full-load standard-cell power
+  against 40% (33.96 of 69.29 mW on r07e's final database). Its surviving
+  windows now hold 48 postings a lane, 192 with four lanes, so that the
+  stream runs at a quarter of the peak posting rate. The earlier stream
+  followed the eight-lane figure of 384 postings, kept the four lanes busy
+  in 37% of cycles and read 57.3%. At quarter rate the fetch unit draws
+  6.20 mW against 4.79 mW at full load. Its gate is open in 91% of
+  quarter-rate cycles and 97% at full load, so the difference lies in its
+  header evaluation, which is busier when three windows in four are skipped.
+  The top level's clock trunk and port and hold buffers draw 6.88 mW, the
+  lanes 6.37 mW and the accumulator 3.85 mW. In a simulation copy of the
+  RTL with the earlier stream, gating each bank's touched map and update
+  registers, loading lane and scatter data registers only behind their
+  valid bits and stopping the fetch unit's refill turn took the estimate
+  from 57% to about 52%. None of this is in the frozen RTL.
 - The static drop on r07's routed block was 6.70% on VDD in sign-off,
   against 2.4%, worst at the north macro row beyond the last VDD pad row.
   The mesh of r07e (1.6 um M8 and M9 straps every 50/9 um a rail, nine
