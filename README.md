@@ -113,7 +113,18 @@ routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
   RTL with the earlier stream, gating each bank's touched map and update
   registers, loading lane and scatter data registers only behind their
   valid bits and stopping the fetch unit's refill turn took the estimate
-  from 57% to about 52%. None of this is in the frozen RTL.
+  from 57% to about 52%. A second copy with the committed stream added a
+  gate below the fetch unit's gate (open in 46% of quarter-rate cycles
+  against 91%), a touched-map gate for each bank, lane, scatter and top-k
+  data registers loaded only behind their valid bits, and clears moved
+  inside the enables of the counters that synthesis did not gate because
+  their reset overrode the enable. Every bench run was cycle for cycle the
+  same, area rose 0.6%, and the estimate fell to about 40.6% (39 to 43% by
+  the way gates below gates are counted), from synthesized netlists scaled
+  to r07e's routed figures with the top level held. Three of its load
+  enables start at the header macros' read data and the new fetch gate
+  takes `axi_rvalid` into its enable, so its clock-gate enable paths need a
+  run of the flow before the change is taken. None of it is in the RTL.
 - The static drop on r07's routed block was 6.70% on VDD in sign-off,
   against 2.4%, worst at the north macro row beyond the last VDD pad row.
   The mesh of r07e (1.6 um M8 and M9 straps every 50/9 um a rail, nine
@@ -144,6 +155,18 @@ routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
   10 ps margin, takes every endpoint to +10 ps (r07). The clock skew over
   all registers is 150 ps at SS, and the port registers of `axi_*` lie up
   to 64 ps from the mean against 30 ps (r07).
+- The header macros sit in one loop of the fetch unit. Their read data
+  decides, in the same cycle, the issue choice that sets their next read
+  address and enable, and the window compare behind the worst path of r09
+  and r10 (`rdata_out` to `look_avail`, 22 cells). Both their inputs and
+  their outputs are therefore short of setup, and the tree step cannot
+  move their clock. A probe copy that drives every macro pin from a flop
+  and keeps the next four headers of each term in flops met both sides in
+  a synthesis of the fetch unit alone (ideal clocks, no wires), with peak
+  throughput unchanged and the 8-term skip 8 cycles slower (574 cycles).
+  It added 2,029 flops and about 12,400 cells to the fetch unit (44% of
+  its area), and the `look_avail` update stayed 24 cells deep, so it is
+  not in the RTL.
 - The fetch unit reads every header of a surviving window a second time to
   build its block descriptors, where the plan turns the headers just read
   into descriptors, and the testbench model counts one read a header. At
