@@ -124,11 +124,11 @@ count are blank where the run stopped before routing.
      - r09_route.rst
    * - r10
      - 4465c5e, ``LANES = 4``, r08's placement
-     - global routing, after seven attempts at the tree step's hook
+     - detailed routing, 1 violation after 16 passes, not finished
      - -55.7 (global route)
      -
      - +12.3 (tree, FF)
      - 0
-     -
+     - 1 (router)
      - 35,626
      - r10_cts.rst

@@ -50,7 +50,9 @@ overflow, setup -57.0 ps at SS) into detailed routing, which had not
 finished at this commit (see below). The tree step's changes, which move the macros' clocks and
 order the scan chains by clock after the tree, were taken to global
 routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
-0 overflow, setup -55.7 ps at SS), which has not been routed.
+0 overflow, setup -55.7 ps at SS). Its detailed routing converged, unlike
+r09's, to one violation after 16 passes, and had not finished at this
+commit, so r10 has no GDS or sign-off yet.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -199,14 +201,14 @@ routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
   registers have no partner in that netlist, since no output depends on
   them (`u_fetch.refill_free[1:0]` and the unpacker's `first_cycle` of
   posting 6), which the comparison notes without failing.
-- Not reached at this commit: a routed run of the current flow and the
-  ECO stage's routing. Run r09 (current synthesis and grid, the tree step
-  before r10's changes) reached global routing with 0 overflow and setup
-  -57.0 ps at SS; its detailed routing converged more slowly than r07's
-  (41,567, 8,211, 7,128, 2,780, 2,106 and 1,527 violations after its
-  first six passes, against r07's 40,067, 6,215, 4,879, 301, 47 and 4) and was still
-  running when this commit was made. Its remaining violations lay at
-  x 0 to 20 um and y 20 to 60 um, where the bus pins enter. The hand-off views (`make views`) were written from
+- Not reached at this commit: a routed and signed-off run of the current
+  flow and the ECO stage's routing. Run r09 (the tree step before r10's
+  changes) stopped in detailed routing with 1,527 violations after six
+  passes, most at x 0 to 20 um and y 20 to 60 um, where the bus pins
+  enter. Run r10, with the current tree step, came down to one violation
+  after 16 passes (42,804, 7,635, 5,859, 757, 345 and 132 after the first
+  six, against r07's 40,067, 6,215, 4,879, 301, 47 and 4) and was still
+  in its seventeenth pass when this commit was made. The hand-off views (`make views`) were written from
   r07e's final database: GDS, abstract LEF, Liberty for SS, TT and FF
   (1,579 ports and 868 setup arcs each, read back without warnings),
   netlists, SPEF, SDC and pin order. They carry r07's timing misses.
