@@ -124,7 +124,7 @@ count are blank where the run stopped before routing.
      - r09_route.rst
    * - r10
      - 4465c5e, ``LANES = 4``, r08's placement
-     - detailed routing, 1 violation after 16 passes, not finished
+     - detailed routing, 1 violation from pass 14 to 18, not finished
      - -55.7 (global route)
      -
      - +12.3 (tree, FF)

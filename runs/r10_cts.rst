@@ -136,12 +136,12 @@ single violation:
 
 .. code-block:: text
 
-   Pass        0       1      2     3     4     5    6    7    8    9   10   11   12   13   14   15   16
-   r10     42,804   7,635  5,859   757   345   132   97   89   55   32   20    7    6    6    1    1    1
+   Pass        0       1      2     3     4     5    6    7    8    9   10   11   12   13   14 to 18
+   r10     42,804   7,635  5,859   757   345   132   97   89   55   32   20    7    6    6    1
    r09     41,567   8,211  7,128 2,780 2,106 1,527  (stopped by hand)
    r07     40,067   6,215  4,879   301    47     4  ...   0 after pass 8
 
-The router was still in its seventeenth pass, on that one violation, when
+The router was still in its nineteenth pass, on that one violation, when
 this record was written, so r10 has no routed database, fill, GDS or
 sign-off yet. Passes 0 to 2 took 53, 70 and 54 minutes (peak 43.5 GB) and
 the later ones 6 to 11 minutes each, mostly on a few tiles.

@@ -51,7 +51,7 @@ finished at this commit (see below). The tree step's changes, which move the mac
 order the scan chains by clock after the tree, were taken to global
 routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
 0 overflow, setup -55.7 ps at SS). Its detailed routing converged, unlike
-r09's, to one violation after 16 passes, and had not finished at this
+r09's, to one violation after 14 passes, kept it through pass 18, and had not finished at this
 commit, so r10 has no GDS or sign-off yet.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
@@ -206,9 +206,9 @@ commit, so r10 has no GDS or sign-off yet.
   changes) stopped in detailed routing with 1,527 violations after six
   passes, most at x 0 to 20 um and y 20 to 60 um, where the bus pins
   enter. Run r10, with the current tree step, came down to one violation
-  after 16 passes (42,804, 7,635, 5,859, 757, 345 and 132 after the first
+  after 14 passes (42,804, 7,635, 5,859, 757, 345 and 132 after the first
   six, against r07's 40,067, 6,215, 4,879, 301, 47 and 4) and was still
-  in its seventeenth pass when this commit was made. The hand-off views (`make views`) were written from
+  in its nineteenth pass, still on that violation, when this commit was made. The hand-off views (`make views`) were written from
   r07e's final database: GDS, abstract LEF, Liberty for SS, TT and FF
   (1,579 ports and 868 setup arcs each, read back without warnings),
   netlists, SPEF, SDC and pin order. They carry r07's timing misses.
