@@ -14,6 +14,11 @@ export TNS_END_PERCENT = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(QE_ROOT)/flow/grt_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Run r10's detailed routing held one violation from its 14th pass to its
+# 19th at 6 to 11 minutes a pass, and the stock limit of 64 passes would
+# have kept it there for hours more, so the router stops after 24. A run
+# may set a lower limit on the command line.
+export DETAILED_ROUTE_END_ITERATION = 24
 export PRE_DETAIL_ROUTE_TCL = $(QE_ROOT)/flow/route_prepare.tcl
 
 # final report
