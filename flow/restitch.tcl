@@ -119,7 +119,9 @@ dict for {chain members} $chains {
   lappend order $last
 
   # stitch again
-  set previous [$scan_in getNet]
+  # The chain starts behind the scan input's port buffer, the net that the
+  # first flop of the stitched chain reads.
+  set previous [[[lindex $members 0] findITerm SI] getNet]
   foreach inst $order {
     set si [$inst findITerm SI]
     lappend old_nets [$si getNet]

@@ -89,6 +89,31 @@ for {set chain 1} {$chain < $chains} {incr chain} {
   lappend order [walk [lrange $by_height $first $last]]
 }
 
+# port buffers
+# Every port needs a buffer of its own (sign-off's electrical check): r11's
+# sign-off found scan_in[4], [5], [10] and [11] wired straight to a flop's
+# scan input and scan_out[0] to a net that also feeds logic. Each scan port
+# therefore gets a buffer, placed inside the core next to its pin, and the
+# chain starts at the buffer's output or ends at its input.
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {bterm from chain {to ""}} {
+  upvar block block core core port_buffer_master master
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set name [string map {[ _ ] ""} [$bterm getName]]_buffer
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$to eq ""} {
+    set to [odb::dbNet_create $block "${name}_out"]
+  }
+  [$inst findITerm A] connect $from
+  [$inst findITerm Y] connect $to
+  return $to
+}
+
 # stitch
 # SDFH has QN only, so the data inverts at every flop of a chain.
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
@@ -103,7 +128,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$scan_in getNet] eq "NULL"} {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
   }
-  set previous [$scan_in getNet]
+  set previous [port_buffer $scan_in [$scan_in getNet] $chain]
   foreach inst $members {
     set si [$inst findITerm SI]
     $si disconnect
@@ -123,7 +148,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     if {![llength [$tied getITerms]]} { odb::dbNet_destroy $tied }
   }
-  $scan_out connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_buffered\[$chain\]"]
+  $scan_out connect $out_net
+  port_buffer $scan_out $previous $chain $out_net
 
   puts $report "chain $chain [dict get $domains [[lindex $members 0] getName]] [llength $members] scan_in\[$chain\] scan_out\[$chain\]"
   foreach inst $members { puts $report "  [$inst getName]" }
