@@ -129,10 +129,11 @@ the IR estimate and sign-off ``ir`` have not been run.
      - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
        power by unit (``make power-ratio``), on the routed netlist when it
        exists
-     - Open, fails. On r07e's final database the quarter-rate stream draws
-       49.0% of full load (idle 9.9%). The fetch unit draws more at quarter
-       rate than at full load, with its gate open in 91% of the cycles, and
-       the accumulator's update gate is open in 88%.
+     - Open, fails. On r11's final database the quarter-rate stream draws
+       48.0% of full load (idle 11.6%); on r07e's it drew 49.0%. The fetch
+       unit draws more at quarter rate than at full load (4.23 against
+       3.68 mW in r11); on r07e its gate was open in 91% of the cycles and
+       the accumulator's update gate in 88%.
    * - 10
      - With one source point a bump, the static drop scales to 4.4 to 5.1%
        against 2.4%, and the macros alone reach 2.3%.
@@ -142,10 +143,11 @@ the IR estimate and sign-off ``ir`` have not been run.
        estimated on the floorplan grid before the outline is frozen.
      - ``+test=peak`` for activity, IR estimate on the floorplan grid
        (``make ir-estimate``), sign-off ``ir`` at the peak workload
-     - Open, fails. The estimate on r04's placement was 6.48% on VDD and
-       3.81% on VSS, and sign-off read 6.70% and 4.68% on r07's routed
-       block, worst at the north macro row. With the M8 and M9 mesh of
-       r07e sign-off reads 2.79% on VDD, and VSS passes.
+     - Passes in r11's sign-off: 2.19% on VDD and 1.58% on VSS with the
+       floorplan grid's denser M6 and M7 straps and the M8 and M9 mesh
+       (own estimate 2.27% and 1.61%). The estimate on r04's placement was
+       6.48% on VDD and 3.81% on VSS, sign-off read 6.70% and 4.68% on
+       r07's routed block and 2.79% on VDD with the mesh of r07e.
    * - 11
      - The region heights were understated. The macro rows and the bus band
        take about half the core height.

@@ -1271,4 +1271,6 @@ VSS, and a drop in sign-off of 2.79% on VDD (19.5 mV at header macro 0)
 while VSS passes. The M6 and M7 straps of the
 floorplan grid are at twice the density that the rows need (2.7 um and
 5.4 um pitch), which on a copy of r07's routed block with the mesh took
-the own estimate from 2.86% to 2.29% on VDD.
+the own estimate from 2.86% to 2.29% on VDD. With them and the mesh, sign-off on the
+block of run r11 measured 2.19% on VDD (15.3 mV at a macro clock buffer of
+the north row) and 1.58% on VSS, both within 2.4%.

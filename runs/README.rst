@@ -132,3 +132,14 @@ count are blank where the run stopped before routing.
      - 1 (router)
      - 35,626
      - r10_cts.rst
+   * - r11
+     - 4465c5e, ``LANES = 4``, flow of 4dc81f7 from an empty build folder
+     - sign-off on a block whose detailed routing was stopped after two
+       passes (see its record)
+     - -32.5 (sign-off)
+     - -0.698 (sign-off)
+     - -22.8 (SS, sign-off)
+     - 0
+     - 6,688 in the router; sign-off DRC 169 markers (80 of 396 windows)
+     - 35,626
+     - r11_signoff.rst

@@ -21,38 +21,41 @@ utilization and a height of 1.2 times the width (specification, Core
 outline). Later RTL changes need a reason from a report, a review finding
 or a failing test.
 
-Run r07 took that RTL from an empty build folder through synthesis, the
-floorplan, placement, the clock tree, global routing (0 overflow, setup
-+0.1 ps at SS after repair), detailed routing, which ended with 0
-violations and 0 antenna violations after 8 passes and 4 hours 40 minutes
-on twelve threads, fill and the GDS. Run r07e replaced the M8 and M9
-straps of that routed block by a denser mesh (`make grid`), which is the
-GDS that sign-off now reads. Sign-off on it passes DRC, LVS, equivalence,
-crossings, the grid, routing and power. It misses setup at SS by 68.2 ps
-on 18 endpoints, hold at FF by 3.5 ps on one, the slew limit on 179 pins
-at SS, port skew at SS on 5 registers, the clock slew limit at TT on 32
-pins and the IR limit on VDD (2.79%, from 6.70% in r07), all as r07 did
-apart from the drop, which now passes on VSS.
-Its RTL comparison fails on 930 registers that r07's synthesis renamed,
-which the synthesis script now avoids. A first run's verdict was SIGNOFF
-FAIL only because the VSS drop now passed while `signoff/pending` still
-listed it. With that row removed, a second run on the same GDS at commit
-3901b51 gave SIGNOFF OPEN: every miss stands in `signoff/pending`, and the
-run's figures are recorded in `runs/signoff.csv`.
-The ECO stage that repairs slew, hold, setup and the clock on the routed
-block (`make eco`) ran in r07e and stopped in its detailed routing. Open
-items stand in `signoff/pending` and in the list below. Figures come from
-commit 4465c5e's RTL, in runs r06, r07 and r07e and the bench, as each row
-says. The flow at the head of the repository differs from r07's in its
-synthesis script, floorplan grid, global-route layer adjustments and clock
-tree step. Run r09 took the synthesis and grid through global routing (0
-overflow, setup -57.0 ps at SS) into detailed routing, which had not
-finished at this commit (see below). The tree step's changes, which move the macros' clocks and
-order the scan chains by clock after the tree, were taken to global
-routing in run r10 (hold +12.3 ps after the tree against r08's -68.2 ps,
-0 overflow, setup -55.7 ps at SS). Its detailed routing converged, unlike
-r09's, to one violation after 14 passes, kept it through pass 18, and had not finished at this
-commit, so r10 has no GDS or sign-off yet.
+Run r11 took that RTL from an empty build folder on a new machine through
+every stage of the current flow (commit 4dc81f7) and through sign-off in
+one working session, all on twelve threads: synthesis, floorplan,
+placement, the clock tree and global routing in 67 minutes (0 overflow,
+setup -48.0 ps at SS after repair), then detailed routing, which was
+stopped by its pass limit after two passes (1 hour 42 minutes, 6,688
+violations left) so that fill, the top mesh, the GDS and sign-off (46
+minutes) fitted in the same session. Its sign-off passes the RTL
+comparison, equivalence, crossings, structure, placement, macros, the
+grid, the static drop (VDD 2.19%, VSS 1.58%), power, corners,
+parasitics, constraints and exceptions. It misses setup at SS by 32.5 ps
+on 43 endpoints (the header macros' loop), hold by up to 22.8 ps on scan
+inputs at the start of chains and a buffer on five scan ports (a stitch
+defect, mended in the flow since and checked through the tree on a copy),
+the slew limit, port skew on two registers at SS and clock slew at TT,
+and, because its routing is unfinished, routing, DRC and LVS. With
+`signoff/pending` brought up to date, its second run on the same GDS gave
+SIGNOFF OPEN (18 checks passed, every miss on the pending list); the figures are in `runs/signoff.csv` and the run's
+record is `runs/r11_signoff.rst`. Figures in this file come from
+the RTL of commit 4465c5e, in runs r07, r07e and r11 and the bench, as
+each row says. r11 ran the flow of commit 4dc81f7; the head of the
+repository adds a buffer on every scan port (commit 38bc928), which has
+been taken through placement and the tree but not routed or signed off.
+
+Run r07, with the same RTL and an earlier flow, is the only block routed
+to the end: 0 violations after 8 passes and 4 hours 40 minutes of
+detailed routing on twelve threads on an earlier machine. Run r07e laid a
+denser M8 and M9 mesh on it, and sign-off on that GDS passed DRC and LVS
+but missed setup by 69.0 ps, hold by 3.5 ps at FF, slew, port skew, clock
+slew and the drop on VDD (2.79%). On r11's machine a whole run of the
+current flow takes about six hours, three and a half of them in detailed
+routing, so a finished routing and its sign-off need a session that
+starts with the run, or databases kept from an earlier one. The ECO stage
+that repairs slew, hold, setup and the clock on the routed block (`make
+eco`) routes the whole block again and has not completed on any block.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -62,28 +65,28 @@ commit, so r10 has no GDS or sign-off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | worst slack at least -47 ps before routing, 0 at sign-off | -69.0 ps routed with the top mesh, 19 of 37,749 endpoints, 435 ps in all (AXI read-data registers into the header macros' write data), -68.2 ps on 18 before it; FF met. Before routing: -0.4 ps after the tree, +0.1 ps after setup repair at global route | sign-off on r07e's and r07's GDS |
-| Setup at SS, placed, ideal clock | at least -47 ps | -5.4 ps (TNS -79 ps) | r07 placement |
-| Hold | 0 at sign-off | -3.5 ps at FF routed, one FIFO macro data input, in `func` and `shift`; SS met | sign-off on r07e's GDS |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 68.7 ps at SS (`axi_*` north, 168 of 305 beyond 30 ps; one `bus_out` register 31.2 ps), 44.4 ps at TT, within 30 ps at FF; sign-off's 47.15 ps missed by 5 registers at SS | `make clock-skew` and sign-off on r07e's final database |
+| Setup at SS | worst slack at least -47 ps before routing, 0 at sign-off | -32.5 ps on 43 of 37,673 endpoints, 698 ps in all, header macro 1's read data into the fetch unit's look-ahead count; -48.1 ps after the tree and -48.0 ps after repair at global route (missed before routing too). r07e: -69.0 ps on 19 | sign-off on r11's GDS (routing unfinished) |
+| Setup at SS, placed, ideal clock | at least -47 ps | -3.0 ps (TNS -25.6 ps) | r11 placement |
+| Hold | 0 at sign-off | -22.8 ps at SS, -13.5 ps at TT, -10.3 ps at FF, 2 to 4 scan inputs at chain starts, in `func` and `shift` (stitch defect, fixed in the flow since, not yet routed); r07e: -3.5 ps at FF | sign-off on r11's GDS |
+| Port registers against the mean clock arrival | within 30 ps at every corner | own check: within 19.4 ps at SS, TT and FF for every interface; sign-off's 47.15 ps missed by 2 of 1,531 registers at SS (66.6 ps, `u_unpack/coarse_group[14]`) | `make clock-skew` and sign-off on r11's final database |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Skip cost, one cycle a term (two blocks a cycle) | the stated formula | 1 term 305 for 303 stated, 2 terms 315 for 322, 8 dense terms 566 for 448 (missed) | bench `+test=skip` |
 | Bench on the RTL | all 12 runs pass | 11 pass, `+test=skip` fails its 8-term rate check | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while `+test=skip` fails; 28 of 30 and 17 of 20 in a copy without that run (commit 80665c4) | `make mutants` |
 | Coverage | 90% of lines and branches | not run while `+test=skip` fails; 99.84% of lines and 99.67% of branches in a copy without that run (commit 80665c4) | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 107,630 cells at synthesis, 139,021 standard cells routed (taps and fill aside), 275,037 instances with fill (above the ceiling) | r07 |
+| Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 107,884 cells at synthesis, 128,922 standard cells placed after the tree and routing repairs (taps and fill aside), above the ceiling | r11 |
 | Outline | 52% utilization, height 1.2 times width | 51.9%, core 172.260 by 206.820 um, die 176.580 by 211.140 um, frozen with the RTL | r06 synthesis, r07 floorplan |
 | Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes; regions 49.1% to 59.1% (bus band 59.1%) | `make ci-floorplan` on the global placement of commit 70fcca5 (r07's own placement, with the earlier bus fences, has the band at 66.5%) |
-| Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r07's final database |
+| Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r11's final database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544 | `make enable-count` |
-| SLVT share | at most 35% | 1.24% of 139,946 cells (1.09% of their area) | `make vt-share` on r07's final database |
-| Idle and quarter-rate power | at most 16% and 40% of full load | 9.9% and 49.0% (quarter missed), standard cells at TT with extracted parasitics (full load 69.3 mW) | `make power-ratio` on r07e's final database |
-| Static IR drop at the peak workload | at most 2.4% | 2.79% on VDD at header macro 0 (missed), VSS passes; 6.70% and 4.68% with r07's own straps; own estimate 2.86% and 2.25% | sign-off and `make ir-estimate` on r07e's GDS |
-| Global routing overflow | none | 0 after 7 extra iterations, 29.5% usage, 1,070,872 um of wire | r07 global route |
-| Antennas at global route | none | 0 net and 0 pin violations after global routing | r07 global route |
-| DRC, LVS, detailed routing | clean | DRC passes (80 of 396 windows, sign-off's sample) and LVS passes on r07's and r07e's GDS; 0 violations in the detailed router after 8 passes, 0 antenna violations | sign-off on r07e's GDS |
-| Slew | at most 150 ps | 167 pins over at SS, worst 257.9 ps in the fetch unit; 11 at TT, 6 at FF (179, 12 and 7 in r07) | sign-off on r07e's GDS |
+| SLVT share | at most 35% | 1.93% of 128,922 cells (1.56% of their area) | `make vt-share` on r11's final database |
+| Idle and quarter-rate power | at most 16% and 40% of full load | 11.6% and 48.0% (quarter missed), standard cells at TT with extracted parasitics (full load 68.1 mW); r07e: 9.9% and 49.0% | `make power-ratio` on r11's final database |
+| Static IR drop at the peak workload | at most 2.4% | 2.19% on VDD (15.3 mV at `clkbuf_macro_9`) and 1.58% on VSS with the floorplan's denser M6 and M7 straps; own estimate 2.27% and 1.61%. r07e: 2.79% on VDD | sign-off and `make ir-estimate` on r11's GDS |
+| Global routing overflow | none | 0 after 6 extra iterations, 30.1% usage, 1,073,772 um of wire | r11 global route |
+| Antennas at global route | none | 0 net and 0 pin violations after global and after detailed routing | r11 |
+| DRC, LVS, detailed routing | clean | r11, routing stopped after two passes: 6,688 violations in the router, DRC 169 markers in 80 of 396 windows, LVS 348 shorts (missed). r07, routed to the end: 0 violations after 8 passes; DRC and LVS passed on r07e's GDS | sign-off on r11's and r07e's GDS |
+| Slew | at most 150 ps | 60 pins over at SS, 4 at TT, 21 at FF, worst 198.2 ps at `scan_out[15]`; r07e: 167, 11 and 6 | sign-off on r11's GDS |
 
 ## Open items
 
@@ -101,17 +104,18 @@ commit, so r10 has no GDS or sign-off yet.
   function; no proof of that has run. Two coverage misses remain there:
   POSTINGS saturation at 2^32 - 1 and a delta width above 11, which the fetch
   unit clamps.
-- The quarter-rate stream draws 49.0% of full-load standard-cell power
-  against 40% (33.96 of 69.29 mW on r07e's final database). Its surviving
-  windows now hold 48 postings a lane, 192 with four lanes, so that the
-  stream runs at a quarter of the peak posting rate. The earlier stream
-  followed the eight-lane figure of 384 postings, kept the four lanes busy
-  in 37% of cycles and read 57.3%. At quarter rate the fetch unit draws
-  6.20 mW against 4.79 mW at full load. Its gate is open in 91% of
-  quarter-rate cycles and 97% at full load, so the difference lies in its
-  header evaluation, which is busier when three windows in four are skipped.
-  The top level's clock trunk and port and hold buffers draw 6.88 mW, the
-  lanes 6.37 mW and the accumulator 3.85 mW. In a simulation copy of the
+- The quarter-rate stream draws 48.0% of full-load standard-cell power
+  against 40% (32.70 of 68.11 mW on r11's final database; 49.0% on
+  r07e's). Its surviving windows hold 48 postings a lane, 192 with four
+  lanes, so that the stream runs at a quarter of the peak posting rate.
+  The earlier stream followed the eight-lane figure of 384 postings, kept
+  the four lanes busy in 37% of cycles and read 57.3%. At quarter rate the
+  fetch unit draws 4.23 mW against 3.68 mW at full load (r11). On r07e its
+  gate was open in 91% of quarter-rate cycles and 97% at full load, so the
+  difference lies in its header evaluation, which is busier when three
+  windows in four are skipped.
+  The top level's clock trunk and port and hold buffers draw 7.79 mW, the
+  lanes 6.32 mW and the accumulator 3.87 mW (r11). In a simulation copy of the
   RTL with the earlier stream, gating each bank's touched map and update
   registers, loading lane and scatter data registers only behind their
   valid bits and stopping the fetch unit's refill turn took the estimate
@@ -127,20 +131,16 @@ commit, so r10 has no GDS or sign-off yet.
   enables start at the header macros' read data and the new fetch gate
   takes `axi_rvalid` into its enable, so its clock-gate enable paths need a
   run of the flow before the change is taken. None of it is in the RTL.
-- The static drop on r07's routed block was 6.70% on VDD in sign-off,
-  against 2.4%, worst at the north macro row beyond the last VDD pad row.
-  The mesh of r07e (1.6 um M8 and M9 straps every 50/9 um a rail, nine
-  feed points a pad) takes it to 2.79% on VDD in
-  sign-off and VSS passes. Copies of that block with the
-  M6 and M7 straps at twice their density gave 2.29% in the own estimate,
-  so the floorplan grid now has them so (run r07e's record). The first
-  run of that grid, r08, ended its global routing with 18 tracks of
-  overflow at the west end of the bank row, since the straps take 12.5%
-  more of M6 and M7. With M4 to M7 keeping 10% of their tracks in place of
-  15%, r09 cleared it after 9 extra iterations. The drop on that grid has
-  not been read in sign-off. pdngen laid the VSS straps of
+- The static drop at the peak workload passes in r11's sign-off: 2.19%
+  on VDD (15.3 mV at a macro clock buffer of the north row) and 1.58% on
+  VSS, with the floorplan grid's M6 and M7 straps at twice r07's density
+  and the M8 and M9 mesh (1.6 um straps every 50/9 um a rail, nine feed
+  points a pad). On r07's routed block it was 6.70% on VDD with r07's own
+  straps and 2.79% with the mesh (r07e). pdngen laid the VSS straps of
   the mesh at no place, so the floorplan keeps two straps under each pad
-  row and column and the mesh comes in on the routed block.
+  row and column and the mesh comes in on the routed block. The grid's
+  extra straps take 12.5% more of M6 and M7, which global routing absorbs
+  with M4 to M7 keeping 10% of their tracks in place of 15% (r09).
 - Hold repair after the tree stops at its cap of 6% more instances, leaving
   misses at the FIFO macros' data inputs and on scan inputs whose chain
   neighbour sits on another clock branch (r08: 7,396 buffers, worst
@@ -154,13 +154,27 @@ commit, so r10 has no GDS or sign-off yet.
   below zero after repair from -37.5 ns in all (r08) to -0.57 ns, while
   the repair still reaches its cap on the 20 ps margin (run r10's record). A
   second repair ahead of global routing, on placement parasitics at a
-  10 ps margin, takes every endpoint to +10 ps (r07). The clock skew over
-  all registers is 150 ps at SS, and the port registers of `axi_*` lie up
-  to 64 ps from the mean against 30 ps (r07).
+  10 ps margin, found none below it in r10 and r11. In r11 hold was
+  +4.3 ps at SS and +8.3 ps at FF after the tree, but sign-off on the
+  routed block found 2 to 4 scan inputs at the start of chains short by up
+  to 22.8 ps (SS), 13.5 ps (TT) and 10.3 ps (FF): the stitch wired each
+  scan input port straight to its chain's first flop, and the restitch
+  after the tree joined the new first flop to the port's own net and
+  dropped any repair buffer, so those chains start right behind a port
+  that is timed at the mean clock arrival. Five scan ports also failed
+  sign-off's port buffer item. The stitch now puts a buffer behind every
+  scan input and ahead of every scan output, and the restitch keeps it; a
+  copy of r11's floorplan taken through placement and the tree with that
+  change has every scan port on a single buffer and hold +16.7 ps (SS)
+  and +11.2 ps (FF) after the tree. That change has not been routed or
+  signed off. The clock skew over all registers is 128.7 ps at SS, and the
+  port registers lie within 19.4 ps of their interface's mean at every
+  corner (own check, r11).
 - The header macros sit in one loop of the fetch unit. Their read data
   decides, in the same cycle, the issue choice that sets their next read
-  address and enable, and the window compare behind the worst path of r09
-  and r10 (`rdata_out` to `look_avail`, 22 cells). Both their inputs and
+  address and enable, and the window compare behind the worst path of r09,
+  r10 and r11 (`rdata_out` to `look_avail`, 22 cells; -32.5 ps in r11's
+  sign-off). Both their inputs and
   their outputs are therefore short of setup, and the tree step cannot
   move their clock. A probe copy that drives every macro pin from a flop
   and keeps the next four headers of each term in flops met both sides in
@@ -177,14 +191,22 @@ commit, so r10 has no GDS or sign-off yet.
   header of its term). A simulation copy without the second read gave the
   same results one cycle a query sooner, so the cost is read energy. The
   RTL is frozen, so this stays a listed miss.
-- The block is above the plan's instance ceiling (142,024 after the tree
-  in r07 against 100,000). The fetch unit alone is 30,662 cells.
+- The block is above the plan's instance ceiling (128,922 standard cells
+  in r11's routed block against 100,000; 142,024 instances after the tree
+  in r07). The fetch unit alone is 30,949 cells at synthesis (r11).
 - Detailed routing is the longest step. In r07 it took 4 hours 40 minutes
   on twelve threads and peaked at 44.1 GB, with the router's allocator set
   to a fixed mmap threshold and eight arenas (47.0 GB with the defaults, the
-  machine's whole memory). The third and later passes were short, so most
-  of the time goes to the first three passes over the whole block. For that
-  run 24 GB of swap was added on this machine as a guard; it was not used.
+  machine's whole memory). The first three passes go over the whole
+  block; the later ones are short. On r11's machine the first two passes
+  took 37 and 54 minutes (peak 41.9 GB), against r10's 53 and 70 on the
+  earlier machine, so the whole routing would take about three and a half
+  hours there and a whole run about six. The router now stops after 24
+  passes in place of the stock 64, since r10 held one violation from pass
+  14 to pass 19 at 6 to 11 minutes a pass. A second `detailed_route` on a
+  routed database, read back or in the same session, routes the block
+  from its guides again (tried on the flow's small example design), so a
+  stopped routing cannot be resumed.
 - The ECO stage (`make eco`) stopped in its detailed routing on r07's
   block: after 43 minutes of a first pass (14,851 violations) and 43 of a
   second (3,866), the router found no access point on two scan inputs
@@ -192,26 +214,22 @@ commit, so r10 has no GDS or sign-off yet.
   slew, port skew and clock slew misses of r07 stand. The stage routes the
   whole block again, which takes hours, and destroying the wires of the
   nets around such pins has not been tried.
-- Sign-off's RTL comparison fails on r07's netlist because its synthesis
-  rebuilt the per-term arrays as wider words, recoded one state machine,
-  moved two registers behind a table and named a merged flop after
-  another. `flow/synth.tcl` now avoids all four, and the comparison of a
-  netlist synthesized so passes its registers and macros items, with 135
-  lane multiplier and divider points left to its random runs. Five RTL
-  registers have no partner in that netlist, since no output depends on
-  them (`u_fetch.refill_free[1:0]` and the unpacker's `first_cycle` of
-  posting 6), which the comparison notes without failing.
-- Not reached at this commit: a routed and signed-off run of the current
-  flow and the ECO stage's routing. Run r09 (the tree step before r10's
-  changes) stopped in detailed routing with 1,527 violations after six
-  passes, most at x 0 to 20 um and y 20 to 60 um, where the bus pins
-  enter. Run r10, with the current tree step, came down to one violation
-  after 14 passes (42,804, 7,635, 5,859, 757, 345 and 132 after the first
-  six, against r07's 40,067, 6,215, 4,879, 301, 47 and 4) and was still
-  in its nineteenth pass, still on that violation, when this commit was made. The hand-off views (`make views`) were written from
-  r07e's final database: GDS, abstract LEF, Liberty for SS, TT and FF
-  (1,579 ports and 868 setup arcs each, read back without warnings),
-  netlists, SPEF, SDC and pin order. They carry r07's timing misses.
+- Sign-off's RTL comparison passes on r11's routed netlist, with 135 lane
+  multiplier and divider points of 57,417 left to its random runs. It had
+  failed on r07's netlist because that synthesis rebuilt the per-term
+  arrays as wider words, recoded one state machine, moved two registers
+  behind a table and named a merged flop after another, which
+  `flow/synth.tcl` now avoids.
+- Not reached at this commit: a finished routing and sign-off of the
+  current flow, and the ECO stage's routing. Run r10, with the current
+  tree step, came down to one violation after 14 passes (42,804, 7,635,
+  5,859, 757, 345 and 132 after the first six, against r07's 40,067,
+  6,215, 4,879, 301, 47 and 4) and was stopped with its session in the
+  nineteenth pass; run r11 stopped after two passes by design. The
+  hand-off views (`make views`) were written from r07e's final database:
+  GDS, abstract LEF, Liberty for SS, TT and FF (1,579 ports and 868 setup
+  arcs each, read back without warnings), netlists, SPEF, SDC and pin
+  order. They carry r07's timing misses.
 - The bus fences were resized (58% in place of 65%) after r07's floorplan,
   so the floorplan check passes on the current flow, while r07's own
   placement has the bus band at 66.5%.
