@@ -133,18 +133,25 @@ module qe_lane (
       end
     end
 
+    // data loads only behind its valid bit
     always_ff @(posedge lane_clk) begin
-      weight <= weight_in;
-      doc <= doc_in;
+      if (valid_in) begin
+        weight <= weight_in;
+        doc <= doc_in;
+      end
     end
 
     if (stage == 0) begin : g_first_digit
       always_ff @(posedge lane_clk) begin
-        quotient <= digit;
+        if (valid_in) begin
+          quotient <= digit;
+        end
       end
     end else begin : g_next_digit
       always_ff @(posedge lane_clk) begin
-        quotient <= {g_divide[stage-1].quotient, digit};
+        if (valid_in) begin
+          quotient <= {g_divide[stage-1].quotient, digit};
+        end
       end
     end
 
@@ -175,9 +182,11 @@ module qe_lane (
       end
 
       always_ff @(posedge lane_clk) begin
-        divisor <= divisor_in;
-        divisor_triple <= divisor_triple_in;
-        remainder <= remainder_next;
+        if (valid_in) begin
+          divisor <= divisor_in;
+          divisor_triple <= divisor_triple_in;
+          remainder <= remainder_next;
+        end
       end
     end else begin : g_last
       assign borrow_one = four_remainder < {2'b00, divisor_in};
@@ -214,9 +223,11 @@ module qe_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    product_high <= weight * quotient[15:8];
-    product_low <= product_low_next;
-    product_doc <= g_divide[DIVIDE_STAGES-1].doc;
+    if (g_divide[DIVIDE_STAGES-1].valid) begin
+      product_high <= weight * quotient[15:8];
+      product_low <= product_low_next;
+      product_doc <= g_divide[DIVIDE_STAGES-1].doc;
+    end
   end
 
   assign {score_next, unused_sum_bits} = product_high + {8'h00, product_low};
@@ -231,8 +242,10 @@ module qe_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    out_score <= score_next;
-    out_doc <= product_doc;
+    if (product_valid) begin
+      out_score <= score_next;
+      out_doc <= product_doc;
+    end
   end
 
 endmodule
