@@ -38,6 +38,14 @@ module qe_accum
   logic scan_clk;
   logic scan_enable;
 
+  // The gates open from a flop copy of core_rst, one cycle after it, so that their
+  // enables see one flop rather than the reset tree.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= core_rst;
+  end
+
   // scatter and skid
   logic                      deliver;
   logic                      row_valid;
@@ -89,7 +97,10 @@ module qe_accum
     qe_bank u_bank (
       .clk(update_clk),
       .core_rst(core_rst),
+      .gate_reset(gate_reset),
+      .scan_en(scan_en),
       .flush(flush),
+      .update_offered(row_valid && row_bank_valid[b] && !stepping),
       .update_valid(apply && row_bank_valid[b]),
       .update_word(row_word[b*7 +: 7]),
       .update_slot(row_slot[b*2 +: 2]),
@@ -112,11 +123,15 @@ module qe_accum
     end
   end
 
+  // The clear sits inside an enable of flops, so that synthesis gates the counter
+  // without scan_ready or the postings compare in the gate's enable.
   always_ff @(posedge update_clk) begin
-    if (core_rst || flush || scan_start) begin
-      applied <= '0;
-    end else if (apply) begin
-      applied <= applied + 16'(row_postings);
+    if (core_rst || flush || row_valid || pending_valid) begin
+      if (core_rst || flush || scan_start) begin
+        applied <= '0;
+      end else begin
+        applied <= applied + (apply ? 16'(row_postings) : 16'd0);
+      end
     end
   end
 
@@ -169,14 +184,6 @@ module qe_accum
   assign idle = !row_valid && !pending_valid && !stepping && !scan_valid && !(|bank_busy);
 
   // clock gates
-  // The gates open from a flop copy of core_rst, one cycle after it, so that their
-  // enables see one flop rather than the reset tree.
-  logic gate_reset;
-
-  always_ff @(posedge clk) begin
-    gate_reset <= core_rst;
-  end
-
   // The enables name the registers that start each operation rather than the operations
   // themselves, because scan_ready and the postings compare come too late for a gate.
   assign update_enable = gate_reset || flush || deliver || row_valid || (|bank_busy) || stepping || pending_valid;

@@ -3,8 +3,11 @@ module qe_bank
 (
   input  logic                clk,
   input  logic                core_rst,
+  input  logic                gate_reset,
+  input  logic                scan_en,
   input  logic                flush,
 
+  input  logic                update_offered,
   input  logic                update_valid,
   input  logic [6:0]          update_word,
   input  logic [1:0]          update_slot,
@@ -20,20 +23,52 @@ module qe_bank
 
   // touched map
   logic [WORDS-1:0] touched;
+  logic [WORDS-1:0] touched_next;
   logic [6:0]       word;
   logic             word_touched;
 
   assign word = scan_active ? step_word : update_word;
   assign word_touched = touched[word];
 
-  always_ff @(posedge clk) begin
-    if (core_rst || flush) begin
-      touched <= '0;
-    end else if (update_valid) begin
-      touched[word] <= 1'b1;
+  always_comb begin
+    touched_next = touched;
+    if (update_valid) begin
+      touched_next[word] = 1'b1;
     end else if (scan_step) begin
-      touched[word] <= 1'b0;
+      touched_next[word] = 1'b0;
     end
+  end
+
+  // One gate for each group of 16 words opens for a scan step or an offered update
+  // in the group. Its enable takes the offer rather than update_valid, because
+  // scan_ready comes too late for a gate.
+  localparam int GROUP_WORDS = 16;
+
+  for (genvar group = 0; group < WORDS / GROUP_WORDS; group++) begin : g_map
+    logic                   map_clk;
+    logic                   map_enable;
+    logic [GROUP_WORDS-1:0] bits;
+
+    assign map_enable = gate_reset | flush
+                      | (scan_active & (step_word[6:4] == 3'(group)))
+                      | (update_offered & (update_word[6:4] == 3'(group)));
+
+    qe_clock_gate u_map_gate (
+      .clk(clk),
+      .enable(map_enable),
+      .scan_en(scan_en),
+      .gclk(map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      if (core_rst || flush) begin
+        bits <= '0;
+      end else begin
+        bits <= touched_next[group*GROUP_WORDS +: GROUP_WORDS];
+      end
+    end
+
+    assign touched[group*GROUP_WORDS +: GROUP_WORDS] = bits;
   end
 
   // macro
@@ -74,13 +109,19 @@ module qe_bank
 
   // A read of the word being written in the same cycle returns unknown data,
   // so the update behind it takes the written word from forward_data.
+  // The stage loads on an offer, a superset of update_valid without scan_ready,
+  // and only write_valid marks what it holds.
   always_ff @(posedge clk) begin
-    write_word <= update_word;
-    write_slot <= update_slot;
-    write_score <= update_score;
-    write_fresh <= !word_touched;
-    write_forward <= write_valid && (write_word == update_word);
-    forward_data <= write_data;
+    if (update_offered) begin
+      write_word <= update_word;
+      write_slot <= update_slot;
+      write_score <= update_score;
+      write_fresh <= !word_touched;
+      write_forward <= write_valid && (write_word == update_word);
+    end
+    if (write_valid) begin
+      forward_data <= write_data;
+    end
   end
 
   // read-modify-write

@@ -75,8 +75,9 @@ module qe_scatter
     end
   end
 
+  // rows load only when a valid row moves in
   always_ff @(posedge clk) begin
-    if (row_pop || !row_valid) begin
+    if ((row_pop || !row_valid) && (deliver || tail_valid)) begin
       row_bank_valid <= tail_valid ? tail_bank_valid : cross_valid;
       row_word <= tail_valid ? tail_word : cross_word;
       row_slot <= tail_valid ? tail_slot : cross_slot;
@@ -84,8 +85,9 @@ module qe_scatter
     end
   end
 
+  // an offer to a full row, taken or not, is a superset of a fill without row_pop
   always_ff @(posedge clk) begin
-    if (!tail_valid) begin
+    if (!tail_valid && row_valid && deliver) begin
       tail_bank_valid <= cross_valid;
       tail_word <= cross_word;
       tail_slot <= cross_slot;
