@@ -142,9 +142,12 @@ module qe_topk (
     end
   end
 
+  // the candidate loads only behind its valid bit, cand_valid
   always_ff @(posedge pick_clk) begin
-    cand_score <= picked_score;
-    cand_doc <= {beat_window, beat_word, picked_index};
+    if (|pending) begin
+      cand_score <= picked_score;
+      cand_doc <= {beat_window, beat_word, picked_index};
+    end
   end
 
   // the next beat is taken in the cycle that picks the last candidate, and
