@@ -149,6 +149,7 @@ module qe_control (
   end
 
   logic        counter_clk;
+  logic        counter_clear;
   logic [32:0] postings_sum;
 
   qe_clock_gate u_counter_gate (
@@ -159,20 +160,34 @@ module qe_control (
   );
 
   assign postings_sum = {1'b0, postings} + {29'd0, postings_issued};
+  assign counter_clear = core_rst | (state == STARTING);
 
+  // each clear sits inside its counter's enable, so that synthesis gates the counter
   always_ff @(posedge counter_clk) begin
-    if (core_rst | (state == STARTING)) begin
-      windows_scored <= '0;
-      windows_skipped <= '0;
-      postings <= '0;
-    end else begin
-      if (win_survive & ~&windows_scored) begin
+    if (counter_clear | win_survive) begin
+      if (counter_clear) begin
+        windows_scored <= '0;
+      end else if (~&windows_scored) begin
         windows_scored <= windows_scored + 32'd1;
       end
-      if (win_skip & ~&windows_skipped) begin
+    end
+  end
+
+  always_ff @(posedge counter_clk) begin
+    if (counter_clear | win_skip) begin
+      if (counter_clear) begin
+        windows_skipped <= '0;
+      end else if (~&windows_skipped) begin
         windows_skipped <= windows_skipped + 32'd1;
       end
-      if (postings_sum[32]) begin
+    end
+  end
+
+  always_ff @(posedge counter_clk) begin
+    if (counter_clear | (|postings_issued)) begin
+      if (counter_clear) begin
+        postings <= '0;
+      end else if (postings_sum[32]) begin
         postings <= '1;
       end else begin
         postings <= postings_sum[31:0];
