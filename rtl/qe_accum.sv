@@ -23,6 +23,7 @@ module qe_accum
   output logic [19:0]               scan_window,
   output logic                      scan_last,
   output logic [32*16-1:0]          scan_scores,
+  output logic [BANKS-1:0]          scan_hit,
   input  logic                      scan_ready,
 
   output logic                      idle
@@ -109,6 +110,7 @@ module qe_accum
       .scan_step(scan_step),
       .step_word(step_word),
       .scan_data(bank_data[b]),
+      .scan_hit(scan_hit[b]),
       .busy(bank_busy[b])
     );
   end

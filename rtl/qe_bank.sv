@@ -17,6 +17,7 @@ module qe_bank
   input  logic                scan_step,
   input  logic [6:0]          step_word,
   output logic [63:0]         scan_data,
+  output logic                scan_hit,
 
   output logic                busy
 );
@@ -153,8 +154,6 @@ module qe_bank
   assign busy = write_valid;
 
   // scan beat, zero for an untouched word
-  logic scan_hit;
-
   always_ff @(posedge clk) begin
     if (scan_step) begin
       scan_hit <= word_touched;

@@ -326,6 +326,7 @@ module qe_engine
   logic [19:0]        scan_window;
   logic               scan_last;
   logic [32*16-1:0]   scan_scores;
+  logic [7:0]         scan_hit;
   logic               scan_ready;
   logic               accum_idle;
 
@@ -349,6 +350,7 @@ module qe_engine
     .scan_window(scan_window),
     .scan_last(scan_last),
     .scan_scores(scan_scores),
+    .scan_hit(scan_hit),
     .scan_ready(scan_ready),
     .idle(accum_idle)
   );
@@ -368,6 +370,7 @@ module qe_engine
     .scan_window(scan_window),
     .scan_last(scan_last),
     .scan_scores(scan_scores),
+    .scan_hit(scan_hit),
     .scan_ready(scan_ready),
     .threshold(threshold),
     .window_done(window_done),

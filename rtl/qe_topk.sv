@@ -10,6 +10,7 @@ module qe_topk (
   input  logic [19:0]       scan_window,
   input  logic              scan_last,
   input  logic [32*16-1:0]  scan_scores,
+  input  logic [7:0]        scan_hit,
   output logic              scan_ready,
 
   output logic [15:0]       threshold,
@@ -87,25 +88,39 @@ module qe_topk (
   end
 
   // scanned beat, kept while its candidates are picked
-  // The gate opens for every offered beat, and the registers load only for a taken one,
-  // because scan_ready comes from the pick tree too late for the gate.
+  // The gate opens for every offered beat with a touched word, and the registers load
+  // only for a taken one, because scan_ready comes from the pick tree too late for the
+  // gate. A beat without a touched word is all zero and holds no candidate, and a bank's
+  // scores load only when its word was touched, since no other score can be picked.
   logic         beat_clk;
+  logic         beat_touched;
   logic [511:0] beat_scores;
   logic [19:0]  beat_window;
   logic [6:0]   beat_word;
 
+  assign beat_touched = |scan_hit;
+
   qe_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(gate_reset | flush | scan_valid),
+    .enable(gate_reset | flush | (scan_valid & beat_touched)),
     .scan_en(scan_en),
     .gclk(beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
     if (accept) begin
-      beat_scores <= scan_scores;
       beat_window <= scan_window;
       beat_word <= scan_word;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (accept & scan_hit[b]) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          beat_scores[(s*BANKS + b)*16 +: 16] <= scan_scores[(s*BANKS + b)*16 +: 16];
+        end
+      end
     end
   end
 
@@ -127,7 +142,7 @@ module qe_topk (
 
   qe_clock_gate u_pick_gate (
     .clk(clk),
-    .enable(accept | (|pending) | gate_reset | flush),
+    .enable((scan_valid & beat_touched) | (|pending) | gate_reset | flush),
     .scan_en(scan_en),
     .gclk(pick_clk)
   );
