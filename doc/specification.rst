@@ -724,6 +724,18 @@ that a reset or a flush reaches flops behind a gate that was closed. The copy
 keeps the reset's fanout tree out of the enable paths, which start high in
 the clock tree, and costs one cycle of the minimum reset length.
 
+Below these gates, a data register loads only in a cycle that gives it a
+valid value, and a counter's clear lies inside its load enable, so that
+synthesis gates each register group through its load enable. This covers
+the lane stages, the bank update and forward registers, the scatter row and
+skid, the top-k candidate and the query counters. Each bank's touched map
+has a gate for each group of 16 words, opened by a scan step or an offered
+update in the group, and the top-k beat loads a bank's four scores only
+when that bank's scanned word was touched, because an untouched word scans
+as zero. No input port or macro read data reaches these enables. The
+scatter row and the top-k beat also load on ``scan_ready``, which comes
+from the top-k pick tree.
+
 Resets
 ======
 

@@ -19,7 +19,8 @@ outline: a core of 172.260 by 206.820 um and a die of 176.580 by
 211.140 um (37,283.1 um2), derived from the synthesized area at 52%
 utilization and a height of 1.2 times the width (specification, Core
 outline). Later RTL changes need a reason from a report, a review finding
-or a failing test.
+or a failing test. The clock gating has changed since, for the quarter-rate
+power miss (see the open items), with the outline kept.
 
 Run r11 took that RTL from an empty build folder on a new machine through
 every stage of the current flow (commit 4dc81f7) and through sign-off in
@@ -115,22 +116,26 @@ eco`) routes the whole block again and has not completed on any block.
   difference lies in its header evaluation, which is busier when three
   windows in four are skipped.
   The top level's clock trunk and port and hold buffers draw 7.79 mW, the
-  lanes 6.32 mW and the accumulator 3.87 mW (r11). In a simulation copy of the
-  RTL with the earlier stream, gating each bank's touched map and update
-  registers, loading lane and scatter data registers only behind their
-  valid bits and stopping the fetch unit's refill turn took the estimate
-  from 57% to about 52%. A second copy with the committed stream added a
-  gate below the fetch unit's gate (open in 46% of quarter-rate cycles
-  against 91%), a touched-map gate for each bank, lane, scatter and top-k
-  data registers loaded only behind their valid bits, and clears moved
-  inside the enables of the counters that synthesis did not gate because
-  their reset overrode the enable. Every bench run was cycle for cycle the
-  same, area rose 0.6%, and the estimate fell to about 40.6% (39 to 43% by
-  the way gates below gates are counted), from synthesized netlists scaled
-  to r07e's routed figures with the top level held. Three of its load
-  enables start at the header macros' read data and the new fetch gate
-  takes `axi_rvalid` into its enable, so its clock-gate enable paths need a
-  run of the flow before the change is taken. None of it is in the RTL.
+  lanes 6.32 mW and the accumulator 3.87 mW (r11). Since r11 the lane,
+  bank, scatter and top-k data registers load only behind their valid
+  bits, each bank's touched map has a gate for each group of 16 words, the
+  top-k beat loads only the banks whose scanned word was touched, and the
+  query and applied-postings counters clear inside their load enables
+  (commits 1486714 to 25eab97). Every bench run is cycle for cycle the
+  same, the enable counts are unchanged, and synthesized area rose 0.9%
+  (17,810.7 to 17,969.2 um2, 18,111 flops). `power_ratio.py` on the
+  synthesized netlist reads 36.0% before and 30.9% after, and on the
+  global placement (`make gp`) 38.5% and 33.9%, with idle at 4.5% and 4.3%,
+  and 7.8% and 7.5%. These netlists have no clock tree, and OpenSTA caps a
+  pin's toggle rate at one transition a slew, so on the unbuffered clock
+  nets of large register groups it counts as few as half the clock edges.
+  The split groups therefore read higher at full load than before, and so
+  do the bank macros, whose clock activity is the same in the trace. The
+  routed figure of this RTL is not known. A gate below the fetch unit's
+  gate (open in 46% of quarter-rate cycles against 91% in a simulation
+  copy) is not in the RTL. It takes `axi_rvalid` into its enable and three
+  of its load enables start at the header macros' read data, so its enable
+  paths need a run of the flow first.
 - The static drop at the peak workload passes in r11's sign-off: 2.19%
   on VDD (15.3 mV at a macro clock buffer of the north row) and 1.58% on
   VSS, with the floorplan grid's M6 and M7 straps at twice r07's density
