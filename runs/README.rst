@@ -143,3 +143,14 @@ count are blank where the run stopped before routing.
      - 6,688 in the router; sign-off DRC 169 markers (80 of 396 windows)
      - 35,626
      - r11_signoff.rst
+   * - r13
+     - 25eab97 (r11's RTL with the quarter-rate gating), flow of 38bc928,
+       eight threads
+     - global routing
+     - 0.0 (after repair at global route; -7.6 after the tree)
+     - 0.0
+     - +4.0 (SS, repair ahead of global routing; -68.0 after the tree)
+     - 0
+     -
+     - 35,626
+     - r13_grt.rst
