@@ -45,9 +45,13 @@ propagated and parasitics from the global-route estimate
    idle 10.39%, quarter 39.38% of full load (r11: 11.6%, 48.0%)
 
 The quarter-rate figure passes the 40% limit by 0.6 points on this
-estimate. r11's figures come from its extracted parasitics on a routed
-block, so the two are not measured alike, and the routed figure of this
-RTL is not known.
+estimate, which flatters it in two ways. r11's and r12's figures come from
+extracted parasitics on a routed block, and r13's top level holds fewer
+hold buffers than a routed run of the flow does, because its tree's hold
+repair stopped early: the top level draws 6.15 mW at quarter rate here
+against 8.42 mW in r12's routed block (48.52% there). With r12's top level
+the figure would read about 41%. The routed figure of this RTL is not
+known.
 
 Two further changes were tried on side branches and left out. A queue of
 24 header descriptors in the fetch unit met the enable count at quarter
