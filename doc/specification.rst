@@ -21,7 +21,11 @@ given in the interface specification (qe_engine interface).
 
 The RTL is frozen at commit 4465c5e, together with the core outline given
 under Floorplan. A later change to the RTL must carry its reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. The one change since is the
+register gating of commits 1486714 to 25eab97 (Clock gating), made because
+the own power check read the quarter-rate stream at 48.0% of full load
+against 40% on the routed block of run r11. It keeps every bench run cycle
+for cycle the same and leaves the outline as it is.
 
 Names
 =====

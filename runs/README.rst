@@ -143,6 +143,18 @@ count are blank where the run stopped before routing.
      - 6,688 in the router; sign-off DRC 169 markers (80 of 396 windows)
      - 35,626
      - r11_signoff.rst
+   * - r12
+     - 4465c5e, ``LANES = 4``, flow of 38bc928 from r11's synthesis and
+       floorplan and the stitch test's placement and tree
+     - sign-off on a block routed to the end of the router's 24 passes
+     - -34.2 (sign-off)
+     - -0.670 (sign-off)
+     - -19.3 (FF, sign-off)
+     - 0
+     - 2 in the router; sign-off 1 routing and 1 DRC marker (80 of 396
+       windows)
+     - 35,626
+     - r12_signoff.rst
    * - r13
      - 25eab97 (r11's RTL with the quarter-rate gating), flow of 38bc928,
        eight threads
