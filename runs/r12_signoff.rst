@@ -52,8 +52,8 @@ and ``shift`` at SS, TT and FF, with the own checks beside it.
 The verdict was SIGNOFF FAIL, for two reasons. The rows of
 ``signoff/pending`` for LVS shorts and for the scan port buffers had
 nothing left failing under them, and port skew at TT, which r11 passed,
-now misses on one register. The audit of constraints and exceptions took
-55 of the 56 minutes. The pending list was brought up to date after the
+now misses on one register. The audit of the constraints was the last
+check to end, after 55 minutes. The pending list was brought up to date after the
 run: the two rows are removed and port skew at TT and the own clock skew
 check are listed. A run of LVS, electrical and clocks alone on the same
 GDS with that list (``--only lvs,electrical,clocks``) then gave LVS PASS
