@@ -10,6 +10,7 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW ?= 55
 ECO_PORT_SKEW ?= 35
+ECO_PORT_LATE ?= 24
 ECO_ORFS = QE_ECO_FROM=$(FLOW_RESULTS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_FROM = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
@@ -27,12 +28,35 @@ $(ECO_RESULTS)/6_0_slew.txt: $(ECO_FROM) flow/eco_slew.tcl
 	QE_ECO_SURVEY=$@.partial QE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_slew
 	mv $@.partial $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM) $(ECO_RESULTS)/6_0_skew.txt $(ECO_RESULTS)/6_0_slew.txt \
-  flow/eco.tcl flow/eco_grid.tcl
+# the repair, up to the global routing of the nets that it touched
+$(ECO_RESULTS)/6_0_eco_edit.odb: $(ECO_FROM) $(ECO_RESULTS)/6_0_skew.txt $(ECO_RESULTS)/6_0_slew.txt flow/eco.tcl
 	QE_ECO_SKEW=$(ECO_RESULTS)/6_0_skew.txt QE_ECO_SLEW=$(ECO_RESULTS)/6_0_slew.txt \
-	QE_ECO_PORT_SKEW=$(ECO_PORT_SKEW) QE_ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
+	QE_ECO_PORT_SKEW=$(ECO_PORT_SKEW) QE_ECO_PORT_LATE=$(ECO_PORT_LATE) QE_ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
 	QE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) QE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	$(ROUTE_ALLOCATOR) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	QE_ECO_FROM_REPORTS=$(FLOW_REPORTS) \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+# detailed routing of the touched nets alone, the other wires held
+ECO_HOLD = QE_ECO_EDIT=$(ECO_RESULTS)/6_0_eco_edit.odb QE_ECO_TOUCHED=$(ECO_RESULTS)/6_0_eco_touched.txt \
+  QE_ECO_CELLS=$(ECO_RESULTS)/6_0_eco_cells.txt \
+  QE_ECO_HELD=$(ECO_RESULTS)/6_0_eco_held.odb QE_ECO_HELD_NETS=$(ECO_RESULTS)/6_0_eco_held.txt \
+  QE_ECO_ROUTED_HELD=$(ECO_RESULTS)/6_0_eco_routed_held.odb QE_ECO_ROUTED=$(ECO_RESULTS)/6_0_eco_routed.odb \
+  openroad -python -no_splash -exit flow/eco_hold.py
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/qe_engine/$(ECO_VARIANT)
+$(ECO_RESULTS)/6_0_eco_held.odb: $(ECO_RESULTS)/6_0_eco_edit.odb flow/eco_hold.py
+	mkdir -p $(ECO_LOGS)
+	$(ECO_HOLD) hold > $(ECO_LOGS)/6_0_eco_hold.log 2>&1
+
+$(ECO_RESULTS)/6_0_eco_routed_held.odb: $(ECO_RESULTS)/6_0_eco_held.odb flow/eco_route.tcl
+	DETAILED_ROUTE_END_ITERATION=24 $(ROUTE_ALLOCATOR) \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+
+$(ECO_RESULTS)/6_0_eco_routed.odb: $(ECO_RESULTS)/6_0_eco_routed_held.odb flow/eco_hold.py
+	$(ECO_HOLD) release > $(ECO_LOGS)/6_0_eco_release.log 2>&1
+
+# top mesh and supplies
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_routed.odb flow/eco_finish.tcl flow/eco_grid.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 # extracted parasitics
 # The stock final report reads its extraction once for both corners, which
 # left fast-corner hold a few ps off sign-off's; reading it for each corner
-# does not.
+# does not. The nets that the repair makes or changes have no wires in its
+# timing (a placement estimate set ahead of the extraction stopped every
+# repair with EST-0104 on r13), so its slacks on them are optimistic.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(QE_ECO_FROM)/6_final.spef
 }
@@ -44,11 +46,15 @@ global_route -start_incremental
 # clock arrivals at the slow corner and clock edges at the typical corner
 set arrival [dict create]
 set ports {}
+set port_groups [dict create]
 set stream [open $::env(QE_ECO_SKEW)]
 while {[gets $stream line] >= 0} {
   switch [lindex $line 0] {
     SINK { if {[lindex $line 1] eq "clk"} { dict set arrival [lindex $line 4] [lindex $line 3] } }
-    PORT { lappend ports [lindex $line 2] }
+    PORT {
+      lappend ports [lindex $line 2]
+      dict lappend port_groups [lindex $line 1] [lindex $line 2]
+    }
   }
 }
 close $stream
@@ -123,6 +129,40 @@ dict for {name iterms} $early {
   puts "eco: [llength $iterms] port registers on $name, [format %.1f $::env(QE_ECO_PORT_SKEW)] ps or more ahead of the [format %.1f $mean] ps mean, buffered"
 }
 
+# late port registers
+# A port register more than QE_ECO_PORT_LATE ps after the mean of its
+# interface at SS (the own clock skew check allows 30) moves from its leaf
+# buffer to the net that feeds the buffer, one level up the tree. In r12
+# u_bus_pipe/east_valid stood 35.8 ps after the mean of bus_out and 16 of
+# the 74 result registers up to 32.6 ps after theirs.
+set moved_up 0
+dict for {group insts} $port_groups {
+  set times {}
+  foreach inst [lsort -unique $insts] {
+    if {[dict exists $arrival $inst]} { lappend times [dict get $arrival $inst] }
+  }
+  if {![llength $times]} continue
+  set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  foreach inst [lsort -unique $insts] {
+    if {![dict exists $arrival $inst]} continue
+    if {[dict get $arrival $inst] <= $group_mean + $::env(QE_ECO_PORT_LATE)} continue
+    set iterm [db_pin $inst/CLK]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set parent ""
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set parent [$pin getNet] }
+    }
+    if {$parent eq ""} continue
+    $iterm disconnect
+    $iterm connect $parent
+    incr moved_up
+    puts [format "eco: %s at %.1f ps, %.1f ps after the %s mean, moved up to %s" $inst \
+      [dict get $arrival $inst] [expr {[dict get $arrival $inst] - $group_mean}] $group [$parent getName]]
+  }
+}
+puts "eco: $moved_up late port registers moved up the tree"
+
 # slow clock edges
 # A net whose far sinks see too slow an edge gets a copy of its driver,
 # placed among them and fed from the same net, so that the sinks keep their
@@ -161,7 +201,9 @@ dict for {name iterms} $far {
 }
 
 # repair
-if {[catch {repair_design -verbose} message]} {
+# The margin leaves room for the routing of the repaired nets: r12's slew
+# misses ran up to 245 ps against the 150 ps limit on routed wires.
+if {[catch {repair_design -slew_margin 10 -verbose} message]} {
   puts "design repair stopped: $message"
 }
 if {[catch {repair_timing -hold -hold_margin $::env(QE_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
@@ -188,21 +230,53 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets to draw again
+# A cell swapped for another threshold voltage of the same cell keeps its
+# layout, so its nets keep their wires. The nets that the base routing left
+# with violations are drawn again as well.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]
+}
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [placement_of $inst]
   if {[dict exists $before $name]} {
     set old [dict get $before $name]
     dict unset before $name
-    if {[lrange $old 0 2] eq [lrange $now 0 2] && [lindex $old 3] eq [lindex $now 3]} continue
+    set same_cell [expr {[footprint [lindex $old 0]] eq [footprint [lindex $now 0]] && [lrange $old 1 2] eq [lrange $now 1 2]}]
+    if {$same_cell && [lindex $old 3] eq [lindex $now 3]} continue
+    if {$same_cell} {
+      # A cell that stays where it is, with some pins on other nets (a
+      # clock pin moved to a new buffer), changes only those nets. In r13's
+      # repair, touching every net of such cells made 2,466 nets.
+      foreach net [lindex $old 3] { if {$net ni [lindex $now 3]} { dict set touched $net 1 } }
+      foreach net [lindex $now 3] { if {$net ni [lindex $old 3]} { dict set touched $net 1 } }
+      continue
+    }
+    lappend changed $name
     foreach net [lindex $old 3] { dict set touched $net 1 }
+  } else {
+    lappend changed $name
   }
   foreach net [lindex $now 3] { dict set touched $net 1 }
 }
 dict for {name old} $before {
   foreach net [lindex $old 3] { dict set touched $net 1 }
 }
+set marked 0
+set report $::env(QE_ECO_FROM_REPORTS)/5_route_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 126 "$report is missing"
+}
+set stream [open $report]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+  if {![dict exists $touched $name] && [$block findNet $name] ne "NULL"} {
+    dict set touched $name 1
+    incr marked
+  }
+}
+close $stream
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -213,51 +287,25 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+puts "eco: [dict size $touched] nets touched ($marked from the base routing's violations), $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-# detailed routing of the touched nets, then antennas
-# The router can stop on a pin of an untouched net that has lost its access
-# point (DRT-1231). The wires of the nets it names are then removed and the
-# routing runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-set log $::env(LOG_DIR)/6_0_eco.log
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  set pins {}
-  if {[file exists $log]} {
-    set stream [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} [read $stream]]
-    close $stream
-  }
-  set nets 0
-  foreach {line pin} $pins {
-    set iterm [db_pin [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr nets
-    }
-  }
-  if {!$nets || $attempt == 3} {
-    utl::error FLW 125 "detailed routing stopped: $message"
-  }
-  puts "eco: routing stopped on pins without access, wires of $nets nets removed"
+# the touched nets, the changed cells and the edited block, for the routing step
+set stream [open $::env(RESULTS_DIR)/6_0_eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} { puts $stream $name }
 }
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+close $stream
+set stream [open $::env(RESULTS_DIR)/6_0_eco_cells.txt w]
+foreach name [lsort $changed] { puts $stream $name }
+close $stream
+puts "eco: [llength $changed] cells new, moved or resized"
 
-# fill, top mesh and supplies
+# fill ahead of the routing
+# The router's pin access works on groups of abutting cells. On the base
+# flow's unfilled rows it took 9 minutes on twelve threads (r12); with the
+# rows filled the groups are short.
 filler_placement $::env(FILL_CELLS)
 check_placement
-source [file dirname [info script]]/eco_grid.tcl
 global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-foreach sdc {6_1_fill.sdc 6_final.sdc} {
-  file copy -force $::env(QE_ECO_FROM)/$sdc $::env(RESULTS_DIR)/$sdc
-}
+write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb

@@ -1,0 +1,174 @@
+# other wires held while the nets that the repair touched are routed
+# The router takes every regular net of a block as its own: on the repair of
+# run r07e it drew the 3,106 touched nets by passing over the whole block as
+# in a first routing, 43 minutes a pass, and did not finish. Here each
+# routed net that the repair left alone, except those near a touched cell,
+# is held for the length of the routing as special wiring of exactly its
+# own shapes (segments as stripes, which the router does not extend, and
+# vias), so that the router sees it as fixed metal and draws only the nets
+# that are left regular. The held nets' global-route guides are dropped,
+# since the router would check them against pins that it no longer routes.
+#
+# openroad -python flow/eco_hold.py hold: reads QE_ECO_EDIT, the touched
+#   nets (QE_ECO_TOUCHED) and the changed cells (QE_ECO_CELLS), writes
+#   QE_ECO_HELD and the held nets' names (QE_ECO_HELD_NETS).
+# openroad -python flow/eco_hold.py release: reads QE_ECO_ROUTED_HELD,
+#   removes the special wiring so that each held net is regular again with
+#   the wire that it had, and writes QE_ECO_ROUTED. It fails when a held net
+#   has lost its wire or a touched net with two or more pins has none.
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+env = os.environ
+start = time.time()
+
+
+def log(text):
+    print(f"eco hold: {text} ({time.time() - start:.0f} s)", flush=True)
+
+
+def fail(text):
+    log(text)
+    sys.exit(1)
+
+
+def names(path):
+    with open(path) as stream:
+        return {line.strip() for line in stream if line.strip()}
+
+
+def terminals(net):
+    return len(list(net.getITerms())) + len(list(net.getBTerms()))
+
+
+def net_shapes(net, path_itr=odb.dbWirePathItr(), path=odb.dbWirePath(), path_shape=odb.dbWirePathShape()):
+    """The shapes of a net's wire: (via or None, layer or None, box, via origin)."""
+    shapes = []
+    path_itr.begin(net.getWire())
+    while path_itr.getNextPath(path):
+        while path_itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None:
+                    via = shape.getVia()
+                shapes.append((via, None, box, shape.getViaXY()))
+            else:
+                shapes.append((None, shape.getTechLayer(), box, None))
+    return shapes
+
+
+def near_cells(block, cells, room_um):
+    """A test whether a box lies within room_um of one of the named cells."""
+    micron = block.getDbUnitsPerMicron()
+    room = int(room_um * micron)
+    size = 10 * micron
+    bins = {}
+    for name in cells:
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"cell {name} of {env['QE_ECO_CELLS']} is not in the block")
+        box = inst.getBBox()
+        area = (box.xMin() - room, box.yMin() - room, box.xMax() + room, box.yMax() + room)
+        for i in range(area[0] // size, area[2] // size + 1):
+            for j in range(area[1] // size, area[3] // size + 1):
+                bins.setdefault((i, j), []).append(area)
+
+    def near(box):
+        x1, y1, x2, y2 = box
+        for i in range(x1 // size, x2 // size + 1):
+            for j in range(y1 // size, y2 // size + 1):
+                for area in bins.get((i, j), ()):
+                    if x1 <= area[2] and x2 >= area[0] and y1 <= area[3] and y2 >= area[1]:
+                        return True
+        return False
+
+    return near
+
+
+def low(via, layer):
+    """Whether a shape lies on M1 or M2, where the pins are reached."""
+    if via is not None:
+        return via.getBottomLayer().getName() == "M1"
+    return layer.getName() in ("M1", "M2")
+
+
+def hold(block):
+    touched = names(env["QE_ECO_TOUCHED"])
+    if not touched:
+        log(f"{env['QE_ECO_TOUCHED']} names no net, so nothing is routed")
+    # room around the new, moved and resized cells (QE_ECO_CELLS)
+    # With every other net held, a repair buffer placed under another net's
+    # M2 wire could only be reached through a short, so nets with a shape
+    # on M1 or M2 within QE_ECO_ROOM um of such a cell stay free: they keep
+    # their wires as the router's starting point, and it may move them.
+    near = near_cells(block, names(env["QE_ECO_CELLS"]), float(env.get("QE_ECO_ROOM", "0.2")))
+    held = []
+    free = 0
+    count = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in touched or net.getWire() is None:
+            continue
+        shapes = net_shapes(net)
+        if any(near(box) for via, layer, box, _ in shapes if low(via, layer)):
+            free += 1
+            continue
+        swire = odb.dbSWire.create(net, "ROUTED")
+        for via, layer, (x1, y1, x2, y2), origin in shapes:
+            if via is not None:
+                odb.dbSBox.create(swire, via, origin[0], origin[1], "NONE")
+            else:
+                direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
+                odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "STRIPE", direction)
+        count += len(shapes)
+        net.clearGuides()
+        net.setSpecial()
+        held.append(net.getName())
+    if not held:
+        fail("no net held")
+    with open(env["QE_ECO_HELD_NETS"], "w") as stream:
+        stream.write("".join(f"{name}\n" for name in held))
+    odb.write_db(block.getDb(), env["QE_ECO_HELD"])
+    log(f"{len(held)} nets held ({count} shapes), {free} left free near touched cells, "
+        f"{len(touched)} touched")
+
+
+def release(block):
+    touched = names(env["QE_ECO_TOUCHED"])
+    held = names(env["QE_ECO_HELD_NETS"])
+    lost = []
+    for name in held:
+        net = block.findNet(name)
+        if net is None or not net.isSpecial() or net.getWire() is None:
+            lost.append(name)
+            continue
+        for swire in list(net.getSWires()):
+            odb.dbSWire.destroy(swire)
+        net.clearSpecial()
+    if lost:
+        fail(f"{len(lost)} held nets lost their wire or their hold, first {sorted(lost)[:5]}")
+    unrouted = []
+    for name in touched:
+        net = block.findNet(name)
+        if net is not None and terminals(net) > 1 and net.getWire() is None:
+            unrouted.append(name)
+    if unrouted:
+        fail(f"{len(unrouted)} touched nets without a wire, first {sorted(unrouted)[:5]}")
+    odb.write_db(block.getDb(), env["QE_ECO_ROUTED"])
+    log(f"{len(held)} nets released, {len(touched)} touched nets routed")
+
+
+tech = Tech()
+design = Design(tech)
+if len(sys.argv) != 2 or sys.argv[1] not in ("hold", "release"):
+    fail("usage: eco_hold.py hold|release")
+design.readDb(env["QE_ECO_EDIT"] if sys.argv[1] == "hold" else env["QE_ECO_ROUTED_HELD"])
+if sys.argv[1] == "hold":
+    hold(design.getBlock())
+else:
+    release(design.getBlock())
