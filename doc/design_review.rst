@@ -129,12 +129,13 @@ the IR estimate and sign-off ``ir`` have not been run.
      - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
        power by unit (``make power-ratio``), on the routed netlist when it
        exists
-     - Open, fails. On r12's final database the quarter-rate stream draws
-       48.5% of full load (idle 12.4%); on r11's it drew 48.0%. The fetch
-       unit draws more at quarter rate than at full load (4.26 against
-       3.71 mW in r12). With the register gating that followed, r13's
-       global-route database reads 39.4%, an estimate that its fewer hold
-       buffers flatter to about 41%; that RTL has not been routed.
+     - Passes on r13's routed block, narrowly: the quarter-rate stream
+       draws 39.80% of full load (25.474 of 64.006 mW, idle 10.87%), with
+       the register gating of commits 1486714 to 25eab97. On the frozen
+       RTL it drew 48.5% in r12 and 48.0% in r11, and the fetch unit drew
+       more at quarter rate than at full load (4.26 against 3.71 mW in
+       r12). A repair of the routed block that adds buffers may take the
+       figure over the limit; it has not been read after one.
    * - 10
      - With one source point a bump, the static drop scales to 4.4 to 5.1%
        against 2.4%, and the macros alone reach 2.3%.
@@ -144,7 +145,7 @@ the IR estimate and sign-off ``ir`` have not been run.
        estimated on the floorplan grid before the outline is frozen.
      - ``+test=peak`` for activity, IR estimate on the floorplan grid
        (``make ir-estimate``), sign-off ``ir`` at the peak workload
-     - Passes in r11's and r12's sign-off: 2.19% on VDD and 1.58% on VSS with the
+     - Passes in r11's, r12's and r13's sign-off: 2.19% on VDD and 1.58% on VSS with the
        floorplan grid's denser M6 and M7 straps and the M8 and M9 mesh
        (own estimate 2.27% and 1.61%). The estimate on r04's placement was
        6.48% on VDD and 3.81% on VSS, sign-off read 6.70% and 4.68% on

@@ -157,12 +157,25 @@ count are blank where the run stopped before routing.
      - r12_signoff.rst
    * - r13
      - 25eab97 (r11's RTL with the quarter-rate gating), flow of 38bc928,
-       eight threads
-     - global routing
-     - 0.0 (after repair at global route; -7.6 after the tree)
-     - 0.0
-     - +4.0 (SS, repair ahead of global routing; -68.0 after the tree)
+       eight threads to global routing, twelve after
+     - sign-off on a block routed to 0 violations in 9 passes
+     - -5.5 (sign-off; 0.0 after repair at global route, -7.6 after the
+       tree)
+     - -0.016 (sign-off)
+     - -14.7 (FF, sign-off; +4.0 SS ahead of global routing)
      - 0
-     -
+     - 0 in the router; sign-off routing and DRC pass (80 of 396 windows)
      - 35,626
-     - r13_grt.rst
+     - r13_grt.rst, r13_route.rst
+   * - r13e
+     - as r13, the ECO stage of commit 527c007 (its first repair run with
+       the earlier touched-net rule) on r13's routed block, six threads
+     - repair made; its routing ended once by the kernel for memory in its
+       first pass and once by DRT-1231 in its third
+     - +5.4 (the repair's own timing, no wires on new nets)
+     -
+     - +5.1 (FF, the repair's own timing)
+     -
+     - 248 after the second pass
+     - 35,626
+     - r13e_eco.rst

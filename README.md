@@ -12,7 +12,7 @@ window, and streams the final results on a 64-bit valid/ready port. A 545-bit
 fabric response bus passes through the block in two register stages. Fourteen
 `fakeregfile` macros hold the FIFO, the block headers and the accumulators.
 
-![routed block, cells by unit](runs/r12_final.png)
+![routed block, cells by unit](runs/r13_final.png)
 
 The block is not signed off. The RTL was frozen at commit 4465c5e with its
 outline: a core of 172.260 by 206.820 um and a die of 176.580 by
@@ -23,41 +23,46 @@ or a failing test. The only change since is register gating in the lanes,
 banks, scatter and top-k (commits 1486714 to 25eab97), for the quarter-rate
 power miss, with the outline kept (52.4% at the floorplan stage).
 
-Run r12 is the first run of the current flow (commit 38bc928) whose
-detailed routing ran to its end, on the frozen RTL and on twelve threads.
-It went on from the placement and tree of r11's stitch test: global
-routing in 20 minutes (0 overflow), detailed routing in 4 hours 54
-minutes (two violations on one clock net left after its 24-pass limit),
-fill, the top mesh and the GDS in 17 minutes, and sign-off in about an
-hour. Its verdict was SIGNOFF FAIL: two rows of `signoff/pending` (LVS
-shorts and the scan port buffers) had nothing left failing, and port skew
-at TT newly missed on one register. With the list brought up to date, a
-run of LVS and electrical alone on the same GDS gave PASS and OPEN, and
-a whole verdict with that list has not been read. Its sign-off passes LVS, the RTL comparison, equivalence,
-crossings, structure, placement, macros, the grid, the static drop,
-power, corners, parasitics, constraints and exceptions. It misses setup
-at SS by 34.2 ps on 47 endpoints (the header macros' loop), hold by up to
-19.3 ps at FF on 15 endpoints into the top-k, the slew limit on 114 pins
-at SS, port skew on two registers at SS and one at TT, clock slew at TT
-on 66 pins, and one V4 spacing marker in routing and DRC, the router's
-last violation. The record is `runs/r12_signoff.rst` and the figures are
-in `runs/signoff.csv`. Figures in this file come from the RTL of commit
-4465c5e in runs r07, r07e, r11 and r12 and from the bench, unless a row
-names r13.
+Run r13 is the first routed run of the gated RTL (commit 25eab97), with
+the flow of commit 38bc928 on twelve threads, from its own synthesis,
+placement, tree and global routing (record `runs/r13_grt.rst`). Its
+detailed routing took 3 hours 53 minutes and ended with no violation
+after nine passes; fill, the top mesh and the GDS followed. A first
+sign-off run was stopped after 28 minutes to free the machine's memory,
+and a second ran to its end with SIGNOFF FAIL, whose one failure was a
+stale pending row: port skew at TT, which missed in r12, passes here.
+With that row removed, the clocks check alone on the same GDS
+(`--only clocks`, 36 minutes) reads OPEN, its three misses all listed, so
+no check of r13 fails outside `signoff/pending`. The record is
+`runs/r13_route.rst`, and the figures of the second run are in
+`runs/signoff.csv`. On r13's GDS sign-off passes LVS, DRC, routing, the
+RTL comparison, equivalence, crossings, structure, placement, macros, the
+grid, the static drop (2.19% on VDD), power, corners and parasitics. It
+misses setup at SS by 5.5 ps on 6 endpoints (a bank's write data into its
+macro), hold by 1.7 ps at TT on one endpoint and by 14.7 ps at FF on 15
+(bank macro inputs), the slew limit on 153 pins at SS, port skew at SS on
+5 registers (57.0 ps from the mean against 47.15) and clock slew at TT on
+62 pins (113.0 ps against 60), and the bench's `+test=skip`, behind which
+coverage, mutants and two gate-level runs stay open. The quarter-rate
+power now passes at 39.80% of full load (own check on the
+routed block). Figures in this file come from r13 unless a row names an
+earlier run; runs r07, r07e, r11 and r12 routed the frozen RTL of commit
+4465c5e (r12's record: `runs/r12_signoff.rst`).
 
-Run r13 took the gated RTL through the tree and global routing (0
-overflow, setup and hold met by the repair at global routing). The power
-check on that database reads the quarter-rate stream at 39.4% of full
-load, an estimate that global-route parasitics and fewer hold buffers
-flatter (about 41% with r12's top level); r12's routed figure on the
-frozen RTL is 48.5%. The gated RTL has not been routed.
+The ECO stage that repairs slew, hold, setup and the clock on the routed
+block (`make eco`) now routes only the nets that the repair touched, with
+every other wire held as special wiring (record `runs/r13e_eco.rst`). On
+r13 its repair made its edits (156 slew buffers, hold and setup met on
+its own estimate); its routing took 9 and 7 minutes a pass, against 42 to
+58 for a full routing's first passes, and stopped in its third pass on a
+pin without an access point, so no repaired block exists yet.
 
 On this machine (AMD EPYC, 15 cores, 47 GB) a whole run from an empty
-build folder takes about seven hours, five of them in detailed routing,
-so a routed run and its sign-off need a session that starts with the
-run. The ECO stage that repairs slew, hold, setup and the clock on the
-routed block (`make eco`) routes the whole block again and has not
-completed on any block.
+build folder takes about six hours (r13: about an hour to global routing,
+3 hours 53 minutes of detailed routing, a quarter of an hour to the GDS
+with the top mesh, and 40 to 60 minutes of sign-off), so a routed run and
+its sign-off need a session that starts with the run. The router holds about 40 GB, so nothing else large can
+run beside it.
 
 `LANES` is 4. The first synthesis counted 133,851 cells with eight lanes and
 109,220 with four (runs r01 and r02), and four comes nearer the planned
@@ -67,28 +72,29 @@ completed on any block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | worst slack at least -47 ps before routing, 0 at sign-off | -34.2 ps on 47 of 37,673 endpoints, 670 ps in all, header macro 0's read data into the fetch unit's look-ahead count; -36.3 ps after the tree and -42.6 ps after repair at global route. r13 (gated RTL): -7.6 ps after the tree, met after repair at global route | sign-off on r12's GDS |
-| Setup at SS, placed, ideal clock | at least -47 ps | -3.0 ps (TNS -25.6 ps); r13 -6.6 ps (TNS -78.8 ps) | r11 and r13 placement |
-| Hold | 0 at sign-off | SS passes; -10.1 ps at TT on 1 endpoint and -19.3 ps at FF on 15, into the top-k beat registers, in `func` and `shift`; every scan input passes | sign-off on r12's GDS |
-| Port registers against the mean clock arrival | within 30 ps at every corner | own check: 35.8 ps at SS (`u_bus_pipe/east_valid`, and 16 result-port registers up to 32.6 ps), within 27.7 ps at TT and 22.4 ps at FF; CLOCKSKEW | `make clock-skew` and sign-off on r12's final database |
+| Setup at SS | worst slack at least -47 ps before routing, 0 at sign-off | -5.5 ps on 6 of 37,807 endpoints, 16.3 ps in all, a bank's write data into its macro (`u_accum/g_bank[3]`); -7.6 ps after the tree, met after repair at global route; the header macros' loop has slack. r12 (frozen RTL): -34.2 ps on 47 endpoints | sign-off on r13's GDS |
+| Setup at SS, placed, ideal clock | at least -47 ps | -6.6 ps (TNS -78.8 ps); r11 -3.0 ps (TNS -25.6 ps) | r13 and r11 placement |
+| Hold | 0 at sign-off | SS passes; -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15, bank macro address and data inputs, in `func` and `shift`; every scan input passes. r12: -10.1 ps and -19.3 ps | sign-off on r13's GDS |
+| Port registers against the mean clock arrival | within 30 ps at every corner | own check: 32.7 ps at SS (`u_topk/stream_last_accepted`, `res_in`, early), within 23.5 ps at TT and 18.6 ps at FF; sign-off (47.15 ps from the mean of all port registers): 57.0 ps at SS on 5 registers (`u_accum/g_bank[7].u_bank.write_score[12]`, early), TT and FF pass | `make clock-skew` and sign-off on r13's final database |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Skip cost, one cycle a term (two blocks a cycle) | the stated formula | 1 term 305 for 303 stated, 2 terms 315 for 322, 8 dense terms 566 for 448 (missed) | bench `+test=skip` |
 | Bench on the RTL | all 12 runs pass | 11 pass, `+test=skip` fails its 8-term rate check | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while `+test=skip` fails; 28 of 30 and 17 of 20 in a copy without that run (commit 80665c4) | `make mutants` |
 | Coverage | 90% of lines and branches | not run while `+test=skip` fails; 99.84% of lines and 99.67% of branches in a copy without that run (commit 80665c4) | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 107,883 cells at synthesis (109,231 with the gating), 130,109 standard cells in r12's routed block (taps and fill aside), above the ceiling | r11, r12, r13 |
+| Size | about 50,000 instances planned, 100,000 ceiling, sign-off's bar 1.5 times the planned cells | 109,231 cells at synthesis (107,883 before the gating), 127,890 standard cells in r13's routed block (taps and fill aside), above the ceiling | r13, r11 |
 | Outline | 52% utilization, height 1.2 times width | 51.9%, core 172.260 by 206.820 um, die 176.580 by 211.140 um, frozen with the RTL | r06 synthesis, r07 floorplan |
 | Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes; regions 49.1% to 59.1% (bus band 59.1%) | `make ci-floorplan` on the global placement of commit 70fcca5 (r07's own placement, with the earlier bus fences, has the band at 66.5%) |
-| Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r12's final database |
+| Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r13's final database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544 | `make enable-count` |
-| SLVT share | at most 35% | 2.24% of 130,109 cells (1.85% of their area) | `make vt-share` on r12's final database |
-| Idle and quarter-rate power | at most 16% and 40% of full load | 12.4% and 48.5% (quarter missed), standard cells at TT with extracted parasitics (full load 68.76 mW). Gated RTL: 10.4% and 39.4% on r13's global-route database, an estimate (about 41% with r12's top level) | `make power-ratio` on r12's final database; `scripts/power_ratio.py` on r13's |
-| Static IR drop at the peak workload | at most 2.4% | 2.19% on VDD (15.3 mV) and 1.58% on VSS; own estimate 2.27% and 1.61% | sign-off and `make ir-estimate` on r12's GDS |
-| Global routing overflow | none | 0 after the extra iterations, 30.6% usage, 1,092,693 um of wire (r13: 0, 1,070,664 um) | r12 global route |
-| Antennas at global route | none | 0 net and 0 pin violations after global and after detailed routing | r12 |
-| DRC, LVS, detailed routing | clean | LVS passes; the router ended its 24 passes with 2 violations on one clock net, which sign-off reads as 1 routing marker and 1 DRC marker (V4 spacing at (20.92, 30.30) um) | sign-off on r12's GDS |
-| Slew | at most 150 ps | 114 pins over at SS, 49 at TT, 41 at FF, worst 244.9 ps at a bus input buffer (`input1394`); r11: 60, 4 and 21 | sign-off on r12's GDS |
+| SLVT share | at most 35% | 2.13% of 128,815 cells (1.75% of their area) | `make vt-share` on r13's final database |
+| Idle and quarter-rate power | at most 16% and 40% of full load | 10.87% and 39.80%, standard cells at TT with extracted parasitics (full load 64.006 mW, quarter rate 25.474 mW); r12 on the frozen RTL: 12.4% and 48.5% | `make power-ratio` on r13's final database |
+| Static IR drop at the peak workload | at most 2.4% | 2.19% on VDD (15.3 mV) and 1.58% on VSS; own estimate 2.27% and 1.84% | sign-off and `make ir-estimate` on r13's GDS |
+| Global routing overflow | none | 0 after the extra iterations, 1,070,664 um of wire (r12: 0, 1,092,693 um) | r13 global route |
+| Antennas at global route | none | 0 net and 0 pin violations after global and after detailed routing | r13 |
+| DRC, LVS, detailed routing | clean | the router ended with 0 violations after 9 passes; LVS, DRC (80 of 396 windows) and routing pass | sign-off on r13's GDS |
+| Slew | at most 150 ps | 153 pins over at SS, 28 at TT, 21 at FF, worst 206.1 ps at a bus output register's data input (`u_bus_pipe/east_payload[122]`); r12: 114, 49 and 41 | sign-off on r13's GDS |
+| Clock slew | at most 60 ps at TT | 62 of 18,097 clock pins over, worst 113.0 ps (`u_unpack/prefix_group[27]`), ungated registers on long leaf nets; r12: 66 pins, 126.0 ps | sign-off on r13's GDS |
 
 ## Open items
 
@@ -106,31 +112,26 @@ completed on any block.
   function; no proof of that has run. Two coverage misses remain there:
   POSTINGS saturation at 2^32 - 1 and a delta width above 11, which the fetch
   unit clamps.
-- The quarter-rate stream draws 48.5% of full-load standard-cell power
-  against 40% on r12's routed block (33.36 of 68.76 mW; 48.0% in r11).
-  Its surviving windows hold 48 postings a lane, 192 with four lanes, so
-  that the stream runs at a quarter of the peak posting rate. At quarter
-  rate the fetch unit draws 4.26 mW against 3.71 mW at full load, because
-  its header evaluation is busier when three windows in four are skipped,
-  the top level's clock trunk and port and hold buffers 8.42 mW, the lanes
-  6.32 mW and the accumulator 3.88 mW (r12). Since then the lane, bank,
-  scatter and top-k data registers load only behind their valid bits, each
-  bank's touched map has a gate for each group of 16 words, the top-k beat
-  loads only the banks whose scanned word was touched, and the query and
-  applied-postings counters clear inside their load enables (commits
-  1486714 to 25eab97). Every bench run is cycle for cycle the same, the
-  enable counts are unchanged, and synthesized area rose 0.9%. On r13's
-  global-route database, with the tree's clocks, the check reads 39.4%
-  (accumulator 1.73 mW, lanes 5.90 mW, top level 6.15 mW at quarter rate).
-  That database has fewer hold buffers than a routed run, because its
-  tree's hold repair stopped after one slice, and with r12's top level the
-  figure would be about 41%, so the target is not shown to be met. A
-  second gate below the fetch unit's gate for its evaluation registers,
-  open in 16% of quarter-rate cycles, moved the estimate on a global
-  placement by 0.3 points, within its spread from one synthesis to the
-  next, and is not in the RTL.
-- The static drop at the peak workload passes in r11's and r12's sign-off: 2.19%
-  on VDD (15.3 mV at a macro clock buffer of the north row) and 1.58% on
+- The quarter-rate stream passes its power limit by 0.2 points on r13's
+  routed block: 25.474 mW of standard-cell power, 39.80% of full load's
+  64.006 mW (idle 10.87%), where r12's routed block on the frozen RTL drew
+  33.36 of 68.76 mW (48.5%). Its surviving windows hold 48 postings a
+  lane, 192 with four lanes, so that the stream runs at a quarter of the
+  peak posting rate. The change between them is register gating: the
+  lane, bank, scatter and top-k data registers load only behind their
+  valid bits, each bank's touched map has a gate for each group of 16
+  words, the top-k beat loads only the banks whose scanned word was
+  touched, and the query and applied-postings counters clear inside their
+  load enables (commits 1486714 to 25eab97). Every bench run is cycle for
+  cycle the same, the enable counts are unchanged, and synthesized area
+  rose 0.9%. The margin is small: a repair of the routed block that adds
+  buffers on busy nets may take the figure over 40%, and the figure has
+  not been read after such a repair. A second gate below the fetch unit's
+  gate for its evaluation registers, open in 16% of quarter-rate cycles,
+  moved an estimate on a global placement by 0.3 points, within its spread
+  from one synthesis to the next, and is not in the RTL.
+- The static drop at the peak workload passes in r11's, r12's and r13's sign-off:
+  2.19% on VDD (15.3 mV in r13) and 1.58% on
   VSS, with the floorplan grid's M6 and M7 straps at twice r07's density
   and the M8 and M9 mesh (1.6 um straps every 50/9 um a rail, nine feed
   points a pad). On r07's routed block it was 6.70% on VDD with r07's own
@@ -168,17 +169,19 @@ completed on any block.
   scan port passes its buffer item and every scan input passes hold. Its
   sign-off finds new hold misses at TT and FF on 15 data inputs of the
   top-k beat registers (worst -19.3 ps at FF), which the repair ahead of
-  global routing passed on placement parasitics. The clock skew over all
-  registers is 138.8 ps at SS, and the port registers lie within 35.8 ps
-  of their interface's mean at SS (27.7 ps at TT, 22.4 ps at FF; own
-  check, r12; r11 had 19.4 ps).
+  global routing passed on placement parasitics. In r13, on the gated
+  RTL, hold misses at TT on one lane divider input (-1.7 ps) and at FF on
+  15 bank macro inputs (worst -14.7 ps). The clock skew over all
+  registers is 154.4 ps at SS, and the port registers lie within 32.7 ps
+  of their interface's mean at SS (23.5 ps at TT, 18.6 ps at FF; own
+  check, r13; r12 had 35.8 ps, r11 19.4 ps).
 - The header macros sit in one loop of the fetch unit. Their read data
   decides, in the same cycle, the issue choice that sets their next read
   address and enable, and the window compare behind the worst path of r09,
   r10, r11 and r12 (`rdata_out` to `look_avail`, 22 cells; -34.2 ps in
   r12's sign-off). Its depth varies from one synthesis to the next: r13's
-  synthesis of the gated RTL met setup there after repair at global
-  routing, and mapping the fetch unit against a period shortened by the
+  synthesis of the gated RTL has slack there on the routed block, and
+  mapping the fetch unit against a period shortened by the
   macros' 240 ps read delay made it worse in one synthesis (-60 ps at
   the macro enables against +11 ps, ideal clocks). Both their inputs and
   their outputs are therefore short of setup, and the tree step cannot
@@ -200,35 +203,45 @@ completed on any block.
   3,800 cells, took the floorplan's utilization to 53.8% against the
   frozen outline's 52 +/- 1, and still read most headers of `+test=peak`
   twice, so it is not in the RTL.
-- The block is above the plan's instance ceiling (130,109 standard cells
-  in r12's routed block against 100,000; 142,024 instances after the tree
+- The block is above the plan's instance ceiling (127,890 standard cells
+  in r13's routed block against 100,000, 130,109 in r12's; 142,024 instances after the tree
   in r07). The fetch unit alone is 30,949 cells at synthesis (r11).
-- Detailed routing is the longest step. In r12 it took 4 hours 54 minutes
-  on twelve threads and peaked at 43.7 GB, with the router's allocator set
-  to a fixed mmap threshold and eight arenas (47.0 GB with the defaults, the
-  machine's whole memory). Its first four passes went over the whole block
-  (37, 56, 45 and 31 minutes), and it then spent 45 minutes of passes 14 to
-  24 on two violations of one clock net at the west end of the bank row,
-  which it did not clear before its limit of 24 passes (the stock limit is
-  64). A second `detailed_route` on a routed database, read back or in the
-  same session, routes the block from its guides again (tried on the
-  flow's small example design), so a stopped routing cannot be resumed.
-- The ECO stage (`make eco`) stopped in its detailed routing on r07's
-  block: after 43 minutes of a first pass (14,851 violations) and 43 of a
-  second (3,866), the router found no access point on two scan inputs
-  (DRT-1231) and the stage ended without a database. So the setup, hold,
-  slew, port skew and clock slew misses of r07 stand. The stage routes the
-  whole block again, which takes hours, and destroying the wires of the
-  nets around such pins has not been tried.
-- Sign-off's RTL comparison passes on r11's and r12's routed netlists, with 135 lane
+- Detailed routing is the longest step. In r13 it took 3 hours 53
+  minutes on twelve threads and peaked at 42.2 GB, and ended with no
+  violation after nine passes (40,607, 6,275, 4,923, 387, 79, 26, 9, 9,
+  0); its first four passes went over the whole block (42, 58, 42 and 25
+  minutes). The router's allocator is set to a fixed mmap threshold and
+  eight arenas (47.0 GB with the defaults, the machine's whole memory). In
+  r12, on the frozen RTL, it took 4 hours 54 minutes and kept two
+  violations of one clock net from its 14th pass to its limit of 24; the
+  flow keeps that limit, and r13 ran with 14 on the command line. A second
+  `detailed_route` on a routed database, read back or in the same
+  session, routes the block from its guides again (tried on the flow's
+  small example design), so a stopped routing cannot be resumed.
+- The ECO stage (`make eco`) has not yet written a repaired block. Its
+  routing now holds every routed net that the repair left alone as
+  special wiring of its own shapes, so that the router draws only the
+  touched nets, and releases them after. On r13 the repair made its edits
+  (a port buffer, six clock driver copies, 156 slew buffers, hold and
+  setup met on its own timing, which has no wires for the new nets), and
+  the routing was ended by the kernel for memory at 90% of its first pass
+  (3,387 violations), beside a sign-off run: the router holds about 30 GB
+  even with the other wires held. With the repair touching 568 nets in
+  place of 2,466, a second routing took 9 and 7 minutes a pass (2,397 and
+  then 248 violations) and stopped in its third pass on a scan enable pin
+  without an access point (DRT-1231), for which the stage has no retry
+  (record `runs/r13e_eco.rst`). Until the stage completes, r13's setup,
+  hold, slew, port skew and clock slew misses stand; r07e's earlier stage,
+  which routed the whole block, stopped after two passes.
+- Sign-off's RTL comparison passes on r11's, r12's and r13's routed netlists, with 135 (r12) and 136 (r13) lane
   multiplier and divider points of 57,417 left to its random runs. It had
   failed on r07's netlist because that synthesis rebuilt the per-term
   arrays as wider words, recoded one state machine, moved two registers
   behind a table and named a merged flop after another, which
   `flow/synth.tcl` now avoids.
-- Not reached at this commit: a routed run of the gated RTL, the ECO
-  stage's routing, and the hand-off views of r12. The views (`make views`)
-  were written from r07e's final database: GDS, abstract LEF, Liberty for
+- Not reached at this commit: the ECO stage's routing, and the hand-off
+  views of r12 and r13. The views (`make views`) were written from r07e's
+  final database: GDS, abstract LEF, Liberty for
   SS, TT and FF (1,579 ports and 868 setup arcs each, read back without
   warnings), netlists, SPEF, SDC and pin order. They carry r07's timing
   misses.
@@ -255,7 +268,7 @@ completed on any block.
 | `make fourstate`, `make scan-shift`, `make enable-count`, `make clock-skew`, `make power-ratio`, `make ir-estimate`, `make vt-share` | the project's own checks, each with a self-test under `tests/` |
 | `make signoff` | the flow to the GDS with the top mesh, the project's own checks, then every check of sign-off |
 | `make grid` | the top mesh on the routed block, in the flow variant `grid`, then final report and GDS; sign-off reads this variant |
-| `make eco` | clock, slew, hold and setup repair on the routed block with its extracted parasitics, then the top mesh, fill, final report and GDS, in the flow variant `eco` (`-D variant=eco` for sign-off); its routing stopped in r07e |
+| `make eco` | clock, slew, hold and setup repair on the routed block with its extracted parasitics, then the top mesh, fill, final report and GDS, in the flow variant `eco` (`-D variant=eco` for sign-off); the touched nets are routed with every other wire held; not completed on any block (r07e, r13e) |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each written in its own session, from the constraints without the driving cell), netlists with and without supplies, SPEF, SDC and pin order |
 
 The project needs these installed tools: the `signoff` command (the
