@@ -6,7 +6,9 @@
 # corner.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/qe_engine/$(ECO_VARIANT)
-ECO_HOLD_MARGIN ?= 5
+# r13e's third routing left 6 endpoints short of hold at FF by up to 6.9 ps
+# where the repair, blind to the new nets' wires, read +5 ps
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW ?= 55
 ECO_PORT_SKEW ?= 35
@@ -37,19 +39,33 @@ $(ECO_RESULTS)/6_0_eco_edit.odb: $(ECO_FROM) $(ECO_RESULTS)/6_0_skew.txt $(ECO_R
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # detailed routing of the touched nets alone, the other wires held
+# A routing that stops on DRT-1231 (a pin without an access point) names the
+# pin in its log: the pin's net and the nets around its cell are freed as
+# well, and the hold and the routing run again, ECO_ROUNDS times at most.
+ECO_ROUNDS ?= 3
+ECO_PINS = $(ECO_RESULTS)/6_0_eco_pins.txt
 ECO_HOLD = QE_ECO_EDIT=$(ECO_RESULTS)/6_0_eco_edit.odb QE_ECO_TOUCHED=$(ECO_RESULTS)/6_0_eco_touched.txt \
-  QE_ECO_CELLS=$(ECO_RESULTS)/6_0_eco_cells.txt \
+  QE_ECO_CELLS=$(ECO_RESULTS)/6_0_eco_cells.txt QE_ECO_PINS=$(ECO_PINS) \
   QE_ECO_HELD=$(ECO_RESULTS)/6_0_eco_held.odb QE_ECO_HELD_NETS=$(ECO_RESULTS)/6_0_eco_held.txt \
+  QE_ECO_FREED=$(ECO_RESULTS)/6_0_eco_freed.txt \
   QE_ECO_ROUTED_HELD=$(ECO_RESULTS)/6_0_eco_routed_held.odb QE_ECO_ROUTED=$(ECO_RESULTS)/6_0_eco_routed.odb \
   openroad -python -no_splash -exit flow/eco_hold.py
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/qe_engine/$(ECO_VARIANT)
-$(ECO_RESULTS)/6_0_eco_held.odb: $(ECO_RESULTS)/6_0_eco_edit.odb flow/eco_hold.py
+$(ECO_RESULTS)/6_0_eco_routed_held.odb: $(ECO_RESULTS)/6_0_eco_edit.odb flow/eco_hold.py flow/eco_route.tcl
 	mkdir -p $(ECO_LOGS)
-	$(ECO_HOLD) hold > $(ECO_LOGS)/6_0_eco_hold.log 2>&1
-
-$(ECO_RESULTS)/6_0_eco_routed_held.odb: $(ECO_RESULTS)/6_0_eco_held.odb flow/eco_route.tcl
-	DETAILED_ROUTE_END_ITERATION=24 $(ROUTE_ALLOCATOR) \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	rm -f $(ECO_PINS) $@ $(ECO_LOGS)/6_0_eco_hold.log
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(ECO_HOLD) hold >> $(ECO_LOGS)/6_0_eco_hold.log 2>&1 || exit 1; \
+	  DETAILED_ROUTE_END_ITERATION=24 $(ROUTE_ALLOCATOR) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && exit 0; \
+	  cp $(ECO_LOGS)/6_0_eco_route.log $(ECO_LOGS)/6_0_eco_route_$$round.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/6_0_eco_route.log); \
+	  if [ -z "$$pins" ]; then echo "eco: routing round $$round failed, not on DRT-1231"; exit 1; fi; \
+	  if [ -f $(ECO_PINS) ] && grep -qxF "$$pins" $(ECO_PINS); then echo "eco: DRT-1231 again on $$pins"; exit 1; fi; \
+	  echo "eco: routing round $$round stopped on DRT-1231 at $$pins, freed for the next round"; \
+	  echo "$$pins" >> $(ECO_PINS); \
+	done; \
+	echo "eco: no routing completed in $(ECO_ROUNDS) rounds"; exit 1
 
 $(ECO_RESULTS)/6_0_eco_routed.odb: $(ECO_RESULTS)/6_0_eco_routed_held.odb flow/eco_hold.py
 	$(ECO_HOLD) release > $(ECO_LOGS)/6_0_eco_release.log 2>&1
@@ -77,3 +93,13 @@ $(GRID_RESULTS)/6_1_fill.odb: $(ECO_FROM) flow/grid_only.tcl flow/eco_grid.tcl
 
 $(GRID_RESULTS)/6_final.gds: $(GRID_RESULTS)/6_1_fill.odb
 	$(GRID_ORFS) do-6_report do-gds
+
+# reports of the repaired block, with the layout picture
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/qe_engine/$(ECO_VARIANT)
+.PHONY: eco-report
+
+eco-report: $(ECO_REPORTS)/6_final_summary.txt
+
+$(ECO_REPORTS)/6_final_summary.txt: $(ECO_RESULTS)/6_final.gds flow/place_report.tcl flow/layout_image.py
+	REPORT_STAGE=6_final $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=6_final_report
+	$(PYTHON_EXE) flow/layout_image.py $(ECO_REPORTS)/6_final_shapes.txt $(ECO_REPORTS)/6_final.png

@@ -10,12 +10,16 @@
 # since the router would check them against pins that it no longer routes.
 #
 # openroad -python flow/eco_hold.py hold: reads QE_ECO_EDIT, the touched
-#   nets (QE_ECO_TOUCHED) and the changed cells (QE_ECO_CELLS), writes
+#   nets (QE_ECO_TOUCHED), the changed cells (QE_ECO_CELLS) and, where the
+#   file exists, the pins that an earlier routing found without an access
+#   point (QE_ECO_PINS, one instance/pin a line, from DRT-1231), and writes
 #   QE_ECO_HELD and the held nets' names (QE_ECO_HELD_NETS).
 # openroad -python flow/eco_hold.py release: reads QE_ECO_ROUTED_HELD,
-#   removes the special wiring so that each held net is regular again with
-#   the wire that it had, and writes QE_ECO_ROUTED. It fails when a held net
-#   has lost its wire or a touched net with two or more pins has none.
+#   removes the special wiring, so that each held net is regular again with
+#   the wire that it had in QE_ECO_HELD, and writes QE_ECO_ROUTED. It fails
+#   when a held net has lost its hold, when its wire differs from the one in
+#   QE_ECO_HELD, or when a touched or freed net (QE_ECO_FREED) with two or
+#   more pins has no wire.
 import os
 import sys
 import time
@@ -63,16 +67,18 @@ def net_shapes(net, path_itr=odb.dbWirePathItr(), path=odb.dbWirePath(), path_sh
     return shapes
 
 
-def near_cells(block, cells, room_um):
-    """A test whether a box lies within room_um of one of the named cells."""
+def find_inst(block, name):
+    """An instance by its name as a file gives it, escaped or not."""
+    return block.findInst(name) or block.findInst(name.replace("\\", ""))
+
+
+def near_cells(block, insts, room_um):
+    """A test whether a box lies within room_um of one of the instances."""
     micron = block.getDbUnitsPerMicron()
     room = int(room_um * micron)
     size = 10 * micron
     bins = {}
-    for name in cells:
-        inst = block.findInst(name)
-        if inst is None:
-            fail(f"cell {name} of {env['QE_ECO_CELLS']} is not in the block")
+    for inst in insts:
         box = inst.getBBox()
         area = (box.xMin() - room, box.yMin() - room, box.xMax() + room, box.yMax() + room)
         for i in range(area[0] // size, area[2] // size + 1):
@@ -105,18 +111,45 @@ def hold(block):
     # room around the new, moved and resized cells (QE_ECO_CELLS)
     # With every other net held, a repair buffer placed under another net's
     # M2 wire could only be reached through a short, so nets with a shape
-    # on M1 or M2 within QE_ECO_ROOM um of such a cell stay free: they keep
-    # their wires as the router's starting point, and it may move them.
-    near = near_cells(block, names(env["QE_ECO_CELLS"]), float(env.get("QE_ECO_ROOM", "0.2")))
+    # on M1 or M2 within QE_ECO_ROOM um of such a cell stay free and are
+    # drawn again.
+    cells = []
+    for name in sorted(names(env["QE_ECO_CELLS"])):
+        inst = find_inst(block, name)
+        if inst is None:
+            fail(f"cell {name} of {env['QE_ECO_CELLS']} is not in the block")
+        cells.append(inst)
+    # pins without an access point
+    # A detailed routing of r13's repair stopped in its third pass with
+    # DRT-1231 on a pin of a free net (u_topk/beat_window[5]/SE) that kept its
+    # wire. Each such pin's net is freed, and the nets around its cell too.
+    pin_nets = set()
+    pins = env.get("QE_ECO_PINS", "")
+    if pins and os.path.exists(pins):
+        for name in sorted(names(pins)):
+            inst_name, _, term = name.rpartition("/")
+            inst = find_inst(block, inst_name)
+            iterm = inst.findITerm(term) if inst is not None else None
+            if iterm is None:
+                fail(f"pin {name} of {pins} is not in the block")
+            cells.append(inst)
+            if iterm.getNet() is not None:
+                pin_nets.add(iterm.getNet().getName())
+        log(f"{len(pin_nets)} nets of the pins in {pins} freed")
+    near = near_cells(block, cells, float(env.get("QE_ECO_ROOM", "0.2")))
     held = []
-    free = 0
+    freed = []
     count = 0
     for net in block.getNets():
         if net.isSpecial() or net.getName() in touched or net.getWire() is None:
             continue
         shapes = net_shapes(net)
-        if any(near(box) for via, layer, box, _ in shapes if low(via, layer)):
-            free += 1
+        if net.getName() in pin_nets or any(near(box) for via, layer, box, _ in shapes if low(via, layer)):
+            # A free net that kept its wire lost its pins' access points in
+            # the router's later passes (DRT-1231 above), so it is drawn
+            # again from its global-route guides, which it keeps.
+            odb.dbWire.destroy(net.getWire())
+            freed.append(net.getName())
             continue
         swire = odb.dbSWire.create(net, "ROUTED")
         for via, layer, (x1, y1, x2, y2), origin in shapes:
@@ -131,36 +164,78 @@ def hold(block):
         held.append(net.getName())
     if not held:
         fail("no net held")
+    # access points
+    # The base routing left its access points in the database, shared by
+    # the cells of each pattern, and the repair resized and moved some of
+    # those cells. With them in place, the router's write of its own access
+    # points ended in a segmentation fault (in dbITerm::setAccessPoint, at
+    # the end of a routing of r13's repair that had reached 0 violations,
+    # and again from pin_access alone on the same database); with them
+    # removed, pin_access on that database wrote its points. The router
+    # computes them again in any case.
+    points = list(block.getAccessPoints())
+    for point in points:
+        odb.dbAccessPoint.destroy(point)
     with open(env["QE_ECO_HELD_NETS"], "w") as stream:
         stream.write("".join(f"{name}\n" for name in held))
+    with open(env["QE_ECO_FREED"], "w") as stream:
+        stream.write("".join(f"{name}\n" for name in freed))
     odb.write_db(block.getDb(), env["QE_ECO_HELD"])
-    log(f"{len(held)} nets held ({count} shapes), {free} left free near touched cells, "
-        f"{len(touched)} touched")
+    log(f"{len(held)} nets held ({count} shapes), {len(freed)} freed near changed cells, wires removed, "
+        f"{len(touched)} touched, {len(points)} access points removed")
+
+
+def encoding(wire):
+    """A wire's encoding: each opcode with its data."""
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
 def release(block):
     touched = names(env["QE_ECO_TOUCHED"])
     held = names(env["QE_ECO_HELD_NETS"])
+    # The router's write of the routed block removes the regular wires of
+    # special nets (r13's repair: all 127,122 held nets came back with
+    # their special wiring alone), so each held net takes its wire again
+    # from the held block, which has it unchanged. The wire is appended as
+    # encoded (none of these wires names a pin, which would stop an append
+    # from another block), and the encodings are compared. A copy drawn
+    # path by path was tried first: Python cannot read a patch's offsets
+    # from the decoder, and the 205,676 patches it drew at the origin
+    # failed sign-off's check of the GDS against the database, while a
+    # comparison of path shapes, which leaves out patches, passed.
+    source_db = odb.dbDatabase.create()
+    odb.read_db(source_db, env["QE_ECO_HELD"])
+    source = source_db.getChip().getBlock()
     lost = []
+    changed = []
     for name in held:
         net = block.findNet(name)
-        if net is None or not net.isSpecial() or net.getWire() is None:
+        original = source.findNet(name)
+        if net is None or not net.isSpecial() or original is None or original.getWire() is None:
             lost.append(name)
             continue
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
         for swire in list(net.getSWires()):
             odb.dbSWire.destroy(swire)
         net.clearSpecial()
+        wire = odb.dbWire.create(net)
+        wire.append(original.getWire())
+        if encoding(wire) != encoding(original.getWire()):
+            changed.append(name)
     if lost:
-        fail(f"{len(lost)} held nets lost their wire or their hold, first {sorted(lost)[:5]}")
+        fail(f"{len(lost)} held nets lost their hold or are missing, first {sorted(lost)[:5]}")
+    if changed:
+        fail(f"{len(changed)} held nets whose wire differs from the held block's, first {sorted(changed)[:5]}")
     unrouted = []
-    for name in touched:
+    for name in touched | names(env["QE_ECO_FREED"]):
         net = block.findNet(name)
         if net is not None and terminals(net) > 1 and net.getWire() is None:
             unrouted.append(name)
     if unrouted:
-        fail(f"{len(unrouted)} touched nets without a wire, first {sorted(unrouted)[:5]}")
+        fail(f"{len(unrouted)} touched or freed nets without a wire, first {sorted(unrouted)[:5]}")
     odb.write_db(block.getDb(), env["QE_ECO_ROUTED"])
-    log(f"{len(held)} nets released, {len(touched)} touched nets routed")
+    log(f"{len(held)} nets released with their wires, {len(touched)} touched nets routed")
 
 
 tech = Tech()
