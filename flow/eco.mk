@@ -57,7 +57,7 @@ $(ECO_RESULTS)/6_0_eco_routed_held.odb: $(ECO_RESULTS)/6_0_eco_edit.odb flow/eco
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO_HOLD) hold >> $(ECO_LOGS)/6_0_eco_hold.log 2>&1 || exit 1; \
 	  DETAILED_ROUTE_END_ITERATION=24 $(ROUTE_ALLOCATOR) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && exit 0; \
+	  QE_ECO_ROUND= $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && exit 0; \
 	  cp $(ECO_LOGS)/6_0_eco_route.log $(ECO_LOGS)/6_0_eco_route_$$round.log; \
 	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/6_0_eco_route.log); \
 	  if [ -z "$$pins" ]; then echo "eco: routing round $$round failed, not on DRT-1231"; exit 1; fi; \
@@ -70,8 +70,34 @@ $(ECO_RESULTS)/6_0_eco_routed_held.odb: $(ECO_RESULTS)/6_0_eco_edit.odb flow/eco
 $(ECO_RESULTS)/6_0_eco_routed.odb: $(ECO_RESULTS)/6_0_eco_routed_held.odb flow/eco_hold.py
 	$(ECO_HOLD) release > $(ECO_LOGS)/6_0_eco_release.log 2>&1
 
+# a round on the nets that the routing left with violations
+# Both nets of each violation in the router's report, and the nets near
+# their cells, are drawn again with every other wire held; the held nets
+# of the first round take their guides from the edited database. In r13e
+# the first round ended with one M3 short between a freed net and a held
+# one, which the router could not move.
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/qe_engine/$(ECO_VARIANT)
+ECO_CLEAN = QE_ECO_EDIT=$(ECO_RESULTS)/6_0_eco_routed.odb QE_ECO_TOUCHED=$(ECO_RESULTS)/6_0_eco_clean_nets.txt \
+  QE_ECO_CELLS=/dev/null QE_ECO_PINS= QE_ECO_GUIDES=$(ECO_RESULTS)/6_0_eco_edit.odb \
+  QE_ECO_HELD=$(ECO_RESULTS)/6_0_eco_clean_held.odb QE_ECO_HELD_NETS=$(ECO_RESULTS)/6_0_eco_clean_held.txt \
+  QE_ECO_FREED=$(ECO_RESULTS)/6_0_eco_clean_freed.txt \
+  QE_ECO_ROUTED_HELD=$(ECO_RESULTS)/6_0_eco_clean_routed_held.odb QE_ECO_ROUTED=$(ECO_RESULTS)/6_0_eco_clean.odb \
+  openroad -python -no_splash -exit flow/eco_hold.py
+$(ECO_RESULTS)/6_0_eco_clean.odb: $(ECO_RESULTS)/6_0_eco_routed.odb
+	sed -n 's/^[[:space:]]*srcs: //p' $(ECO_REPORTS)/6_eco_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
+	  > $(ECO_RESULTS)/6_0_eco_clean_nets.txt
+	if [ ! -s $(ECO_RESULTS)/6_0_eco_clean_nets.txt ]; then \
+	  if grep -q 'violation type' $(ECO_REPORTS)/6_eco_drc.rpt; then echo "eco: violations without nets"; exit 1; fi; \
+	  cp $< $@; exit 0; \
+	fi; \
+	echo "eco: $$(wc -l < $(ECO_RESULTS)/6_0_eco_clean_nets.txt) nets with routing violations drawn again"; \
+	$(ECO_CLEAN) hold > $(ECO_LOGS)/6_0_eco_clean_hold.log 2>&1 || exit 1; \
+	DETAILED_ROUTE_END_ITERATION=24 $(ROUTE_ALLOCATOR) QE_ECO_ROUND=_clean \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_clean_route || exit 1; \
+	$(ECO_CLEAN) release > $(ECO_LOGS)/6_0_eco_clean_release.log 2>&1
+
 # top mesh and supplies
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_routed.odb flow/eco_finish.tcl flow/eco_grid.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_clean.odb flow/eco_finish.tcl flow/eco_grid.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -95,7 +121,6 @@ $(GRID_RESULTS)/6_final.gds: $(GRID_RESULTS)/6_1_fill.odb
 	$(GRID_ORFS) do-6_report do-gds
 
 # reports of the repaired block, with the layout picture
-ECO_REPORTS = $(FLOW_WORK)/reports/asap7/qe_engine/$(ECO_VARIANT)
 .PHONY: eco-report
 
 eco-report: $(ECO_REPORTS)/6_final_summary.txt

@@ -3,6 +3,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(QE_ECO_FROM)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# the flow's cells only
+# The stock steps set these themselves; without them the repair of r13e's
+# third routing drew its long-wire and slew buffers as HB1xp67, whose
+# edges reached 328 ps at SS (199 slew misses against r13's 153) and took
+# setup on the reset's fanout to -70.0 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # constraints as after the tree, scan enable free
 set ::clock_tree_built 1
@@ -105,28 +111,78 @@ proc split_clock_net {name master input sinks} {
   $cell setPlacementStatus PLACED
 }
 
-# early port registers
-# Port registers hung on an upper level of the tree are a buffer early. Each
-# group on one net gets a buffer of its own near it.
-set ports [lsort -unique $ports]
-set port_times {}
-foreach inst $ports {
-  if {[dict exists $arrival $inst]} { lappend port_times [dict get $arrival $inst] }
+# port registers and their interfaces
+# Sign-off counts the registers at the scan ports among the port registers
+# in both modes (r13: the first register of chain 2,
+# u_accum/g_bank[7].u_bank.write_score[12], stood 57.0 ps ahead of the mean
+# at SS), so the ends of the chains join the survey's interface registers.
+set scan_ends {}
+foreach cell [concat \
+  [get_fanout -from [get_ports scan_in*] -endpoints_only -flat -only_cells] \
+  [get_fanin -to [get_ports scan_out*] -startpoints_only -flat -only_cells]] {
+  set inst [string map {\\ {}} [get_full_name $cell]]
+  if {[dict exists $arrival $inst]} { lappend scan_ends $inst }
 }
-set mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+if {![llength $scan_ends]} {
+  utl::error FLW 128 "no register found at the scan ports"
+}
+puts "eco: [llength [lsort -unique $scan_ends]] registers at the scan ports"
+set ports [lsort -unique [concat $ports $scan_ends]]
+proc mean_of {arrival insts} {
+  set times {}
+  foreach inst $insts {
+    if {[dict exists $arrival $inst]} { lappend times [dict get $arrival $inst] }
+  }
+  if {![llength $times]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set mean [mean_of $arrival $ports]
+set group_means [dict create]
+dict for {group insts} $port_groups {
+  set group_mean [mean_of $arrival [lsort -unique $insts]]
+  if {$group_mean ne ""} { dict set group_means $group $group_mean }
+}
+
+# early port registers
+# Port registers hung on an upper level of the tree are a buffer early. A
+# register more than QE_ECO_PORT_SKEW ps ahead of the mean of all port
+# registers, or more than QE_ECO_PORT_LATE ps ahead of the mean of its own
+# interface (r13: u_topk/stream_last_accepted 32.7 ps ahead of res_in's at
+# SS, against the own check's 30), gets a buffer of its own near it, one for
+# each group on one net.
 set early [dict create]
+proc add_early {inst} {
+  upvar early early
+  set iterm [db_pin $inst/CLK]
+  set name [[$iterm getNet] getName]
+  if {[dict exists $early $name] && $iterm in [dict get $early $name]} return
+  dict lappend early $name $iterm
+}
 foreach inst $ports {
   if {![dict exists $arrival $inst]} continue
   if {[dict get $arrival $inst] < $mean - $::env(QE_ECO_PORT_SKEW)} {
-    set iterm [db_pin $inst/CLK]
-    dict lappend early [[$iterm getNet] getName] $iterm
+    add_early $inst
+    puts [format "eco: %s at %.1f ps, %.1f ps ahead of the port mean" $inst \
+      [dict get $arrival $inst] [expr {$mean - [dict get $arrival $inst]}]]
+  }
+}
+dict for {group insts} $port_groups {
+  if {![dict exists $group_means $group]} continue
+  set group_mean [dict get $group_means $group]
+  foreach inst [lsort -unique $insts] {
+    if {![dict exists $arrival $inst]} continue
+    if {[dict get $arrival $inst] < $group_mean - $::env(QE_ECO_PORT_LATE)} {
+      add_early $inst
+      puts [format "eco: %s at %.1f ps, %.1f ps ahead of the %s mean" $inst \
+        [dict get $arrival $inst] [expr {$group_mean - [dict get $arrival $inst]}] $group]
+    }
   }
 }
 set added 0
 dict for {name iterms} $early {
   incr added
   split_clock_net clkport_$added $::env(QE_ECO_CLOCK_BUFFER) [$block findNet $name] $iterms
-  puts "eco: [llength $iterms] port registers on $name, [format %.1f $::env(QE_ECO_PORT_SKEW)] ps or more ahead of the [format %.1f $mean] ps mean, buffered"
+  puts "eco: [llength $iterms] port registers on $name buffered"
 }
 
 # late port registers
@@ -137,16 +193,13 @@ dict for {name iterms} $early {
 # the 74 result registers up to 32.6 ps after theirs.
 set moved_up 0
 dict for {group insts} $port_groups {
-  set times {}
-  foreach inst [lsort -unique $insts] {
-    if {[dict exists $arrival $inst]} { lappend times [dict get $arrival $inst] }
-  }
-  if {![llength $times]} continue
-  set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {![dict exists $group_means $group]} continue
+  set group_mean [dict get $group_means $group]
   foreach inst [lsort -unique $insts] {
     if {![dict exists $arrival $inst]} continue
     if {[dict get $arrival $inst] <= $group_mean + $::env(QE_ECO_PORT_LATE)} continue
     set iterm [db_pin $inst/CLK]
+    if {[string match clkport_* [[$iterm getNet] getName]]} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set parent ""

@@ -13,7 +13,11 @@
 #   nets (QE_ECO_TOUCHED), the changed cells (QE_ECO_CELLS) and, where the
 #   file exists, the pins that an earlier routing found without an access
 #   point (QE_ECO_PINS, one instance/pin a line, from DRT-1231), and writes
-#   QE_ECO_HELD and the held nets' names (QE_ECO_HELD_NETS).
+#   QE_ECO_HELD and the held nets' names (QE_ECO_HELD_NETS). A touched net
+#   that still has a wire loses it. For a round on a routed repair
+#   (QE_ECO_GUIDES, the edited database before its first routing), each
+#   net left to the router without global-route guides takes them from
+#   that database.
 # openroad -python flow/eco_hold.py release: reads QE_ECO_ROUTED_HELD,
 #   removes the special wiring, so that each held net is regular again with
 #   the wire that it had in QE_ECO_HELD, and writes QE_ECO_ROUTED. It fails
@@ -104,6 +108,29 @@ def low(via, layer):
     return layer.getName() in ("M1", "M2")
 
 
+def copy_guides(block, nets):
+    """Global-route guides, from QE_ECO_GUIDES, for the named nets that have
+    none (the held nets of an earlier round lost theirs)."""
+    source_db = odb.dbDatabase.create()
+    odb.read_db(source_db, env["QE_ECO_GUIDES"])
+    source = source_db.getChip().getBlock()
+    tech = block.getTech()
+    copied = 0
+    for name in nets:
+        net = block.findNet(name)
+        original = source.findNet(name)
+        if net is None or list(net.getGuides()) or original is None:
+            continue
+        for guide in original.getGuides():
+            via = guide.getViaLayer()
+            made = odb.dbGuide.create(net, tech.findLayer(guide.getLayer().getName()),
+                                      tech.findLayer(via.getName()) if via is not None else None,
+                                      guide.getBox(), guide.isCongested())
+            made.setIsConnectedToTerm(guide.isConnectedToTerm())
+        copied += 1
+    log(f"guides copied for {copied} nets from {env['QE_ECO_GUIDES']}")
+
+
 def hold(block):
     touched = names(env["QE_ECO_TOUCHED"])
     if not touched:
@@ -136,6 +163,17 @@ def hold(block):
             if iterm.getNet() is not None:
                 pin_nets.add(iterm.getNet().getName())
         log(f"{len(pin_nets)} nets of the pins in {pins} freed")
+    # a round on the nets that a routing left with violations
+    # Their cells join the changed cells, so that their neighbours are
+    # free as well.
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is None:
+            continue
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        if env.get("QE_ECO_GUIDES"):
+            cells.extend(iterm.getInst() for iterm in net.getITerms())
     near = near_cells(block, cells, float(env.get("QE_ECO_ROOM", "0.2")))
     held = []
     freed = []
@@ -164,6 +202,8 @@ def hold(block):
         held.append(net.getName())
     if not held:
         fail("no net held")
+    if env.get("QE_ECO_GUIDES"):
+        copy_guides(block, [name for name in touched | set(freed)])
     # access points
     # The base routing left its access points in the database, shared by
     # the cells of each pattern, and the repair resized and moved some of
