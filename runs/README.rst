@@ -168,14 +168,15 @@ count are blank where the run stopped before routing.
      - 35,626
      - r13_grt.rst, r13_route.rst
    * - r13e
-     - as r13, the ECO stage of commit 527c007 (its first repair run with
-       the earlier touched-net rule) on r13's routed block, six threads
-     - repair made; its routing ended once by the kernel for memory in its
-       first pass and once by DRT-1231 in its third
-     - +5.4 (the repair's own timing, no wires on new nets)
+     - as r13, the ECO stage of commits 527c007 to 25e0c61 on r13's routed
+       block, ten threads; five attempts
+     - sign-off on the repaired block: LVS fails on 4 shorts, routing and
+       DRC on 447 and 27 markers, so sign-off of the project reads r13
+     - -1.1 (sign-off, 2 endpoints)
+     - -0.002 (sign-off)
+     - -7.9 (FF, sign-off; -2.3 TT)
      -
-     - +5.1 (FF, the repair's own timing)
-     -
-     - 248 after the second pass
+     - 1 after the first round's 24 passes, 2 after the second round's;
+       sign-off 4 shorts, 447 routing and 27 DRC markers
      - 35,626
      - r13e_eco.rst

@@ -2,9 +2,13 @@ r13e: repair of r13's routed block, routing with the other wires held
 =====================================================================
 
 Run r13e is the ECO stage (``make eco``) on r13's routed block, in the
-same build folder: a first repair and routing on six threads, stopped by
-the machine's memory, and a second repair and routing on ten threads,
-stopped by a router error. No repaired database exists.
+same build folder, tried five times: a first repair and routing on six
+threads, stopped by the machine's memory; a second on ten threads,
+stopped by a router error (DRT-1231); a third whose routing reached no
+violation and then crashed while writing; a fourth that wrote a repaired
+block whose sign-off failed on its own copy of the held wires and on
+slow buffers; and a fifth with both causes removed (section Fifth
+attempt).
 
 Why the routing changed
 -----------------------
@@ -103,10 +107,152 @@ shapes in 22 s), 1,638 left free near the changed cells.
 So holding the other wires brings a pass down to about eight minutes on
 this block, against 42 to 58 for the first passes of a full routing, and
 the count fell by a factor of ten in one pass. The stage stopped on a
-scan enable pin of a register that the repair left in place, whose net
-it had touched: its access point, computed with the held wires in place,
-was no longer usable. The stage has no retry for this error; the remedy
-that the router's users report, removing the wires of the nets around
-such a pin and routing again, has not been tried. No repaired block was
-written, sign-off has not run on one, and the own checks have not read
-one.
+scan enable pin (``net34687``, 24 pins) of a register that the repair
+left in place. Read back from the held database, that net was neither
+touched nor held: it was one of the free nets near a changed cell, which
+kept its wire.
+
+Third attempt: the free nets drawn again
+----------------------------------------
+
+Changes (commit fe6714a): the free nets near the changed cells lose
+their wires and keep their global-route guides, so that the router draws
+them as it draws the touched nets; a pin named by DRT-1231 frees its net
+and the nets around its cell, and the hold and routing run again, three
+rounds at most. The repair also counts the registers at the scan ports
+among the port registers (30 of them; sign-off's worst port register in
+r13, ``u_accum/g_bank[7].u_bank.write_score[12]``, is the first of
+chain 2) and buffers a port register more than 24 ps ahead of its own
+interface's mean as well as those 35 ps ahead of the mean of all: 11
+registers on 8 nets, against 1 before. It touched 581 nets and 286 cells;
+1,677 nets were freed and 127,122 held.
+
+.. code-block:: text
+
+   step           wall time   result
+   pin access     6 min
+   pass 0         7 min       4,315 violations
+   passes 1 to 6  11 min      2,397 (at 60% of pass 1), 28, 11, 11, 0
+   write          crash: signal 11 in dbITerm::setAccessPoint, from
+                  drt::io::Writer::updateDbAccessPoints
+
+``pin_access`` alone on the held database crashed the same way after
+8 minutes, and on a copy with the database's 24,130 access points (left
+by the base routing, shared by the cells of each pattern, some of which
+the repair had resized or moved) removed, it wrote its points and ended
+cleanly. The hold step now removes them; the router computes them again.
+
+Fourth attempt: a repaired block
+--------------------------------
+
+The same repair, routed again with the access points removed: pin access
+6 min, 0 violations after 7 passes, 20 min 15 s of routing in all, peak
+31.3 GB, no antenna violation. The router's write then left every held
+net with its special wiring alone: it removes the regular wires of
+special nets. The release therefore puts each held net's wire back from
+the held database. Its first form drew each wire path by path, with
+Python's wire decoder, and compared path shapes with the original; that
+comparison passed, but the decoder gives a patch's offsets only through
+C++ references, and the 205,676 patches were drawn at the origin.
+Sign-off's comparison of the GDS with the database failed on them (LVS
+item gds/wires: 205,676 shapes on M2 at 0.000 0.000 um missing from the
+GDS). The release now appends each wire as encoded, from the held
+database, and compares the encodings opcode by opcode; on 20,000 held
+nets of a copy the encodings were equal, and the wire of another net was
+seen to differ.
+
+Sign-off of that block (``-D variant=eco``, stopped after 21 minutes to
+free memory for the fifth routing; clocks, routing and DRC had not
+reported) also read:
+
+.. code-block:: text
+
+   setup SS       -70.0 ps, 229 endpoints, 4.367 ns in all: core_rst to
+                  u_accum/g_bank[5].u_bank.g_map[0].bits[11], through
+                  HB1xp67 buffers that the repair added (r13: -5.5 ps)
+   hold FF        -6.9 ps, 6 endpoints (u_unpack/field_norm[13] to
+                  prefix_norm[13]); TT and SS pass (r13: -14.7 ps on 15)
+   slew           199 pins at SS, 99 at TT, 11 at FF, worst 328.0 ps at
+                  u_bus_pipe/east_payload[186]/D behind an HB1xp67
+                  long-wire buffer (r13: 153, 28, 21)
+   power          passes; own check: quarter 39.81%, idle 10.86% of
+                  64.048 mW (r13: 39.80% and 10.87%)
+   passed         placement, size, structure, design, grid, equiv,
+                  crossings, parasitics, corners, macros, power
+
+The repair script read the database without the flow's list of cells
+not to use, which the stock steps set themselves, so it drew its buffers
+from the delay cells. It now sets the list, and the hold margin is
+10 ps, since 5 ps left the 6 misses above where the repair, which sees
+no wire on the nets it makes, read +5 ps.
+
+Fifth attempt: the flow's cells, and a round on the router's leftovers
+----------------------------------------------------------------------
+
+Changes (commits fe6714a and 25e0c61): the repair sets the flow's list
+of cells not to use, its hold margin is 10 ps, the release appends the
+held wires as encoded, and a second routing round takes both nets of
+each violation that the first round's router report names, frees the
+nets near their cells and draws them again with every other wire held.
+The held nets of the first round lost their guides, so the round copies
+them from the edited database.
+
+.. code-block:: text
+
+   clock, port registers  11 registers on 8 nets buffered (the 30 scan-port
+                          registers counted); none moved up
+   clock, slow edges      6 nets, 68 sinks moved to copies of their drivers
+   design repair          153 slew violations, 178 buffers on 151 nets, 9 resized
+   hold repair            332 endpoints below 10 ps, 478 hold buffers
+   setup repair           30 endpoints, 8 resized (7 Vt swaps), +5.4 ps on its own timing
+   touched                1,226 nets (556 wires removed), 681 cells new, moved or resized
+   held                   125,031 nets (2.2 million shapes), 3,539 freed
+
+   first round            pin access 9 min 22 s; 44 min 16 s of routing on ten
+                          threads, peak 35.7 GB; violations by pass 8,543,
+                          1,393, 911, 69, 23, 21, 21, then 1 or 2 to the 24th
+                          pass: one M3 short between a freed net
+                          (u_topk/net26474) and a held one
+                          (hold_chain_net_44036103)
+   second round           2 nets named, 306 freed near their cells, 297 of them
+                          given guides from the edited database, 129,505 held;
+                          pin access 4 min 21 s, 28 min 40 s of routing, peak
+                          9.7 GB; 938, 443, 402, 147, 81, ... 5, 3, 2: two
+                          shorts left (M3, M2), both in u_topk near x = 9 um
+
+The flow's final report on that block (``make eco-report``, extracted
+parasitics, each corner read on its own): slow setup -1.1 ps (TNS
+-1.6 ps, a bank's write data into its macro), slow hold +0.2 ps, fast
+hold -8.1 ps; r13's grid variant read -5.1 ps, +6.0 ps and -18.3 ps. The
+own power check reads quarter rate 39.84% and idle 10.89% of 64.104 mW
+(``make power-ratio`` on the block). Sign-off on it (``-D variant=eco``)
+fails LVS on 4 shorts: the two of the router's report and two that it
+did not report, ``bus_in[333]`` to ``hold_chain_net_258538248`` and
+``u_regs/_06027_`` to ``u_regs/_06831_``. Its routing check fails on 447
+markers and its DRC on 27 (M2.S.6 and M4.S.2, 80 of 396 windows), where
+r13's block passed both: corner spacing (201), end-of-line keep-out and
+spacing (230) and metal spacing (12) on M2 to M5, mostly between a drawn
+net and a held one (``bus_in[157]`` and ``net46047`` at 12.284 34.860 um,
+``hold_chain_net_190037563`` and ``net43877`` at 16.452 73.834 um). The
+router's own report after the second round named 2. So, against wires
+held as special wiring, the router leaves end-of-line and corner rules
+unchecked: holding the wires that way keeps the routing short but does
+not give a clean block. Setup, hold, slew and the clock figures on the
+block are as follows.
+
+.. code-block:: text
+
+   setup SS       -1.1 ps, 2 of 37,807 endpoints, 1.6 ps in all (a bank's
+                  write data into its macro)
+   hold           SS passes; TT -2.3 ps (2), FF -7.9 ps (6):
+                  u_unpack/win_end_postings[7] to u_accum/pending_postings[7]
+   slew           11 pins at SS (worst 156 ps at u_fetch/_43108_/A2); TT, FF pass
+   own checks     clock_skew 29.1 ps (passes; r13 32.7 ps), vt_share 2.22%,
+                  power_ratio quarter 39.84%, idle 10.89%
+   passed         placement, size, structure, design, grid, equiv, crossings,
+                  macros, parasitics, corners, power, ir, rtl
+
+The layout picture of the repaired block is ``runs/r13e_final.png``
+(``make eco-report``); the top-k's shorts lie at its lower left, near
+x = 9 um and y = 41 um, between the left edge and the first bank macro,
+where the top-k's cells are densest.

@@ -45,17 +45,22 @@ macro), hold by 1.7 ps at TT on one endpoint and by 14.7 ps at FF on 15
 62 pins (113.0 ps against 60), and the bench's `+test=skip`, behind which
 coverage, mutants and two gate-level runs stay open. The quarter-rate
 power now passes at 39.80% of full load (own check on the
-routed block). Figures in this file come from r13 unless a row names an
-earlier run; runs r07, r07e, r11 and r12 routed the frozen RTL of commit
+routed block). Figures in this file come from r13 unless they name another
+run (r13e is the ECO stage's block); runs r07, r07e, r11 and r12 routed the frozen RTL of commit
 4465c5e (r12's record: `runs/r12_signoff.rst`).
 
 The ECO stage that repairs slew, hold, setup and the clock on the routed
-block (`make eco`) now routes only the nets that the repair touched, with
-every other wire held as special wiring (record `runs/r13e_eco.rst`). On
-r13 its repair made its edits (156 slew buffers, hold and setup met on
-its own estimate); its routing took 9 and 7 minutes a pass, against 42 to
-58 for a full routing's first passes, and stopped in its third pass on a
-pin without an access point, so no repaired block exists yet.
+block (`make eco`) now writes a repaired block (run r13e, record
+`runs/r13e_eco.rst`, flow of commit 25e0c61 on r13's block). Its sign-off
+(`-D variant=eco`) reads setup at SS -1.1 ps on 2 endpoints, hold
+-2.3 ps at TT and -7.9 ps at FF, 11 slew misses at SS and none at TT or
+FF, and the own clock-skew check passes there (29.1 ps); but LVS fails
+on 4 shorts that its routing left (two in the top-k, one in the
+register file, one at a bus input), and the routing and DRC checks on
+447 and 27 markers, mostly end-of-line and corner spacing between a
+drawn wire and a held one, which the router does not check against
+special wiring. So `make signoff` still reads r13's block with the top
+mesh alone, whose figures follow.
 
 On this machine (AMD EPYC, 15 cores, 47 GB) a whole run from an empty
 build folder takes about six hours (r13: about an hour to global routing,
@@ -124,9 +129,8 @@ run beside it.
   touched, and the query and applied-postings counters clear inside their
   load enables (commits 1486714 to 25eab97). Every bench run is cycle for
   cycle the same, the enable counts are unchanged, and synthesized area
-  rose 0.9%. The margin is small: a repair of the routed block that adds
-  buffers on busy nets may take the figure over 40%, and the figure has
-  not been read after such a repair. A second gate below the fetch unit's
+  rose 0.9%. The margin is small: on the ECO stage's repaired block (r13e, 656
+  buffers added) it read 39.84% (idle 10.89%). A second gate below the fetch unit's
   gate for its evaluation registers, open in 16% of quarter-rate cycles,
   moved an estimate on a global placement by 0.3 points, within its spread
   from one synthesis to the next, and is not in the RTL.
@@ -218,29 +222,40 @@ run beside it.
   `detailed_route` on a routed database, read back or in the same
   session, routes the block from its guides again (tried on the flow's
   small example design), so a stopped routing cannot be resumed.
-- The ECO stage (`make eco`) has not yet written a repaired block. Its
-  routing now holds every routed net that the repair left alone as
-  special wiring of its own shapes, so that the router draws only the
-  touched nets, and releases them after. On r13 the repair made its edits
-  (a port buffer, six clock driver copies, 156 slew buffers, hold and
-  setup met on its own timing, which has no wires for the new nets), and
-  the routing was ended by the kernel for memory at 90% of its first pass
-  (3,387 violations), beside a sign-off run: the router holds about 30 GB
-  even with the other wires held. With the repair touching 568 nets in
-  place of 2,466, a second routing took 9 and 7 minutes a pass (2,397 and
-  then 248 violations) and stopped in its third pass on a scan enable pin
-  without an access point (DRT-1231), for which the stage has no retry
-  (record `runs/r13e_eco.rst`). Until the stage completes, r13's setup,
-  hold, slew, port skew and clock slew misses stand; r07e's earlier stage,
-  which routed the whole block, stopped after two passes.
+- The ECO stage (`make eco`) writes a repaired block, whose routing
+  leaves shorts. Its routing holds every routed net that the repair left
+  alone as special wiring of its own shapes, draws the touched nets and
+  the nets near the changed cells, then puts the held wires back and
+  runs a second round on the nets that the router's report names. On
+  r13 (run r13e) the repair added 178 slew buffers and 478 hold buffers
+  at a 10 ps margin, and buffered 11 port registers; its first round
+  routed 4,799 nets in 44 minutes (35.7 GB) to one short, and its second
+  round, 308 nets in 29 minutes (9.7 GB), ended with two. Sign-off then
+  found 4 shorts (the two of the router's report, `bus_in[333]` to a hold
+  chain net and `u_regs/_06027_` to `u_regs/_06831_`), so LVS fails and
+  the block is not taken for sign-off; its routing and DRC checks fail
+  too, on 447 and 27 markers (corner spacing, end-of-line keep-out and
+  spacing, metal spacing on M2 to M5), mostly between a drawn wire and a
+  held one, which the router left unchecked against special wiring, so
+  holding wires that way does not give a clean block. On the same block setup at SS is
+  -1.1 ps on 2 endpoints, hold -2.3 ps at TT and -7.9 ps at FF on 6
+  (`u_unpack/win_end_postings[7]` to `u_accum/pending_postings[7]`),
+  slew 11 pins at SS, the own clock-skew check passes at 29.1 ps, and
+  the quarter-rate power reads 39.84% of full load (idle 10.89%). Earlier
+  attempts stopped on DRT-1231, a crash in the router's write of access
+  points, and a release that drew 205,676 patches at the origin; each
+  cause is removed (record `runs/r13e_eco.rst`). Not done: a way to
+  hold the other wires that the router checks in full (or a cleanup of
+  the released block's markers), and a repair that sees the wires of
+  the nets it makes.
 - Sign-off's RTL comparison passes on r11's, r12's and r13's routed netlists, with 135 (r12) and 136 (r13) lane
   multiplier and divider points of 57,417 left to its random runs. It had
   failed on r07's netlist because that synthesis rebuilt the per-term
   arrays as wider words, recoded one state machine, moved two registers
   behind a table and named a merged flop after another, which
   `flow/synth.tcl` now avoids.
-- Not reached at this commit: the ECO stage's routing, and the hand-off
-  views of r12 and r13. The views (`make views`) were written from r07e's
+- Not reached at this commit: a repaired block without shorts, and the
+  hand-off views of r12, r13 and r13e. The views (`make views`) were written from r07e's
   final database: GDS, abstract LEF, Liberty for
   SS, TT and FF (1,579 ports and 868 setup arcs each, read back without
   warnings), netlists, SPEF, SDC and pin order. They carry r07's timing
@@ -268,7 +283,8 @@ run beside it.
 | `make fourstate`, `make scan-shift`, `make enable-count`, `make clock-skew`, `make power-ratio`, `make ir-estimate`, `make vt-share` | the project's own checks, each with a self-test under `tests/` |
 | `make signoff` | the flow to the GDS with the top mesh, the project's own checks, then every check of sign-off |
 | `make grid` | the top mesh on the routed block, in the flow variant `grid`, then final report and GDS; sign-off reads this variant |
-| `make eco` | clock, slew, hold and setup repair on the routed block with its extracted parasitics, then the top mesh, fill, final report and GDS, in the flow variant `eco` (`-D variant=eco` for sign-off); the touched nets are routed with every other wire held; not completed on any block (r07e, r13e) |
+| `make eco` | clock, slew, hold and setup repair on the routed block with its extracted parasitics, then the top mesh, fill, final report and GDS, in the flow variant `eco` (`-D variant=eco` for sign-off); the touched nets are routed with every other wire held, then a second round on the router's leftover violations; on r13 (r13e) it wrote a block with 4 shorts, which sign-off does not read |
+| `make eco-report` | the repaired block's summary of paths and its layout picture |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each written in its own session, from the constraints without the driving cell), netlists with and without supplies, SPEF, SDC and pin order |
 
 The project needs these installed tools: the `signoff` command (the
