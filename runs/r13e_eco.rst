@@ -238,7 +238,10 @@ router's own report after the second round named 2. So, against wires
 held as special wiring, the router leaves end-of-line and corner rules
 unchecked: holding the wires that way keeps the routing short but does
 not give a clean block. Setup, hold, slew and the clock figures on the
-block are as follows.
+block are as follows (sign-off run of 42 minutes, SIGNOFF FAIL on
+routing, DRC, LVS and clocks; the clocks failure is the port-skew row of
+signoff/pending that nothing fails under on this block, and one clock
+pin).
 
 .. code-block:: text
 
@@ -247,6 +250,10 @@ block are as follows.
    hold           SS passes; TT -2.3 ps (2), FF -7.9 ps (6):
                   u_unpack/win_end_postings[7] to u_accum/pending_postings[7]
    slew           11 pins at SS (worst 156 ps at u_fetch/_43108_/A2); TT, FF pass
+   port skew      passes at every corner: 31.2 ps at SS from the mean of the
+                  1,530 port registers (r13: 57.0 ps on 5 registers)
+   clock slew     1 pin at TT, 64.5 ps at u_fifo/gate_reset/CLK (r13: 62 pins,
+                  113.0 ps)
    own checks     clock_skew 29.1 ps (passes; r13 32.7 ps), vt_share 2.22%,
                   power_ratio quarter 39.84%, idle 10.89%
    passed         placement, size, structure, design, grid, equiv, crossings,

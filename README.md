@@ -54,7 +54,9 @@ block (`make eco`) now writes a repaired block (run r13e, record
 `runs/r13e_eco.rst`, flow of commit 25e0c61 on r13's block). Its sign-off
 (`-D variant=eco`) reads setup at SS -1.1 ps on 2 endpoints, hold
 -2.3 ps at TT and -7.9 ps at FF, 11 slew misses at SS and none at TT or
-FF, and the own clock-skew check passes there (29.1 ps); but LVS fails
+FF, port skew within sign-off's limit at every corner, one clock pin
+over its slew limit (64.5 ps), and the own clock-skew check passes there
+(29.1 ps); but LVS fails
 on 4 shorts that its routing left (two in the top-k, one in the
 register file, one at a bus input), and the routing and DRC checks on
 447 and 27 markers, mostly end-of-line and corner spacing between a
