@@ -231,7 +231,8 @@ did not report, ``bus_in[333]`` to ``hold_chain_net_258538248`` and
 ``u_regs/_06027_`` to ``u_regs/_06831_``. Its routing check fails on 447
 markers and its DRC on 27 (M2.S.6 and M4.S.2, 80 of 396 windows), where
 r13's block passed both: corner spacing (201), end-of-line keep-out and
-spacing (230) and metal spacing (12) on M2 to M5, mostly between a drawn
+spacing (230), metal spacing (12) and the 4 shorts, on M2 to M5,
+mostly between a drawn
 net and a held one (``bus_in[157]`` and ``net46047`` at 12.284 34.860 um,
 ``hold_chain_net_190037563`` and ``net43877`` at 16.452 73.834 um). The
 router's own report after the second round named 2. So, against wires
