@@ -256,12 +256,15 @@ run beside it.
   arrays as wider words, recoded one state machine, moved two registers
   behind a table and named a merged flop after another, which
   `flow/synth.tcl` now avoids.
-- Not reached at this commit: a repaired block without shorts, and the
-  hand-off views of r12, r13 and r13e. The views (`make views`) were written from r07e's
-  final database: GDS, abstract LEF, Liberty for
-  SS, TT and FF (1,579 ports and 868 setup arcs each, read back without
-  warnings), netlists, SPEF, SDC and pin order. They carry r07's timing
-  misses.
+- Not reached at this commit: a repaired block without shorts. The
+  hand-off views (`make views`, 4 minutes with four jobs) were written
+  from r13's final database with the top mesh, the block that sign-off
+  reads: GDS, abstract LEF, Liberty for SS, TT and FF, each in its own
+  session (1,579 ports, 868 setup and 865 hold arcs each, read back
+  without warnings; `res_valid` leaves the clock pin after 828, 606 and
+  477 ps at the smallest load), netlists with and without supplies,
+  SPEF, SDC and pin order. They carry r13's listed misses. No views of
+  r13e were written.
 - In r13 the tree's hold repair stopped after its first slice, which took
   only 0.6% off the shortfall below its margin (the loop stops below 2%),
   and the repair ahead of global routing made up the rest for 2.3% more
