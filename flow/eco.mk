@@ -96,8 +96,60 @@ $(ECO_RESULTS)/6_0_eco_clean.odb: $(ECO_RESULTS)/6_0_eco_routed.odb
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_clean_route || exit 1; \
 	$(ECO_CLEAN) release > $(ECO_LOGS)/6_0_eco_clean_release.log 2>&1
 
+# the router's check of the released block, strip by strip
+# The router checks its rules between regular wires only, so the nets drawn
+# beside held ones could break spacing rules against them that it did not
+# report: r13e's release, signed off, read 447 routing markers (corner
+# spacing, end-of-line keep-out and spacing, metal spacing, 4 shorts) where
+# the router had reported 2. The router's own check (flow/eco_check.tcl),
+# with every net regular, finds them; the whole block at once took more
+# than the machine's memory, so it runs on four strips.
+ECO_STRIPS = -1000000000 44145 88290 132435 1000000000
+define eco_check
+	rm -f $(2).*.rpt; \
+	set -- $(ECO_STRIPS); i=0; \
+	while [ $$# -gt 1 ]; do \
+	  QE_ECO_CHECK_DB=$(1) QE_ECO_CHECK_STRIP="$$1 $$2" QE_ECO_CHECK_RPT=$(2).$$i.rpt \
+	    openroad -no_splash -exit -threads $(FLOW_CORES) flow/eco_check.tcl > $(ECO_LOGS)/$(notdir $(2)).$$i.log 2>&1 || exit 1; \
+	  grep -h "eco check:" $(ECO_LOGS)/$(notdir $(2)).$$i.log || exit 1; \
+	  i=$$((i + 1)); shift; \
+	done
+endef
+$(ECO_RESULTS)/6_0_eco_clean_check.done: $(ECO_RESULTS)/6_0_eco_clean.odb flow/eco_check.tcl
+	$(call eco_check,$<,$(ECO_RESULTS)/6_0_eco_clean_check)
+	touch $@
+
+# a round on the violations of the released block
+# Every net with a shape within ECO_ZONE um of a violation that the check
+# found stays regular with its wire, and every other net is held: the
+# router finds the violations between the regular wires with all its rules
+# and redraws the nets at them inside its work areas, which are about
+# 4 um wide here (7 global-routing cells of 0.57 um). A routing with no
+# wire held, tried first, took 43 minutes a pass over the whole block for
+# three passes and then stopped on DRT-1231.
+ECO_ZONE ?= 2.0
+ECO_ZONE_ENV = QE_ECO_EDIT=$(ECO_RESULTS)/6_0_eco_clean.odb QE_ECO_GUIDES=$(ECO_RESULTS)/6_0_eco_edit.odb \
+  QE_ECO_MARKERS="$(wildcard $(ECO_RESULTS)/6_0_eco_clean_check.*.rpt)" QE_ECO_ZONE=$(ECO_ZONE) \
+  QE_ECO_TOUCHED=/dev/null \
+  QE_ECO_HELD=$(ECO_RESULTS)/6_0_eco_zone_held.odb QE_ECO_HELD_NETS=$(ECO_RESULTS)/6_0_eco_zone_held.txt \
+  QE_ECO_FREED=$(ECO_RESULTS)/6_0_eco_zone_kept.txt \
+  QE_ECO_ROUTED_HELD=$(ECO_RESULTS)/6_0_eco_zone_routed_held.odb QE_ECO_ROUTED=$(ECO_RESULTS)/6_0_eco_zone.odb
+$(ECO_RESULTS)/6_0_eco_zone.odb: $(ECO_RESULTS)/6_0_eco_clean_check.done flow/eco_hold.py flow/eco_route.tcl
+	if ! grep -q 'violation type' $(ECO_RESULTS)/6_0_eco_clean_check.*.rpt; then \
+	  echo "eco: the check found no violation, so no round"; cp $(ECO_RESULTS)/6_0_eco_clean.odb $@; exit 0; \
+	fi; \
+	$(ECO_ZONE_ENV) openroad -python -no_splash -exit flow/eco_hold.py zone > $(ECO_LOGS)/6_0_eco_zone_hold.log 2>&1 || exit 1; \
+	DETAILED_ROUTE_END_ITERATION=24 $(ROUTE_ALLOCATOR) QE_ECO_ROUND=_zone \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_zone_route || exit 1; \
+	$(ECO_ZONE_ENV) openroad -python -no_splash -exit flow/eco_hold.py release > $(ECO_LOGS)/6_0_eco_zone_release.log 2>&1
+
+# the check again on the block that goes to the top mesh
+$(ECO_RESULTS)/6_0_eco_zone_check.done: $(ECO_RESULTS)/6_0_eco_zone.odb flow/eco_check.tcl
+	$(call eco_check,$<,$(ECO_RESULTS)/6_0_eco_zone_check)
+	touch $@
+
 # top mesh and supplies
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_clean.odb flow/eco_finish.tcl flow/eco_grid.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_zone.odb $(ECO_RESULTS)/6_0_eco_zone_check.done flow/eco_finish.tcl flow/eco_grid.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -1,6 +1,6 @@
 # top mesh and supplies on the repaired and routed block, filled before
 # its routing (flow/eco.tcl)
-read_db $::env(RESULTS_DIR)/6_0_eco_clean.odb
+read_db $::env(RESULTS_DIR)/6_0_eco_zone.odb
 check_placement
 source [file dirname [info script]]/eco_grid.tcl
 global_connect

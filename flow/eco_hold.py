@@ -24,6 +24,13 @@
 #   when a held net has lost its hold, when its wire differs from the one in
 #   QE_ECO_HELD, or when a touched or freed net (QE_ECO_FREED) with two or
 #   more pins has no wire.
+# openroad -python flow/eco_hold.py zone: reads QE_ECO_EDIT (a released,
+#   routed block) and the router's violation reports (QE_ECO_MARKERS),
+#   keeps every net with a shape within QE_ECO_ZONE um of a violation
+#   regular with its wire (their names in QE_ECO_FREED, with guides from
+#   QE_ECO_GUIDES where they have none), holds the other routed nets as
+#   above and writes QE_ECO_HELD and QE_ECO_HELD_NETS for a routing and a
+#   release.
 import os
 import sys
 import time
@@ -76,15 +83,12 @@ def find_inst(block, name):
     return block.findInst(name) or block.findInst(name.replace("\\", ""))
 
 
-def near_cells(block, insts, room_um):
-    """A test whether a box lies within room_um of one of the instances."""
-    micron = block.getDbUnitsPerMicron()
-    room = int(room_um * micron)
+def near_areas(areas, micron):
+    """A test whether a box touches one of the areas (boxes in database
+    units), through bins of 10 um."""
     size = 10 * micron
     bins = {}
-    for inst in insts:
-        box = inst.getBBox()
-        area = (box.xMin() - room, box.yMin() - room, box.xMax() + room, box.yMax() + room)
+    for area in areas:
         for i in range(area[0] // size, area[2] // size + 1):
             for j in range(area[1] // size, area[3] // size + 1):
                 bins.setdefault((i, j), []).append(area)
@@ -99,6 +103,17 @@ def near_cells(block, insts, room_um):
         return False
 
     return near
+
+
+def near_cells(block, insts, room_um):
+    """A test whether a box lies within room_um of one of the instances."""
+    micron = block.getDbUnitsPerMicron()
+    room = int(room_um * micron)
+    areas = []
+    for inst in insts:
+        box = inst.getBBox()
+        areas.append((box.xMin() - room, box.yMin() - room, box.xMax() + room, box.yMax() + room))
+    return near_areas(areas, micron)
 
 
 def low(via, layer):
@@ -129,6 +144,87 @@ def copy_guides(block, nets):
             made.setIsConnectedToTerm(guide.isConnectedToTerm())
         copied += 1
     log(f"guides copied for {copied} nets from {env['QE_ECO_GUIDES']}")
+
+
+def hold_net(net, shapes):
+    """A net held as special wiring of exactly its own shapes, without
+    guides; the number of shapes."""
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for via, layer, (x1, y1, x2, y2), origin in shapes:
+        if via is not None:
+            odb.dbSBox.create(swire, via, origin[0], origin[1], "NONE")
+        else:
+            direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
+            odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "STRIPE", direction)
+    net.clearGuides()
+    net.setSpecial()
+    return len(shapes)
+
+
+def write_held(block, held, free):
+    """The held block written with the names of its held and free nets,
+    its access points removed (see hold); their number."""
+    points = list(block.getAccessPoints())
+    for point in points:
+        odb.dbAccessPoint.destroy(point)
+    with open(env["QE_ECO_HELD_NETS"], "w") as stream:
+        stream.write("".join(f"{name}\n" for name in held))
+    with open(env["QE_ECO_FREED"], "w") as stream:
+        stream.write("".join(f"{name}\n" for name in free))
+    odb.write_db(block.getDb(), env["QE_ECO_HELD"])
+    return len(points)
+
+
+def violations(paths):
+    """The router's violations from its reports: the nets and the box in
+    um of each."""
+    found = []
+    nets = []
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                line = line.strip()
+                if line.startswith("srcs:"):
+                    nets = [item[4:].replace("\\", "") for item in line.split()[1:] if item.startswith("net:")]
+                elif line.startswith("bbox ="):
+                    numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").replace("-", " ").split()
+                    found.append((nets, tuple(float(numbers[index]) for index in (2, 3, 4, 5))))
+                    nets = []
+    return found
+
+
+def zone(block):
+    """A round on the violations of a routed block: every net with a shape
+    within QE_ECO_ZONE um of a violation that the router's check reported
+    (QE_ECO_MARKERS, a list of report files) stays regular with its wire,
+    and every other routed net is held. The router then finds the
+    violations between regular wires with every rule and redraws the nets
+    at them inside its work areas, which the zone covers."""
+    micron = block.getDbUnitsPerMicron()
+    found = violations(env["QE_ECO_MARKERS"].split())
+    if not found:
+        fail(f"no violation in {env['QE_ECO_MARKERS']}")
+    room = float(env.get("QE_ECO_ZONE", "2.0"))
+    near = near_areas([(int((x1 - room) * micron), int((y1 - room) * micron),
+                        int((x2 + room) * micron), int((y2 + room) * micron))
+                       for _, (x1, y1, x2, y2) in found], micron)
+    named = {name for nets, _ in found for name in nets}
+    held = []
+    kept = []
+    count = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        shapes = net_shapes(net)
+        if net.getName() in named or any(near(box) for _, _, box, _ in shapes):
+            kept.append(net.getName())
+            continue
+        count += hold_net(net, shapes)
+        held.append(net.getName())
+    copy_guides(block, kept)
+    points = write_held(block, held, kept)
+    log(f"{len(found)} violations, {len(kept)} nets within {room} um kept regular with their wires, "
+        f"{len(held)} held ({count} shapes), {points} access points removed")
 
 
 def hold(block):
@@ -189,16 +285,7 @@ def hold(block):
             odb.dbWire.destroy(net.getWire())
             freed.append(net.getName())
             continue
-        swire = odb.dbSWire.create(net, "ROUTED")
-        for via, layer, (x1, y1, x2, y2), origin in shapes:
-            if via is not None:
-                odb.dbSBox.create(swire, via, origin[0], origin[1], "NONE")
-            else:
-                direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
-                odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "STRIPE", direction)
-        count += len(shapes)
-        net.clearGuides()
-        net.setSpecial()
+        count += hold_net(net, shapes)
         held.append(net.getName())
     if not held:
         fail("no net held")
@@ -213,16 +300,9 @@ def hold(block):
     # and again from pin_access alone on the same database); with them
     # removed, pin_access on that database wrote its points. The router
     # computes them again in any case.
-    points = list(block.getAccessPoints())
-    for point in points:
-        odb.dbAccessPoint.destroy(point)
-    with open(env["QE_ECO_HELD_NETS"], "w") as stream:
-        stream.write("".join(f"{name}\n" for name in held))
-    with open(env["QE_ECO_FREED"], "w") as stream:
-        stream.write("".join(f"{name}\n" for name in freed))
-    odb.write_db(block.getDb(), env["QE_ECO_HELD"])
+    points = write_held(block, held, freed)
     log(f"{len(held)} nets held ({count} shapes), {len(freed)} freed near changed cells, wires removed, "
-        f"{len(touched)} touched, {len(points)} access points removed")
+        f"{len(touched)} touched, {points} access points removed")
 
 
 def encoding(wire):
@@ -280,10 +360,12 @@ def release(block):
 
 tech = Tech()
 design = Design(tech)
-if len(sys.argv) != 2 or sys.argv[1] not in ("hold", "release"):
-    fail("usage: eco_hold.py hold|release")
-design.readDb(env["QE_ECO_EDIT"] if sys.argv[1] == "hold" else env["QE_ECO_ROUTED_HELD"])
+if len(sys.argv) != 2 or sys.argv[1] not in ("hold", "release", "zone"):
+    fail("usage: eco_hold.py hold|release|zone")
+design.readDb(env["QE_ECO_ROUTED_HELD"] if sys.argv[1] == "release" else env["QE_ECO_EDIT"])
 if sys.argv[1] == "hold":
     hold(design.getBlock())
+elif sys.argv[1] == "zone":
+    zone(design.getBlock())
 else:
     release(design.getBlock())

@@ -2,7 +2,9 @@
 # Every other routed net away from the touched cells is held as special
 # wiring by flow/eco_hold.py, so the router draws only the regular nets.
 # QE_ECO_ROUND names the round: empty for the repair's nets, _clean for
-# the round on the nets that the first left with violations.
+# the round on the nets that the first left with violations, _zone for the
+# round on the violations that the router's check then finds. The round reads
+# 6_0_eco${round}_held.odb and writes 6_0_eco${round}_routed_held.odb.
 set round $::env(QE_ECO_ROUND)
 read_db $::env(RESULTS_DIR)/6_0_eco${round}_held.odb
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco${round}_drc.rpt \

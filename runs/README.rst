@@ -169,7 +169,8 @@ count are blank where the run stopped before routing.
      - r13_grt.rst, r13_route.rst
    * - r13e
      - as r13, the ECO stage of commits 527c007 to 25e0c61 on r13's routed
-       block, ten threads; five attempts
+       block, ten threads; five attempts, and a sixth (check and third
+       round) from the fifth's released block
      - sign-off on the repaired block: LVS fails on 4 shorts, routing and
        DRC on 447 and 27 markers, so sign-off of the project reads r13
      - -1.1 (sign-off, 2 endpoints)

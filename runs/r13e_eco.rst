@@ -2,13 +2,15 @@ r13e: repair of r13's routed block, routing with the other wires held
 =====================================================================
 
 Run r13e is the ECO stage (``make eco``) on r13's routed block, in the
-same build folder, tried five times: a first repair and routing on six
+same build folder, tried six times: a first repair and routing on six
 threads, stopped by the machine's memory; a second on ten threads,
 stopped by a router error (DRT-1231); a third whose routing reached no
 violation and then crashed while writing; a fourth that wrote a repaired
 block whose sign-off failed on its own copy of the held wires and on
-slow buffers; and a fifth with both causes removed (section Fifth
-attempt).
+slow buffers; a fifth with both causes removed, whose block failed LVS,
+routing and DRC on wires drawn beside held ones (section Fifth attempt);
+and a sixth that takes the fifth's block through the router's own check
+and a round on its violations (section Sixth attempt).
 
 Why the routing changed
 -----------------------
@@ -264,3 +266,76 @@ The layout picture of the repaired block is ``runs/r13e_final.png``
 (``make eco-report``); the top-k's shorts lie at its lower left, near
 x = 9 um and y = 41 um, between the left edge and the first bank macro,
 where the top-k's cells are densest.
+
+Sixth attempt: the router's own check, and a round on its violations
+--------------------------------------------------------------------
+
+The fifth attempt's block was taken further, from the released database
+of its second round, in the same build folder (commit of this record).
+
+A routing of the whole released block with no wire held, every net
+regular with its wire and the held nets' guides copied from the edited
+database, came first. The router reads the wires as its starting
+routing; in its first three passes it routes only the nets without one,
+and it then checks every rule between all of them. Its first pass over
+the whole block took 42 min 50 s and 40.2 GB, and found 4,858
+violations (metal spacing 4,623 on M1 to M7, end-of-line keep-out 186,
+end-of-line spacing 44, 4 shorts, 1 corner spacing); its second pass
+took 45 min 42 s and changed one, as the router does not rip up a net
+that has a wire in those passes; its third stopped at 10% on DRT-1231,
+a pin without an access point (the scan enable of
+``u_accum/g_bank[6].u_bank.g_map[2].bits[15]``) on a net that kept its
+wire. That routing is not in the flow. The router's source
+(``FlexDR::main``) turns its whole-block passes into incremental ones
+for its first three passes whenever a net has a wire, which is why those
+passes changed nothing.
+
+The stage now runs the router's own rule check (``drt::check_drc``)
+on the released block in four strips of 44 um, since the whole block at
+once went over the machine's 47 GB and was ended by the kernel, each
+strip about a minute and a half on ten threads (``flow/eco_check.tcl``).
+On the fifth attempt's block it found 2,129 violations: end-of-line
+keep-out 1,114 (M2 514, M3 357, M4 170), corner spacing 268, metal
+spacing 237, end-of-line spacing 146, minimum width 30 and the 4
+shorts. Sign-off's routing item counted 447 on the same block (corner
+spacing 201, end-of-line keep-out 186, end-of-line spacing 44, metal
+spacing 12, the 4 shorts, none on M1 or M6); why the check finds more,
+mostly end-of-line keep-outs on M2 and M3, was not looked into. Each
+of sign-off's 447 markers lies within 0.1 um of a violation that the
+check reports (compared by location, from sign-off's list of the fifth
+attempt's run).
+
+A round on them (``flow/eco_hold.py zone``) keeps every net with a
+shape within 2 um of a violation regular with its wire (59,088 nets)
+and holds the other 70,725 (879,362 shapes), so that the router checks
+all its rules between the nets at the violations and redraws them
+inside its work areas, about 4 um wide here (seven global-routing cells
+of 0.57 um).
+
+.. code-block:: text
+
+   zone round     2,129 violations read; 59,088 nets within 2 um kept
+                  regular with their wires (guides copied for 58,786),
+                  70,725 held (879,362 shapes) in 20 s
+   pin access     9 min 9 s on ten threads
+   pass 0         31 min 41 s, 3,820 violations (metal spacing 3,552 on
+                  M1 to M7, end-of-line keep-out 207, end-of-line 51,
+                  corner spacing 6, shorts 4), 36.2 GB
+   pass 1         29 min 51 s, 3,813 (41.7 GB peak)
+   pass 2         23 min 33 s, 3,813
+   pass 3         34 min 54 s, 1,023
+   pass 4         23 min 21 s, 353
+   pass 5         18 min 1 s, 195
+   pass 6         running when the session ended, which stopped the
+                  routing; no block was written
+
+So the first three passes, which the router runs as incremental ones on
+a block whose nets have wires, took 85 minutes and fixed nothing, and
+the passes after them took the count from 3,813 to 195 in 76 minutes,
+slowing down. The stage is unchanged for the next run; two changes are
+open: driving the router pass by pass (``detailed_route
+-single_step_dr`` and ``drt::step_dr``) so that the fixing passes start
+at once, and a retry that holds a net whose pin the router names in
+DRT-1231 rather than routing it. A block from this round has not been
+checked, filled or signed off, so the figures of the fifth attempt
+stand.

@@ -62,7 +62,12 @@ register file, one at a bus input), and the routing and DRC checks on
 447 and 27 markers, mostly end-of-line and corner spacing between a
 drawn wire and a held one, which the router does not check against
 special wiring. So `make signoff` still reads r13's block with the top
-mesh alone, whose figures follow.
+mesh alone, whose figures follow. The router's own rule check finds
+those markers on the repaired block, and the stage now ends with a round
+on the nets around them and the check again (record, section Sixth
+attempt); its first run was stopped by the end of a session after six
+passes (3,813 violations in the router down to 195), so no block of it
+has been signed off.
 
 On this machine (AMD EPYC, 15 cores, 47 GB) a whole run from an empty
 build folder takes about six hours (r13: about an hour to global routing,
@@ -246,10 +251,23 @@ run beside it.
   the quarter-rate power reads 39.84% of full load (idle 10.89%). Earlier
   attempts stopped on DRT-1231, a crash in the router's write of access
   points, and a release that drew 205,676 patches at the origin; each
-  cause is removed (record `runs/r13e_eco.rst`). Not done: a way to
-  hold the other wires that the router checks in full (or a cleanup of
-  the released block's markers), and a repair that sees the wires of
-  the nets it makes.
+  cause is removed (record `runs/r13e_eco.rst`). The stage now runs the
+  router's own rule check (`drt::check_drc`, in four strips, as the
+  whole block went over the machine's memory) on the released block,
+  which found 2,129 violations there, and a third round that keeps every
+  net within 2 um of them regular with its wire and holds the rest, so
+  that the router checks all its rules between them, and the check
+  again after it (section Sixth attempt of the record). A routing of the
+  whole released block with no wire held took 43 minutes a pass and
+  stopped in its third pass on DRT-1231. The third round's first run (on
+  59,088 nets kept regular, 70,725 held) spent 85 minutes in the
+  router's first three passes, which it runs as incremental ones when
+  nets have wires and which fixed nothing, then went from 3,813
+  violations to 195 in three more passes of 35, 23 and 18 minutes, and
+  was stopped by the end of the session in its seventh pass. Not done:
+  that round to the end, driving the router pass by pass so that its
+  fixing passes start at once, a block of it signed off, and a repair
+  that sees the wires of the nets it makes.
 - Sign-off's RTL comparison passes on r11's, r12's and r13's routed netlists, with 135 (r12) and 136 (r13) lane
   multiplier and divider points of 57,417 left to its random runs. It had
   failed on r07's netlist because that synthesis rebuilt the per-term
@@ -288,7 +306,7 @@ run beside it.
 | `make fourstate`, `make scan-shift`, `make enable-count`, `make clock-skew`, `make power-ratio`, `make ir-estimate`, `make vt-share` | the project's own checks, each with a self-test under `tests/` |
 | `make signoff` | the flow to the GDS with the top mesh, the project's own checks, then every check of sign-off |
 | `make grid` | the top mesh on the routed block, in the flow variant `grid`, then final report and GDS; sign-off reads this variant |
-| `make eco` | clock, slew, hold and setup repair on the routed block with its extracted parasitics, then the top mesh, fill, final report and GDS, in the flow variant `eco` (`-D variant=eco` for sign-off); the touched nets are routed with every other wire held, then a second round on the router's leftover violations; on r13 (r13e) it wrote a block with 4 shorts, which sign-off does not read |
+| `make eco` | clock, slew, hold and setup repair on the routed block with its extracted parasitics, then the top mesh, fill, final report and GDS, in the flow variant `eco` (`-D variant=eco` for sign-off); the touched nets are routed with every other wire held, then a second round on the router's leftover violations, the router's rule check in four strips, and a third round on the nets within 2 um of its violations, the check run again after it; on r13 (r13e) the first two rounds wrote a block with 4 shorts, which sign-off does not read |
 | `make eco-report` | the repaired block's summary of paths and its layout picture |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each written in its own session, from the constraints without the driving cell), netlists with and without supplies, SPEF, SDC and pin order |
 
