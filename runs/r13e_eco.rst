@@ -293,7 +293,9 @@ passes changed nothing.
 The stage now runs the router's own rule check (``drt::check_drc``)
 on the released block in four strips of 44 um, since the whole block at
 once went over the machine's 47 GB and was ended by the kernel, each
-strip about a minute and a half on ten threads (``flow/eco_check.tcl``).
+strip about a minute and a half on ten threads (``flow/eco_check.tcl``;
+on a database that does not exist it stops with ORD-0007 and exit code
+1 and writes no count, so the stage stops).
 On the fifth attempt's block it found 2,129 violations: end-of-line
 keep-out 1,114 (M2 514, M3 357, M4 170), corner spacing 268, metal
 spacing 237, end-of-line spacing 146, minimum width 30 and the 4
@@ -326,12 +328,13 @@ of 0.57 um).
    pass 3         34 min 54 s, 1,023
    pass 4         23 min 21 s, 353
    pass 5         18 min 1 s, 195
-   pass 6         running when the session ended, which stopped the
+   pass 6         14 min 35 s, 136
+   pass 7         running when the session ended, which stopped the
                   routing; no block was written
 
 So the first three passes, which the router runs as incremental ones on
 a block whose nets have wires, took 85 minutes and fixed nothing, and
-the passes after them took the count from 3,813 to 195 in 76 minutes,
+the passes after them took the count from 3,813 to 136 in 91 minutes,
 slowing down. The stage is unchanged for the next run; two changes are
 open: driving the router pass by pass (``detailed_route
 -single_step_dr`` and ``drt::step_dr``) so that the fixing passes start

@@ -65,8 +65,8 @@ special wiring. So `make signoff` still reads r13's block with the top
 mesh alone, whose figures follow. The router's own rule check finds
 those markers on the repaired block, and the stage now ends with a round
 on the nets around them and the check again (record, section Sixth
-attempt); its first run was stopped by the end of a session after six
-passes (3,813 violations in the router down to 195), so no block of it
+attempt); its first run was stopped by the end of a session after seven
+passes (3,813 violations in the router down to 136), so no block of it
 has been signed off.
 
 On this machine (AMD EPYC, 15 cores, 47 GB) a whole run from an empty
@@ -263,8 +263,8 @@ run beside it.
   59,088 nets kept regular, 70,725 held) spent 85 minutes in the
   router's first three passes, which it runs as incremental ones when
   nets have wires and which fixed nothing, then went from 3,813
-  violations to 195 in three more passes of 35, 23 and 18 minutes, and
-  was stopped by the end of the session in its seventh pass. Not done:
+  violations to 136 in four more passes of 35, 23, 18 and 15 minutes,
+  and was stopped by the end of the session in its eighth pass. Not done:
   that round to the end, driving the router pass by pass so that its
   fixing passes start at once, a block of it signed off, and a repair
   that sees the wires of the nets it makes.
