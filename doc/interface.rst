@@ -219,8 +219,9 @@ rising edges counted from the rise of the reset pin.
        transfer.
      - ``reg_ack`` is 0 from the fall of ``rst_reg_n`` through the third
        ``clk_reg`` edge. A request sampled from the fourth edge on is taken
-       once the core's acknowledge is seen low. A ``reg_req`` held high
-       through the reset is taken only after it has been lowered.
+       once the core's acknowledge is seen low, also one raised while
+       ``rst_reg_n`` was low. A ``reg_req`` that stays high from a transfer
+       captured before the reset is taken only after it has been lowered.
    * - ``bus_in`` to ``bus_out``
      - passes every beat
      - passes every beat
@@ -261,11 +262,13 @@ Stale requests
 
 The ``clk_reg`` side carries a synchronized copy of ``rst_n``, asserted at
 once when ``rst_n`` falls and released at the second ``clk_reg`` edge after it
-rises. A request is marked stale when that copy is asserted at any ``clk_reg``
-edge from the one that captures the request until the transfer completes. The
-core acknowledges a stale request without performing it, so a write or a
-START is dropped and a read returns 0, and the transfer completes with
-``reg_ack`` at the port. Every core register is reset by ``rst_n``, so
+rises. ``reg_ack`` is 0 while that copy is asserted. A request is marked stale
+when the copy is asserted at any ``clk_reg`` edge from the one that captures
+the request to the one at which the requester samples ``reg_ack`` high. A
+stale transfer leaves no effect after the reset, so a write or a START is lost
+and a read returns 0, and it completes with ``reg_ack`` within 12 ``clk_reg``
+cycles of the rise of ``rst_n``, or of the rise of ``reg_req`` if that is
+later. Every core register is reset by ``rst_n``, so
 software reloads the query after a core reset.
 
 Register map
@@ -355,8 +358,9 @@ index and the query alone (qe_engine specification, Window skipping).
 Register rules
 --------------
 
-* START when not busy sets BUSY, clears DONE and the counters, empties the
-  top-k list and begins the query with terms 0 to TERMS.
+* START when not busy sets BUSY, clears DONE and the counters, leaves
+  END_CODE as it is, empties the top-k list and begins the query with terms
+  0 to TERMS.
 * START while busy is refused and sets REFUSED.
 * A write to TERMS, LIST_ADDR_LO, LIST_ADDR_HI, WEIGHT or NORM while busy is
   refused, has no effect and sets REFUSED.
@@ -398,16 +402,20 @@ are not ports.
   every block-header beat and every data beat of the blocks in surviving
   windows, each exactly once, and no other beat. The order of reads across
   terms and the grouping of beats into bursts are free within these rules.
-* ``axi_rready`` is high for every data beat, because a data read is sent
-  only when the FIFO has room for the whole burst. On a block-header beat it
-  can be low for one cycle while the four headers are written two a cycle.
+* A data read is sent only when the FIFO has room for its whole burst.
+  After a block-header beat is accepted, ``axi_rready`` is low for at most
+  two cycles while its headers are written two a cycle, and the beat that
+  follows waits, whatever its kind. Otherwise, and outside resets,
+  ``axi_rready`` is high.
 * ``axi_rlast`` is expected on the last beat of each burst. The outcome of a
   burst whose ``axi_rlast`` is missing or early is not defined.
 * Any ``axi_rresp`` other than OKAY, on a list-header, block-header or data
   beat, ends the query with status 3. The data of the failing burst is not
   used.
-* After an abort or an error response, the engine sends no further reads and
-  accepts and discards every outstanding beat, with ``axi_rready`` high.
+* After an error response no new read address is presented from the cycle
+  after the one in which the error beat is accepted, and after an ABORT none
+  from its ``reg_ack`` on. The engine accepts and discards every outstanding
+  beat, with ``axi_rready`` high.
 
 The throughput figures assume that memory returns a beat every cycle within
 64 cycles of the request. Any longer latency is allowed and changes only the
@@ -556,8 +564,8 @@ Where requests meet
        beat is accepted.
    * - ``rst_n`` during a register transfer
      - The request is marked stale. It is not performed again after the
-       reset, and it completes with ``reg_ack`` once the core has left
-       reset, as a dropped write or a read of 0.
+       reset, and it completes with ``reg_ack`` within 12 ``clk_reg``
+       cycles of the rise of ``rst_n``, as a dropped write or a read of 0.
    * - ``rst_reg_n`` during a register transfer
      - The transfer gets no ``reg_ack``. The core performs it exactly once
        or not at all, and the order is free. Core registers keep their

@@ -45,7 +45,8 @@ Names
      - 1 to 8 terms, 16 norm codes a term
    * - Clocks
      - ``clk`` (core, 943 ps, shared with the fabric), ``clk_reg``
-       (register port, 4 ns, asynchronous to ``clk``)
+       (register port, 4 ns or slower, asynchronous to ``clk``; it may stop
+       while no transfer is open)
    * - Resets
      - ``rst_n`` (core domain), ``rst_reg_n`` (register-port domain), both
        active low
@@ -462,7 +463,8 @@ share free:
      - 14
      - 12
 
-A window is skipped when bound <= threshold_used and scored otherwise.
+A window is skipped when bound <= threshold_used and scored otherwise. A
+window in which a term is saturated is always scored.
 
 threshold_used is defined so that it does not depend on memory latency, which
 keeps the skip decisions, the counters and the SRAM enable counts of a query
@@ -632,8 +634,9 @@ Clocks
      - Core, shared with the fabric. SS, 0.63 V, 100 C with 5% OCV, setup
        uncertainty 30 ps and hold uncertainty 8 ps.
    * - ``clk_reg``
-     - 4 ns
-     - Register port, asynchronous to ``clk``.
+     - 4 ns or slower
+     - Register port, asynchronous to ``clk``. It may stop while no transfer
+       is open.
    * - both, ``shift``
      - 10 ns
      - Scan shift. ``scan_en`` is a timed input in this mode.
@@ -810,8 +813,9 @@ defined.
        is taken
      - 4 ``clk_reg`` cycles, 16 ns
 
-``rst_n`` must therefore be low for at least 12 ns (13 ``clk`` cycles), and
-``rst_reg_n`` for at least 16 ns (4 ``clk_reg`` cycles, 17 ``clk`` cycles).
+``rst_n`` must therefore be low for at least 13 ``clk`` cycles and 3
+``clk_reg`` cycles (12 ns at 4 ns), and ``rst_reg_n`` for at least 4
+``clk_reg`` cycles and 17 ``clk`` cycles.
 Within those 16 ns the core sees the request level fall and drops its
 acknowledge, which takes about three ``clk`` cycles, so the handshake is
 closed before the ``clk_reg`` side leaves reset. The two resets can be
