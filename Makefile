@@ -37,13 +37,36 @@ sim:
 # the whole flow to the GDS with the top mesh, then every check of
 # sign-off, recorded in runs/signoff.csv, with the own checks beside it
 # The timing repair (make eco) is left out until its routing completes.
-# A miss of an own check shows in its figure and does not stop the target.
+# The target fails when sign-off fails, or when an own check fails or does
+# not report and its key (the check's name with underscores) is not in
+# signoff/pending.
 SIGNOFF_RESULTS = $(GRID_RESULTS)
+OWN_CHECKS = vt-share clock-skew power-ratio ir-estimate fourstate enable-count scan-shift
+OWN_LOGS = build/own_checks
+
 signoff: grid
-	$(MAKE) -k own-checks > build/own_checks.log 2>&1 & own=$$!; \
+	rm -rf $(OWN_LOGS) && mkdir -p $(OWN_LOGS)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; \
+	  echo "$$check $$?" >> $(OWN_LOGS)/status.txt; \
+	done & own=$$!; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/qe_engine; status=$$?; \
-	wait $$own || echo "own checks: misses or failures, see build/own_checks.log"; \
+	wait $$own; \
+	$(MAKE) --no-print-directory own-checks-verdict || status=1; \
 	exit $$status
+
+# every own check in the status list passed or is pending
+PENDING = signoff/pending
+own-checks-verdict:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  key=$${check//-/_}; \
+	  code=$$(awk -v check=$$check '$$1 == check {print $$2}' $(OWN_LOGS)/status.txt 2>/dev/null); \
+	  if [ "$$code" = 0 ]; then echo "own check $$check: pass"; \
+	  elif grep -q "^$$key " $(PENDING); then echo "own check $$check: miss, listed in $(PENDING)"; \
+	  else echo "own check $$check: failed or no status, not in $(PENDING) (log $(OWN_LOGS)/$$check.log)"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 # own checks
 SCAN_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.odb))
@@ -73,7 +96,7 @@ CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_ct
 CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_ODB)),--spef $(dir $(CHECK_ODB))6_final.spef)
 CHECK_SOURCES = $(if $(filter-out $(FLOW_RESULTS)/%,$(CHECK_ODB)),--sources $(subst /results/,/reports/,$(dir $(CHECK_ODB)))6_bump_sources.txt)
 
-.PHONY: power-ratio ir-estimate clock-skew vt-share own-checks own-checks-selftest
+.PHONY: power-ratio ir-estimate clock-skew vt-share own-checks own-checks-selftest own-checks-verdict own-checks-verdict-selftest
 
 power-ratio:
 	python3 scripts/power_ratio.py $(CHECK_ODB) $(CHECK_SPEF) --work $(CURDIR)/build/power
@@ -87,7 +110,10 @@ clock-skew:
 vt-share:
 	openroad -python -exit -no_splash -no_init scripts/vt_share.py $(CHECK_ODB)
 
-own-checks: vt-share clock-skew power-ratio ir-estimate fourstate enable-count scan-shift
+own-checks: $(OWN_CHECKS)
+
+own-checks-verdict-selftest:
+	bash tests/own_checks_verdict_selftest.sh
 
 own-checks-selftest:
 	bash tests/vt_share_selftest.sh $(CHECK_ODB)
@@ -98,7 +124,7 @@ own-checks-selftest:
 # continuous integration
 # The steps run in order and stop at the first failure. CI reads the last
 # line, which counts the steps that passed and failed.
-CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest
 CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_SDC = constraints/func.sdc
 CI_LEGAL = $(FLOW_RESULTS)/ci_legal.odb
