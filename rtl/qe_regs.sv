@@ -50,20 +50,32 @@ module qe_regs
   logic        armed;
   logic        accept;
   logic        complete;
+  logic        resend;
   logic        ack_pulse;
+  logic        ack_cut;
 
   // a transfer cut by rst_reg_n may still be performed by the core, so its
   // fields must stay put until the reset has ended
   assign accept = reg_req & armed & ~request_level & ~ack_seen & ~reg_rst;
-  assign complete = request_level & ack_seen;
+
+  // an acknowledge seen during a core reset may be from before it, so the
+  // request level stays up until the core acknowledges again after the reset
+  assign complete = request_level & ack_seen & ~core_rst_seen;
+
+  // a pulse masked by the core reset is sent again when the reset copy is
+  // released, and dropped if reg_req falls first, because the requester then
+  // sampled it just ahead of the reset
+  assign resend = ack_cut & ~core_rst_seen;
 
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
       request_level <= 1'b0;
       ack_pulse <= 1'b0;
+      ack_cut <= 1'b0;
     end else begin
-      request_level <= accept | (request_level & ~ack_seen);
-      ack_pulse <= complete;
+      request_level <= accept | (request_level & ~complete);
+      ack_pulse <= complete | resend;
+      ack_cut <= reg_req & core_rst_seen & (ack_pulse | ack_cut);
     end
   end
 
@@ -77,7 +89,7 @@ module qe_regs
     end
   end
 
-  assign reg_ack = ack_pulse & ~reg_rst_async;
+  assign reg_ack = ack_pulse & ~reg_rst_async & ~core_rst_seen;
 
   // request fields, held for the core until the next transfer
   logic        capture_clk;
@@ -100,7 +112,7 @@ module qe_regs
   end
 
   // a request that was open while the core was in reset is acknowledged
-  // by the core without being performed
+  // by the core without being performed, and returns 0
   always_ff @(posedge clk_reg) begin
     request_stale <= core_rst_seen | (request_stale & ~accept);
   end
@@ -120,13 +132,18 @@ module qe_regs
 
   qe_clock_gate u_return_gate (
     .clk(clk_reg),
-    .enable(complete),
+    .enable(complete | resend),
     .scan_en(scan_en),
     .gclk(return_clk)
   );
 
+  // the core may have read the register before its reset reached it
   always_ff @(posedge return_clk) begin
-    reg_rdata <= read_hold;
+    if (request_stale) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_hold;
+    end
   end
 
   // core side handshake; the address and flags are copied into the core
@@ -355,8 +372,7 @@ module qe_regs
     end
   end
 
-  // read data held for the clk_reg side while acknowledging, 0 for a write;
-  // a stale read is performed after the core reset, so it returns 0 as well
+  // read data held for the clk_reg side while acknowledging, 0 for a write
   logic hold_clk;
 
   qe_clock_gate u_hold_gate (
