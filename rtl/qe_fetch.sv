@@ -307,6 +307,8 @@ module qe_fetch
   logic                   route_full;
   logic                   route_pop;
   logic [7:0]             data_outstanding;
+  logic                   error_beat;
+  logic                   rready;
 
   // header refill candidate, issued as soon as one beat of the share is free
   logic [2:0]  refill_term;
@@ -409,6 +411,7 @@ module qe_fetch
   // behind the request register catches a request that meets a stalled address, so the
   // request register empties whenever the spare is free and axi_arready stays out of
   // the choice. A spare request is sent before the request register's next one.
+  assign error_beat = axi_rvalid & rready & (axi_rresp != 2'd0);
   assign ar_free = ~ar_valid | axi_arready;
   assign request_move = request_valid & ~spare_valid & ~halt & ~route_full;
   assign ar_load = ar_free & ~halt & (spare_valid | request_move);
@@ -478,11 +481,18 @@ module qe_fetch
     end
   end
 
+  // A request loaded in the cycle of an error beat is never presented, because
+  // fetch_error only stops the loads from the next cycle. Its route entry is taken back
+  // a cycle later, which keeps the error beat off the wide load enables.
+  logic ar_dropped;
+
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       ar_valid <= 1'b0;
+      ar_dropped <= 1'b0;
     end else begin
-      ar_valid <= ar_load | (ar_valid & ~axi_arready);
+      ar_valid <= (ar_load & ~error_beat) | (ar_valid & ~axi_arready);
+      ar_dropped <= ar_load & error_beat;
     end
   end
 
@@ -527,6 +537,7 @@ module qe_fetch
     .clear(clear),
     .push(ar_load),
     .push_data(ar_route),
+    .retract(ar_dropped),
     .pop(route_pop),
     .valid(route_valid),
     .head(route_head),
@@ -534,7 +545,6 @@ module qe_fetch
   );
 
   // read data channel
-  logic         rready;
   logic         accept;
   logic [1:0]   hold;
   logic [1:0]   hold_next;
@@ -615,7 +625,7 @@ module qe_fetch
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       fetch_error <= 1'b0;
-    end else if (accept && axi_rresp != 2'd0) begin
+    end else if (error_beat) begin
       fetch_error <= 1'b1;
     end
   end
@@ -1487,6 +1497,7 @@ module qe_fetch
     .clear(clear),
     .push(desc_push),
     .push_data(block_desc),
+    .retract(1'b0),
     .pop(desc_valid & desc_ready),
     .valid(desc_stored),
     .head(desc),

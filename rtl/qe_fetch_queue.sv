@@ -9,6 +9,7 @@ module qe_fetch_queue #(
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
+  input  logic             retract,
   input  logic             pop,
 
   output logic             valid,
@@ -27,13 +28,16 @@ module qe_fetch_queue #(
       read_index <= '0;
       count <= '0;
     end else begin
+      // retract takes back the newest entry, never in a cycle with a push
       if (push) begin
         write_index <= write_index + 1'b1;
+      end else if (retract) begin
+        write_index <= write_index - 1'b1;
       end
       if (pop) begin
         read_index <= read_index + 1'b1;
       end
-      count <= count + {{INDEX_W{1'b0}}, push} - {{INDEX_W{1'b0}}, pop};
+      count <= count + {{INDEX_W{1'b0}}, push} - {{INDEX_W{1'b0}}, pop} - {{INDEX_W{1'b0}}, retract};
     end
   end
 
