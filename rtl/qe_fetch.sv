@@ -331,16 +331,16 @@ module qe_fetch
   logic [BEAT_ADDR_W-1:0] refill_addr_next;
   logic [30:0] refill_left_next;
 
-  // block stage
-  logic                   block_valid;
-  block_desc_t            block_desc;
-  logic [3:0]             block_left;
-  logic                   block_desc_pending;
-  logic [BEAT_ADDR_W-1:0] block_addr;
-  logic [3:0]             block_burst;
-  logic [3:0]             block_first;
-  logic [7:0]             block_room_next;
-  logic [3:0]             block_burst_first;
+  // data reads of the surviving records
+  logic                   data_active;
+  logic [2:0]             data_term;
+  logic [10:0]            data_left;
+  logic [6:0]             data_low;
+  logic [4:0]             data_burst;
+  logic                   data_stale;
+  logic                   data_wait_pass;
+  logic                   beyond_valid;
+  logic [BEAT_ADDR_W-1:0] data_read_addr;
   logic [8:0]             data_pending;
   logic [7:0]             level_room;
   logic                   data_request;
@@ -394,7 +394,7 @@ module qe_fetch
   assign refill_final = refill_left == {26'd0, refill_len};
   assign refill_slots = {1'b0, refill_len, 2'd0} + {7'd0, refill_final & (refill_tail == 2'd0)};
 
-  assign block_addr = data_addr[block_desc.term];
+  assign data_read_addr = data_addr[data_term];
   // The FIFO room is taken from the level of the cycle before, which can have grown by
   // one beat since, so the check asks for one beat more. This keeps the FIFO wiring and
   // one adder out of the request choice.
@@ -402,8 +402,8 @@ module qe_fetch
     level_room <= 8'd128 - fifo_level;
   end
 
-  assign data_pending = {1'b0, data_outstanding} + {5'd0, block_burst};
-  assign data_request = block_valid & (block_left != 4'd0)
+  assign data_pending = {1'b0, data_outstanding} + {4'd0, data_burst};
+  assign data_request = data_active & (data_left != 11'd0) & ~data_stale & ~beyond_valid
                       & (data_pending < {1'b0, level_room});
 
   // A request is chosen into the request register and reaches the read address channel
@@ -438,9 +438,9 @@ module qe_fetch
       ar_next_len = 4'd0;
       route_next = {ROUTE_LIST, list_term, 3'd0};
     end else if (ar_data) begin
-      ar_next_addr = block_addr;
-      ar_next_len = block_burst - 4'd1;
-      route_next = {ROUTE_DATA, block_desc.term, 3'd0};
+      ar_next_addr = data_read_addr;
+      ar_next_len = data_burst[3:0] - 4'd1;
+      route_next = {ROUTE_DATA, data_term, 3'd0};
     end else begin
       ar_next_addr = refill_addr;
       ar_next_len = refill_len[3:0] - 4'd1;
@@ -541,7 +541,8 @@ module qe_fetch
     .pop(route_pop),
     .valid(route_valid),
     .head(route_head),
-    .full(route_full)
+    .full(route_full),
+    .level()
   );
 
   // read data channel
@@ -809,6 +810,7 @@ module qe_fetch
   logic [19:0]   cand_current;
   logic [2:0]    windows_open;
   logic [4:0]    record_total;
+  logic [4:0]    data_total;
   logic [2:0]    windows_left;
 
   logic          hold_valid;
@@ -866,7 +868,7 @@ module qe_fetch
   logic          issue_n;
   logic          ready_base;
 
-  assign ready_base = eval_started & ~eval_done & ~halt & ~pass_read & (record_total <= 5'd13);
+  assign ready_base = eval_started & ~eval_done & ~halt & ~pass_read & (record_total <= 5'd13) & (data_total <= 5'd13);
 
   assign term_c = hold_valid ? hold_term : e1_term;
   assign count_c = hold_valid ? hold_count : e1_count;
@@ -1195,15 +1197,23 @@ module qe_fetch
   logic                  record_pop;
   record_t               record_head;
   logic                  record_head_last;
+  logic [3:0]            data_record_read;
+  logic                  data_record_pop;
+  record_t               data_record;
 
   assign record_head = record_entry[record_read];
   assign record_head_last = record_last[record_read];
+  assign data_record = record_entry[data_record_read];
 
+  // The header pass and the data reads walk the records each with its own pointer,
+  // so that a full descriptor queue does not hold back the data reads behind it.
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       record_write <= '0;
       record_read <= '0;
       record_total <= '0;
+      data_record_read <= '0;
+      data_total <= '0;
     end else begin
       if (record_push) begin
         record_write <= record_write + 4'd1;
@@ -1211,7 +1221,11 @@ module qe_fetch
       if (record_pop) begin
         record_read <= record_read + 4'd1;
       end
+      if (data_record_pop) begin
+        data_record_read <= data_record_read + 4'd1;
+      end
       record_total <= record_total + {4'd0, record_push} - {4'd0, record_pop};
+      data_total <= data_total + {4'd0, record_push} - {4'd0, data_record_pop};
     end
   end
 
@@ -1324,15 +1338,24 @@ module qe_fetch
   logic        survivor_read;
   logic        decision_pop;
   logic        survivor_pop;
+  logic [3:0]  data_decision_read;
+  logic [4:0]  data_decision_total;
+  logic        data_decision_pop;
+  logic        data_take;
+  logic        data_survive;
+  logic        data_current_survive;
 
   assign decision_pop = commit_take & record_head.first;
   assign survivor_pop = decision_pop & decision_head;
+  assign data_decision_pop = data_take & data_record.first;
 
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       decision_write <= '0;
       decision_read <= '0;
       decision_total <= '0;
+      data_decision_read <= '0;
+      data_decision_total <= '0;
       survivor_write <= 1'b0;
       survivor_read <= 1'b0;
     end else begin
@@ -1343,6 +1366,10 @@ module qe_fetch
         decision_read <= decision_read + 4'd1;
       end
       decision_total <= decision_total + {4'd0, decide} - {4'd0, decision_pop};
+      if (data_decision_pop) begin
+        data_decision_read <= data_decision_read + 4'd1;
+      end
+      data_decision_total <= data_decision_total + {4'd0, decide} - {4'd0, data_decision_pop};
       if (decide && survive) begin
         survivor_write <= ~survivor_write;
       end
@@ -1384,16 +1411,29 @@ module qe_fetch
   logic         pass_resolve;
   logic [20:0]  pass_head;
   logic         commit_skip;
+  logic [6:0]   pass_blocks;
+  logic         pass_more;
+  logic         pass_room;
+  logic [4:0]   desc_level;
+  logic         desc_pending;
+  logic         data_synced;
 
-  assign commit_take = record_total != 5'd0 & ~pass_active & ~block_valid & ~halt
-                     & (~record_head.first | decision_valid);
+  // A saturated record learns its length only from the flag, so its pass starts once
+  // the data reads have reached it and feeds them the beats of the headers beyond the limit.
+  assign data_synced = data_active & data_wait_pass & (data_record_read == record_read + 4'd1);
+  assign commit_take = record_total != 5'd0 & ~pass_active & ~halt
+                     & (~record_head.first | decision_valid)
+                     & (~record_head.saturated | data_synced);
   assign commit_survive = record_head.first ? decision_head : current_survive;
   assign commit_skip = commit_take & ~commit_survive;
   assign record_pop = commit_take;
 
+  // The record's own headers are read one a cycle while the descriptor queue has room for
+  // every read in flight. Headers beyond a saturated term's limit wait for the flag of the one before.
+  assign pass_room = ({1'b0, desc_level} + {5'd0, desc_pending} + {5'd0, pass_wait}) <= 6'd15;
   assign pass_beyond = pass_saturated & (pass_index >= limit);
-  assign pass_read = pass_active & ~pass_wait & ~block_valid & ~halt
-                   & (~pass_beyond | (look_avail[pass_term] != 8'd0));
+  assign pass_read = pass_active & ~halt & pass_room
+                   & (pass_more | (pass_beyond & ~pass_wait & (look_avail[pass_term] != 8'd0)));
   assign pass_list_end = header_rd_data[pass_macro].list_end;
   assign pass_last = header_rd_data[pass_macro].window_last;
   assign pass_next = header_rd_data[pass_macro].next_window;
@@ -1408,6 +1448,7 @@ module qe_fetch
     if (core_rst || clear) begin
       pass_active <= 1'b0;
       pass_wait <= 1'b0;
+      pass_more <= 1'b0;
     end else begin
       if (commit_take && commit_survive) begin
         pass_active <= 1'b1;
@@ -1415,6 +1456,11 @@ module qe_fetch
         pass_active <= 1'b0;
       end
       pass_wait <= pass_read;
+      if (commit_take && commit_survive) begin
+        pass_more <= 1'b1;
+      end else if (pass_read && pass_index[6:0] + 7'd1 == pass_blocks) begin
+        pass_more <= 1'b0;
+      end
     end
   end
 
@@ -1427,6 +1473,7 @@ module qe_fetch
       pass_term <= record_head.term;
       pass_saturated <= record_head.saturated;
       pass_window_last <= record_head_last;
+      pass_blocks <= record_head.blocks;
       pass_index <= '0;
     end
     if (pass_read) begin
@@ -1437,38 +1484,22 @@ module qe_fetch
     end
   end
 
-  // block stage: one descriptor and its data reads
+  // descriptors, one a header read
   logic        desc_push;
   logic        desc_full;
   logic        desc_stored;
+  block_desc_t block_desc;
 
-  assign desc_push = block_valid & block_desc_pending & ~desc_full;
-
-  assign block_room_next = 8'd128 - {1'b0, data_addr[pass_term][6:0]};
-  assign block_first = block_beats(pass_count_m1[6:3], pass_delta_width_m1, pass_tf_width_m1);
-  assign block_burst_first = ({4'd0, block_first} > block_room_next) ? block_room_next[3:0] : block_first;
+  assign desc_push = desc_pending;
 
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
-      block_valid <= 1'b0;
-      block_desc_pending <= 1'b0;
+      desc_pending <= 1'b0;
     end else begin
-      if (pass_wait) begin
-        block_valid <= 1'b1;
-        block_desc_pending <= 1'b1;
-      end else begin
-        if (desc_push) begin
-          block_desc_pending <= 1'b0;
-        end
-        if (block_left == 4'd0 && !block_desc_pending) begin
-          block_valid <= 1'b0;
-        end
-      end
+      desc_pending <= pass_wait;
     end
   end
 
-  // Only the first burst of a block can end at a 128-beat boundary, after which the whole
-  // remainder fits. The next burst length is kept in a register, off the request choice.
   always_ff @(posedge gclk) begin
     if (pass_wait) begin
       block_desc <= '{
@@ -1480,11 +1511,97 @@ module qe_fetch
         first_doc: pass_first_doc,
         window_last: pass_window_last & pass_last
       };
-      block_left <= block_first;
-      block_burst <= block_burst_first;
-    end else if (request_load && ar_data) begin
-      block_left <= block_left - block_burst;
-      block_burst <= block_left - block_burst;
+    end
+  end
+
+  // beats of the headers beyond the limit
+  logic       beyond_wait;
+  block_shape_t beyond_shape;
+  logic [3:0] beyond_beats;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      beyond_wait <= 1'b0;
+      beyond_valid <= 1'b0;
+    end else begin
+      beyond_wait <= pass_read & pass_beyond;
+      beyond_valid <= beyond_wait;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (beyond_wait) begin
+      beyond_shape <= '{
+        groups_m1: pass_count_m1[6:3],
+        delta_width_m1: pass_delta_width_m1,
+        tf_width_m1: pass_tf_width_m1
+      };
+    end
+  end
+
+  assign beyond_beats = block_beats(beyond_shape.groups_m1, beyond_shape.delta_width_m1, beyond_shape.tf_width_m1);
+
+  // A surviving record's blocks are contiguous, so its data is read as bursts of up to
+  // 16 beats that stop at each 4 KB boundary.
+  function automatic logic [4:0] burst_length(input logic [10:0] left, input logic [6:0] low);
+    logic [7:0] room;
+    room = 8'd128 - {1'b0, low};
+    burst_length = 5'd16;
+    if (room < 8'd16) begin
+      burst_length = room[4:0];
+    end
+    if (left < {6'd0, burst_length}) begin
+      burst_length = left[4:0];
+    end
+  endfunction
+
+  logic [10:0] data_left_next;
+  logic [6:0]  data_low_next;
+  logic        data_send;
+
+  assign data_send = request_load & ar_data;
+  assign data_take = data_total != 5'd0 & ~data_active & ~halt
+                   & (~data_record.first | (data_decision_total != 5'd0));
+  assign data_survive = data_record.first ? decision_entry[data_decision_read] : data_current_survive;
+  assign data_record_pop = data_take;
+  assign data_left_next = data_left - {6'd0, data_burst};
+  assign data_low_next = data_low + {2'd0, data_burst};
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      data_active <= 1'b0;
+      data_stale <= 1'b0;
+      data_wait_pass <= 1'b0;
+    end else begin
+      if (data_take) begin
+        data_active <= data_survive;
+        data_wait_pass <= data_survive & data_record.saturated;
+      end else if (data_left == 11'd0 && !data_wait_pass && !data_stale && !beyond_valid) begin
+        data_active <= 1'b0;
+      end
+      if (pass_wait && pass_last && pass_saturated) begin
+        data_wait_pass <= 1'b0;
+      end
+      data_stale <= beyond_valid;
+    end
+  end
+
+  // The next burst length is formed for both outcomes from registers, off the request choice.
+  always_ff @(posedge gclk) begin
+    if (data_take) begin
+      data_current_survive <= data_survive;
+      data_term <= data_record.term;
+      data_left <= data_record.beats;
+      data_low <= data_addr[data_record.term][6:0];
+      data_burst <= burst_length(data_record.beats, data_addr[data_record.term][6:0]);
+    end else if (beyond_valid) begin
+      data_left <= data_left + {7'd0, beyond_beats};
+    end else if (data_stale) begin
+      data_burst <= burst_length(data_left, data_low);
+    end else if (data_send) begin
+      data_left <= data_left_next;
+      data_low <= data_low_next;
+      data_burst <= burst_length(data_left_next, data_low_next);
     end
   end
 
@@ -1501,7 +1618,8 @@ module qe_fetch
     .pop(desc_valid & desc_ready),
     .valid(desc_stored),
     .head(desc),
-    .full(desc_full)
+    .full(desc_full),
+    .level(desc_level)
   );
 
   // after a stop the queue is only emptied by flush, because the unit clock may stop
@@ -1516,7 +1634,7 @@ module qe_fetch
     if (core_rst || clear) begin
       data_outstanding <= '0;
     end else begin
-      data_outstanding <= (request_load && ar_data) ? outstanding_base + {4'd0, block_burst} : outstanding_base;
+      data_outstanding <= data_send ? outstanding_base + {3'd0, data_burst} : outstanding_base;
     end
   end
 
@@ -1675,11 +1793,11 @@ module qe_fetch
     end
   end
 
-  // data address step, shared because a skip commit and a data read never meet
+  // data address step, shared because a skipped record and a data read never meet
   logic [BEAT_ADDR_W-1:0] data_step;
 
-  assign data_step = block_valid ? block_addr + {31'd0, block_burst}
-                                 : data_addr[record_head.term] + {24'd0, record_head.beats};
+  assign data_step = data_active ? data_read_addr + {30'd0, data_burst}
+                                 : data_addr[data_record.term] + {24'd0, data_record.beats};
 
   // per-term data state
   always_ff @(posedge gclk) begin
@@ -1690,9 +1808,9 @@ module qe_fetch
         header_beats_left[t] <= list_blocks[31:2] + {30'd0, list_blocks[1:0] != 2'd0};
         header_tail[t] <= list_blocks[1:0];
       end else begin
-        if (commit_skip && record_head.term == 3'(t)) begin
+        if (data_take && !data_survive && data_record.term == 3'(t)) begin
           data_addr[t] <= data_step;
-        end else if (request_load && ar_data && block_desc.term == 3'(t)) begin
+        end else if (data_send && data_term == 3'(t)) begin
           data_addr[t] <= data_step;
         end
         if (request_load && ar_header && refill_term == 3'(t)) begin
@@ -1727,8 +1845,8 @@ module qe_fetch
   logic work_idle;
 
   assign reads_idle = ~request_valid & ~spare_valid & ~ar_valid & ~route_valid & ~beat_valid;
-  assign work_idle = eval_done & (windows_open == 3'd0) & (record_total == 5'd0)
-                   & ~pass_active & ~block_valid & ~desc_stored & ~list_pending;
+  assign work_idle = eval_done & (windows_open == 3'd0) & (record_total == 5'd0) & (data_total == 5'd0)
+                   & ~pass_active & ~desc_pending & ~data_active & ~desc_stored & ~list_pending;
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin

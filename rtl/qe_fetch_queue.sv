@@ -14,7 +14,8 @@ module qe_fetch_queue #(
 
   output logic             valid,
   output logic [WIDTH-1:0] head,
-  output logic             full
+  output logic             full,
+  output logic [INDEX_W:0] level
 );
 
   logic [WIDTH-1:0]   entries [DEPTH];
@@ -49,6 +50,7 @@ module qe_fetch_queue #(
 
   assign valid = count != '0;
   assign full = count[INDEX_W];
+  assign level = count;
   assign head = entries[read_index];
 
 endmodule
