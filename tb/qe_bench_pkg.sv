@@ -143,7 +143,8 @@ package qe_bench_pkg;
 
         #(SKEW);
         if (bus_mode == BUS_TOGGLE) begin
-          drive.bus_in = ~drive.bus_in;
+          drive.bus_in[543:0] = ~drive.bus_in[543:0];
+          drive.bus_in[544] = 1'b1;
         end else begin
           for (int i = 0; i < 17; i++) begin
             drive.bus_in[32*i +: 32] = bus_random.word();
