@@ -68,9 +68,9 @@
       "+test=abort",
       "+test=stream",
       "+test=skip",
+      "+test=skiprate",
       "+test=limits",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=regs"
     ]
   },

@@ -804,6 +804,31 @@ package qe_bench_pkg;
       return query;
     endfunction
 
+    // The same windows as skip_query, with the skipped windows' blocks of two
+    // postings counted out of blocks, term by term. They start at window 10002.
+    function qe_query rate_query(string name, int terms, int blocks[$], int skips);
+      qe_query query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
+      int window = 10000;
+      add_shared_window(query, window, 20, 4, 15, 0);
+      window++;
+      add_shared_window(query, window, 16, 1, 0, 1);
+      window++;
+      for (int i = 0; i < skips; i++) begin
+        foreach (query.terms[t]) begin
+          if (blocks[i * terms + t] > 0) begin
+            add_term_blocks(query.terms[t], window, blocks[i * terms + t], 2, 1, 0, 1);
+          end
+        end
+        window++;
+      end
+      add_shared_window(query, window, 4, 8, 255, 0);
+      builder.finish(query, 0);
+      if (query.windows_skipped != skips || query.windows_scored != 3) begin
+        fail($sformatf("%s: the model skips %0d windows and scores %0d", name, query.windows_skipped, query.windows_scored));
+      end
+      return query;
+    endfunction
+
     // Every norm table is zero, so each posting adds exactly W - 1. Term 0 adds the base
     // to every document and term k adds 2^(k-1) where bit k-1 of the document's value
     // is set, so a document scores base + value.
@@ -1528,16 +1553,92 @@ package qe_bench_pkg;
       release_image(long_query);
     endtask
 
+    // Skipped windows with a random count of blocks a term, drawn from low to high.
+    // Each draw runs the query with skips and with twice as many, and the
+    // difference is held to 1.1 times the stated cost. The window count is set
+    // for about 160 stated cycles, so that a few cycles of fill and drain stay
+    // below 2% of the figure. Each case draws from its own seed, so its figure
+    // does not move when other cases change.
+    task measure_skip_rate(int terms, int low, int high);
+      real cost = 0.0;
+      int skips;
+      real worst = 0.0;
+      random = new(longint'(seed) * 1000 + 100 * terms + high);
+      builder.random = random;
+      for (int b = low; b <= high; b++) begin
+        cost += real'(b > 2 ? (b + 1) / 2 : 1);
+      end
+      cost = real'(terms) * cost / real'(high - low + 1);
+      skips = int'(160.0 / cost + 0.5);
+      for (int draw = 0; draw < 3; draw++) begin
+        int blocks[$];
+        string name = $sformatf("skip rate %0d terms, %0d to %0d blocks, draw %0d", terms, low, high, draw);
+        qe_query short_query;
+        qe_query long_query;
+        longint short_cycles;
+        longint long_cycles;
+        longint measured;
+        longint stated;
+        real ratio;
+        for (int i = 0; i < 2 * skips; i++) begin
+          int total;
+          do begin
+            total = 0;
+            for (int t = 0; t < terms; t++) begin
+              blocks[i * terms + t] = random.range(low, high);
+              total += blocks[i * terms + t];
+            end
+          end while (total == 0);
+        end
+        long_query = rate_query(name, terms, blocks, 2 * skips);
+        short_query = builder.drop_windows(long_query, 10002 + skips, 10001 + 2 * skips);
+        if (short_query.windows_skipped != skips) begin
+          fail($sformatf("%s: the shorter query skips %0d windows", name, short_query.windows_skipped));
+        end
+        run_query(short_query, short_cycles);
+        run_query(long_query, long_cycles);
+        measured = long_cycles - short_cycles;
+        stated = long_query.stated_cycles - short_query.stated_cycles;
+        ratio = real'(measured) / real'(stated);
+        if (ratio > worst) begin
+          worst = ratio;
+        end
+        $display("%s: %0d cycles for %0d more skipped windows, %0d stated, %0.2f", name, measured, skips, stated, ratio);
+        release_image(short_query);
+        release_image(long_query);
+      end
+      $display("SKIP RATE %0d terms, %0d to %0d blocks a term: worst %0.2f of the stated cost", terms, low, high, worst);
+      if (worst > 1.1) begin
+        fail($sformatf("skipped windows of %0d terms with %0d to %0d blocks take up to %0.2f times the stated cost", terms, low, high, worst));
+      end
+    endtask
+
+    task test_skiprate();
+      memory.latency = 60;
+
+      // fixed block patterns of 1, 2 and 8 terms
+      measure_skip(1, 300, 600);
+      measure_skip(2, 120, 240);
+      measure_skip(8, 40, 80);
+
+      // sparse windows, at most two blocks a term
+      for (int terms = 8; terms >= 1; terms--) begin
+        measure_skip_rate(terms, 0, 2);
+      end
+
+      // dense windows
+      for (int terms = 8; terms >= 3; terms--) begin
+        measure_skip_rate(terms, 0, 4);
+      end
+      measure_skip_rate(2, 0, 8);
+      measure_skip_rate(1, 1, 16);
+    endtask
+
     task test_skip();
       qe_query query;
       qe_query raised;
       int window;
       memory.latency = 60;
-
-      // cycles per skipped window
-      measure_skip(1, 300, 600);
-      measure_skip(2, 120, 240);
-      measure_skip(8, 40, 80);
 
       // warm-up of a fresh query, scores rising with docID so every document is a candidate
       begin
@@ -1798,10 +1899,24 @@ package qe_bench_pkg;
       run_checked(query);
     endtask
 
+    // generators of a run of the given seed
+    function void reseed(int run_seed);
+      random = new(longint'(run_seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name[0]));
+      bus_random = new(longint'(run_seed) * 31 + 5);
+      ready_random = new(longint'(run_seed) * 17 + 9);
+      memory.random = new(longint'(run_seed) * 13 + 3);
+      builder.random = random;
+    endfunction
+
+    // the queries of two seeds, this run's and the next
     task test_random();
       memory.junk = 1;
-      for (int m = 0; m < 14; m++) begin
-        qe_query query = random_query($sformatf("random %0d", m));
+      for (int m = 0; m < 28; m++) begin
+        qe_query query;
+        if (m == 14) begin
+          reseed(seed + 1);
+        end
+        query = random_query($sformatf("random %0d of seed %0d", m % 14, m < 14 ? seed : seed + 1));
         memory.latency = random.range(1, 64);
         memory.arready_percent = random.chance(50) ? 100 : random.range(30, 99);
         memory.gap_percent = random.chance(50) ? 0 : random.range(1, 40);
@@ -1944,6 +2059,7 @@ package qe_bench_pkg;
         "abort": test_abort();
         "stream": test_stream();
         "skip": test_skip();
+        "skiprate": test_skiprate();
         "limits": test_limits();
         "random": test_random();
         "regs": test_regs();

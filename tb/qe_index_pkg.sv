@@ -223,6 +223,26 @@ package qe_index_pkg;
       settle(cut);
       return cut;
     endfunction
+
+    // The same query without the windows from first to last, laid out as prefix does
+    function qe_query drop_windows(qe_query query, int first, int last);
+      qe_query cut = new({query.name, " cut"});
+      foreach (query.terms[t]) begin
+        qe_term term = cut.add_term();
+        term.weight = query.terms[t].weight;
+        term.norm_k = query.terms[t].norm_k;
+        foreach (query.terms[t].blocks[b]) begin
+          if (query.terms[t].blocks[b].window < first || query.terms[t].blocks[b].window > last) begin
+            term.blocks.push_back(query.terms[t].blocks[b].copy());
+          end
+        end
+        allocate(term, int'(query.terms[t].list_address & 4095));
+        term.data_offset = query.terms[t].data_offset;
+        next_address = term.list_end() + 32;
+      end
+      settle(cut);
+      return cut;
+    endfunction
   endclass
 
 endpackage
