@@ -1897,6 +1897,73 @@ package qe_bench_pkg;
       end
       builder.finish(query, 10);
       run_checked(query);
+
+      // throughput of surviving windows made of many small blocks
+      memory.latency = 64;
+      memory.junk = 0;
+      ready_mode = READY_HIGH;
+      measure_small_blocks(1, 32, 1);
+      measure_small_blocks(1, 32, 8);
+      measure_small_blocks(1, 64, 1);
+      measure_small_blocks(4, 8, 8);
+    endtask
+
+    // Window 3000 fills the list and 3001 raises the threshold. The next twelve
+    // windows hold blocks of postings one to a group of eight neighbours, so no
+    // group meets a bank twice. Their postings stay far below the threshold and
+    // their maxima are raised to 65535, so they survive and never insert, and each
+    // scans in 128 cycles. Eight of them are measured, as the query less the same
+    // query without its last eight.
+    task measure_small_blocks(int terms, int blocks, int postings);
+      string name = $sformatf("small blocks, %0d terms of %0d blocks of %0d", terms, blocks, postings);
+      qe_query long_query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
+      qe_query short_query;
+      longint long_cycles;
+      longint short_cycles;
+      longint measured;
+      longint stated;
+      add_shared_window(long_query, 3000, 20, 4, 15, 0);
+      add_shared_window(long_query, 3001, 16, 8, 255, 0);
+      for (int w = 3002; w < 3014; w++) begin
+        foreach (long_query.terms[t]) begin
+          int low = t * WINDOW_DOCS / terms / 8;
+          int slice = WINDOW_DOCS / terms / 8 / blocks;
+          for (int b = 0; b < blocks; b++) begin
+            int neighbours = low + b * slice + random.range(0, slice - 1);
+            int docs[$];
+            for (int j = 0; j < postings; j++) begin
+              docs.push_back(8 * neighbours + j);
+            end
+            long_query.terms[t].blocks.push_back(flat_block(w, docs, 1, 0, 1));
+          end
+        end
+      end
+      builder.finish(long_query, 0);
+      foreach (long_query.terms[t]) begin
+        foreach (long_query.terms[t].blocks[b]) begin
+          if (long_query.terms[t].blocks[b].window >= 3002) begin
+            long_query.terms[t].blocks[b].maximum = SCORE_MAX;
+          end
+        end
+      end
+      builder.settle(long_query);
+      short_query = builder.drop_windows(long_query, 3006, 3013);
+      if (long_query.windows_scored != 14 || short_query.windows_scored != 6) begin
+        fail($sformatf("%s: the model scores %0d and %0d windows", name, long_query.windows_scored, short_query.windows_scored));
+      end
+
+      run_query(short_query, short_cycles);
+      run_query(long_query, long_cycles);
+      measured = long_cycles - short_cycles;
+      stated = long_query.stated_cycles - short_query.stated_cycles;
+      $display("SMALL BLOCKS %0d terms of %0d blocks of %0d postings: %0d cycles for 8 windows, %0d stated, %0.3f",
+               terms, blocks, postings, measured, stated, real'(stated) / real'(measured));
+      if (100 * stated < 95 * measured) begin
+        fail($sformatf("%s: 8 surviving windows take %0d cycles, stated %0d (%0.3f, goal 0.95)",
+                       name, measured, stated, real'(stated) / real'(measured)));
+      end
+      release_image(short_query);
+      release_image(long_query);
     endtask
 
     // generators of a run of the given seed
