@@ -25,6 +25,7 @@ package qe_axi_memory_pkg;
     int inject_burst = 0;
     int inject_position = 0;
     logic [1:0] inject_response = 2'b10;
+    int inject_beat = -1;
     qe_random random;
 
     // current query
@@ -40,6 +41,14 @@ package qe_axi_memory_pkg;
     bit offering = 0;
     logic [39:0] held_address = '0;
     logic [7:0] held_length = '0;
+    int beats_accepted = 0;
+
+    // after an error beat or an ABORT: no new address, and rready high for every beat
+    longint quiet_from = -1;
+    longint quiet_base = 0;
+    string quiet_cause = "";
+    bit address_failed = 0;
+    bit ready_failed = 0;
 
     function new(virtual qe_drive_if drive_port, virtual qe_sense_if sense_port, longint unsigned seed);
       drive = drive_port;
@@ -61,6 +70,22 @@ package qe_axi_memory_pkg;
         kind_bursts[k] = 0;
       end
       bursts_issued = 0;
+      beats_accepted = 0;
+      quiet_from = -1;
+    endfunction
+
+    function void quiet_after(longint from, string cause);
+      if (quiet_from < 0 || from < quiet_from) begin
+        quiet_from = from;
+        quiet_base = from - 1;
+        quiet_cause = cause;
+        address_failed = 0;
+        ready_failed = 0;
+      end
+    endfunction
+
+    function bit quiet();
+      return quiet_from >= 0 && cycle >= quiet_from;
     endfunction
 
     function void arm_error(int kind, int burst, int position, logic [1:0] response);
@@ -158,9 +183,15 @@ package qe_axi_memory_pkg;
           bursts.delete();
           beat_index = 0;
           address_held = 0;
+          quiet_from = -1;
         end else begin
 
           // address channel
+          if (quiet() && sense.axi_arvalid && !address_held && !address_failed) begin
+            fail($sformatf("%s: new read address %h in cycle c + %0d, c being the cycle of the %s",
+                           query == null ? "no query" : query.name, sense.axi_araddr, cycle - quiet_base, quiet_cause));
+            address_failed = 1;
+          end
           if (address_held && (!sense.axi_arvalid || sense.axi_araddr != held_address || sense.axi_arlen != held_length)) begin
             fail($sformatf("arvalid or its address changed before arready (was %h length %0d)", held_address, held_length));
           end
@@ -172,7 +203,19 @@ package qe_axi_memory_pkg;
           held_length = sense.axi_arlen;
 
           // data channel
+          if (quiet() && offering && !sense.axi_rready && !ready_failed) begin
+            fail($sformatf("%s: rready low for an outstanding beat in cycle c + %0d, c being the cycle of the %s",
+                           query == null ? "no query" : query.name, cycle - quiet_base, quiet_cause));
+            ready_failed = 1;
+          end
+          if (offering && sense.axi_rready && drive.axi_rresp != 2'b00) begin
+            quiet_after(cycle + 1, $sformatf("error beat (response %0d, beat %0d of the query)", drive.axi_rresp, beats_accepted));
+          end
           if (offering && sense.axi_rready) begin
+            if (beats_accepted == inject_beat) begin
+              inject_beat = -1;
+            end
+            beats_accepted++;
             beat_index++;
             if (beat_index == bursts[0].length) begin
               void'(bursts.pop_front());
@@ -197,7 +240,7 @@ package qe_axi_memory_pkg;
               drive.axi_rvalid = 1;
               offering = 1;
               drive.axi_rdata = memory_image.exists(beat) ? memory_image[beat] : random.beat();
-              drive.axi_rresp = beat_index == bursts[0].error_beat ? inject_response : 2'b00;
+              drive.axi_rresp = beat_index == bursts[0].error_beat || beats_accepted == inject_beat ? inject_response : 2'b00;
               drive.axi_rlast = beat_index == bursts[0].length - 1;
             end else begin
               drive.axi_rvalid = 0;

@@ -404,10 +404,25 @@ package qe_bench_pkg;
       endcase
     endfunction
 
+    // An ABORT while busy stops new read addresses from its reg_ack on
+    bit abort_armed = 0;
+
+    task watch_abort();
+      forever begin
+        @(posedge sense.reg_ack);
+        if (abort_armed) begin
+          memory.quiet_after(memory.cycle + 1, "ABORT's reg_ack");
+          abort_armed = 0;
+        end
+      end
+    endtask
+
     task reg_write(int address, logic [31:0] data);
       logic [31:0] read_data;
       bit acked;
+      abort_armed = address == REG_CONTROL && data[1] && status_busy;
       reg_transfer(1, address, data, read_data, acked);
+      abort_armed = 0;
       if (!acked) begin
         fail($sformatf("write of register %02h not acknowledged", address));
       end else if (read_data != 0) begin
@@ -1451,6 +1466,31 @@ package qe_bench_pkg;
         check_stopped(STATUS_AXI_ERROR);
         run_checked(query);
       end
+
+      // an error on each of the first six beats of an eight-term query, whose list
+      // header reads go out one a cycle, so the error meets reads still to be sent
+      memory.latency = 1;
+      memory.gap_percent = 0;
+      memory.arready_percent = 100;
+      ready_mode = READY_HIGH;
+      for (int k = 0; k < 6; k++) begin
+        query = new_query($sformatf("error on beat %0d", k), 8, 1000, 20000, 10);
+        for (int w = 0; w < 4; w++) begin
+          builder.add_random_window(query, 400 + 2 * w, 80, 2, 64);
+        end
+        builder.finish(query, 20);
+        load_query(query);
+        memory.inject_beat = k;
+        memory.inject_response = 2'b10;
+        start_query(query, EXPECT_ERROR);
+        wait_query_end(query_limit(query));
+        if (memory.inject_beat >= 0) begin
+          fail($sformatf("%s: the query ended before beat %0d", query.name, k));
+          memory.inject_beat = -1;
+        end
+        check_stopped(STATUS_AXI_ERROR);
+        run_checked(query);
+      end
     endtask
 
     task test_stream();
@@ -2102,6 +2142,7 @@ package qe_bench_pkg;
         watch_bus();
         watch_results();
         watch_register_port();
+        watch_abort();
       join_none
 
       // first reset of both domains
