@@ -286,6 +286,53 @@ package qe_bench_pkg;
       end
     endtask
 
+    // clk_reg copy of rst_n, asserted when rst_n falls and released at the second
+    // clk_reg edge after it rises
+    int copy_edges = 2;
+    bit copy_known = 0;
+    bit copy_failed = 0;
+    real copy_fall = 0.0;
+
+    // inside cut_transfer a violation is told to the transfer rather than failed
+    bit copy_sweep = 0;
+    bit copy_violation = 0;
+
+    function bit copy_asserted();
+      return copy_known && copy_edges < 2;
+    endfunction
+
+    task watch_core_copy();
+      bit was_low = 0;
+      forever begin
+        @(posedge drive.clk_reg or negedge drive.rst_n);
+        if (!drive.rst_n) begin
+          if (!was_low) begin
+            copy_known = 1;
+            copy_failed = 0;
+            copy_fall = $realtime;
+          end
+          copy_edges = 0;
+        end else if (copy_edges < 2) begin
+          copy_edges++;
+        end
+        was_low = !drive.rst_n;
+      end
+    endtask
+
+    // reg_ack moves only at these events, and is judged once they have settled
+    task watch_reset_copy();
+      forever begin
+        @(posedge drive.clk_reg or negedge drive.rst_n or posedge drive.rst_n or posedge sense.reg_ack);
+        #(0.05);
+        if (sense.reg_ack && copy_asserted() && copy_sweep) begin
+          copy_violation = 1;
+        end else if (sense.reg_ack && copy_asserted() && !copy_failed) begin
+          fail($sformatf("reg_ack high while the clk_reg copy of rst_n is asserted (rst_n fell at %0.3f ns)", copy_fall));
+          copy_failed = 1;
+        end
+      end
+    endtask
+
     // register port
     int reg_reset_edges = 0;
     bit ack_previous = 0;
@@ -1094,6 +1141,134 @@ package qe_bench_pkg;
       return query;
     endfunction
 
+    // One transfer, raised just after a clk_reg edge, with rst_n pulled low from
+    // fall ns after that edge for length ns. The transfer is stale when rst_n fell
+    // before the edge at which reg_ack is sampled high.
+    task cut_transfer(bit write, int address, logic [31:0] data, real fall, real length,
+                      output bit stale, output logic [31:0] read_data, output bit ack_in_reset, output int late);
+      real first_edge;
+      real raised;
+      real fell = 0.0;
+      real rose = 0.0;
+      real acked_at = 0.0;
+      read_data = '0;
+      copy_sweep = 1;
+      repeat (4) @(posedge drive.clk_reg);
+      first_edge = $realtime;
+      #(REG_SKEW);
+      drive.reg_we = write;
+      drive.reg_addr = 8'(address);
+      drive.reg_wdata = data;
+      drive.reg_req = 1;
+      raised = $realtime;
+      copy_violation = 0;
+      fork
+        begin
+          #(fall - REG_SKEW);
+          fell = $realtime;
+          core_reset(length);
+          rose = $realtime;
+        end
+        begin
+          int edges = 0;
+          do begin
+            @(posedge drive.clk_reg);
+            edges++;
+            if (edges > 200) begin
+              stop($sformatf("no reg_ack with rst_n low from %0.1f ns for %0.1f ns", fall, length));
+            end
+          end while (!sense.reg_ack);
+          read_data = sense.reg_rdata;
+          acked_at = $realtime;
+          #(REG_SKEW);
+          drive.reg_req = 0;
+        end
+      join
+      repeat (2) @(posedge drive.clk_reg);
+      copy_sweep = 0;
+      stale = fell < acked_at;
+      ack_in_reset = copy_violation;
+
+      // edges after the rise of rst_n, or of reg_req if later, up to the acknowledge
+      late = int'((acked_at - first_edge) / 4.0 + 0.5) - int'($floor(((rose > raised ? rose : raised) - first_edge) / 4.0));
+    endtask
+
+    // rst_n falls in each clk_reg cycle of a read, a write and a START, at the
+    // minimum length and longer
+    task sweep_cut_transfers();
+      real offsets[3] = '{0.6, 3.6, 2.0};
+      real lengths[3] = '{CORE_RESET_NS, CORE_RESET_NS, 17.3};
+      string kinds[3] = '{"read", "write", "START"};
+      memory.latency = 4;
+      foreach (kinds[kind]) begin
+        int stale_count = 0;
+        int total = 0;
+        int in_reset = 0;
+        int wrong_data = 0;
+        int too_late = 0;
+        for (int k = 0; k < 7; k++) begin
+          foreach (offsets[v]) begin
+            logic [31:0] value;
+            logic [31:0] expected = 32'h0;
+            bit stale;
+            bit ack_in_reset;
+            int late;
+            string outcome;
+            case (kind)
+              0: begin
+                reg_write(reg_weight(0), 32'h0000_d88b);
+                cut_transfer(0, reg_weight(0), 32'h0, 4.0 * k + offsets[v], lengths[v], stale, value, ack_in_reset, late);
+                expected = stale ? 32'h0 : 32'h0000_d88b;
+              end
+              1: begin
+                cut_transfer(1, reg_weight(0), 32'h0000_d88b, 4.0 * k + offsets[v], lengths[v], stale, value, ack_in_reset, late);
+              end
+              default: begin
+                qe_query tiny = tiny_query("START cut by rst_n", random.range(1, 20));
+                load_query(tiny);
+                prepare_start(tiny, EXPECT_EXACT);
+                cut_transfer(1, REG_CONTROL, 32'h1, 4.0 * k + offsets[v], lengths[v], stale, value, ack_in_reset, late);
+              end
+            endcase
+            outcome = stale ? "stale" : "performed";
+            if (ack_in_reset) begin
+              outcome = {outcome, ", reg_ack while the copy of rst_n was asserted"};
+              in_reset++;
+            end
+            if (value != expected) begin
+              outcome = {outcome, $sformatf(", reg_rdata %h against %h", value, expected)};
+              wrong_data++;
+            end
+            if (late > 12) begin
+              outcome = {outcome, $sformatf(", reg_ack at clk_reg edge %0d after the rise", late)};
+              too_late++;
+            end
+            $display("%s with rst_n low from %0.1f ns into clk_reg cycle %0d for %0.1f ns: %s",
+                     kinds[kind], offsets[v], k, lengths[v], outcome);
+
+            // nothing of the transfer is left after the reset
+            reg_check(reg_weight(0));
+            reg_check(REG_STATUS);
+            stale_count += stale;
+            total++;
+          end
+        end
+        $display("%s cut by rst_n: %0d transfers, %0d stale", kinds[kind], total, stale_count);
+        if (in_reset > 0) begin
+          fail($sformatf("%s cut by rst_n: reg_ack high while the clk_reg copy of rst_n was asserted in %0d of %0d transfers",
+                         kinds[kind], in_reset, total));
+        end
+        if (wrong_data > 0) begin
+          fail($sformatf("%s cut by rst_n: wrong reg_rdata in %0d of %0d transfers", kinds[kind], wrong_data, total));
+        end
+        if (too_late > 0) begin
+          fail($sformatf("%s cut by rst_n: reg_ack more than 12 clk_reg cycles after rst_n or reg_req rose in %0d of %0d transfers",
+                         kinds[kind], too_late, total));
+        end
+      end
+      memory.latency = 24;
+    endtask
+
     task test_resets();
       qe_query query;
       int performed;
@@ -1270,6 +1445,9 @@ package qe_bench_pkg;
       end
       $display("START under rst_reg_n: performed in %0d of 11 cycles", performed);
       memory.latency = 24;
+
+      // rst_n in each clk_reg cycle of a read, a write and a START
+      sweep_cut_transfers();
 
       // core reset while a result is held
       query = small_query("reset while streaming", 3, 4);
@@ -2143,6 +2321,8 @@ package qe_bench_pkg;
         watch_results();
         watch_register_port();
         watch_abort();
+        watch_core_copy();
+        watch_reset_copy();
       join_none
 
       // first reset of both domains
