@@ -1646,13 +1646,21 @@ package qe_bench_pkg;
       end
 
       // an error on each of the first six beats of an eight-term query, whose list
-      // header reads go out one a cycle, so the error meets reads still to be sent
+      // header reads go out one a cycle, so the error meets reads still to be sent;
+      // the queries share their weights and tables to save register writes
       memory.latency = 1;
       memory.gap_percent = 0;
       memory.arready_percent = 100;
       ready_mode = READY_HIGH;
+      query = new_query("error weights", 8, 1000, 20000, 10);
       for (int k = 0; k < 6; k++) begin
-        query = new_query($sformatf("error on beat %0d", k), 8, 1000, 20000, 10);
+        qe_query weights = query;
+        query = new($sformatf("error on beat %0d", k));
+        foreach (weights.terms[t]) begin
+          qe_term term = query.add_term();
+          term.weight = weights.terms[t].weight;
+          term.norm_k = weights.terms[t].norm_k;
+        end
         for (int w = 0; w < 4; w++) begin
           builder.add_random_window(query, 400 + 2 * w, 80, 2, 64);
         end
