@@ -293,7 +293,7 @@ package qe_bench_pkg;
     bit copy_failed = 0;
     real copy_fall = 0.0;
 
-    // inside cut_transfer a violation is told to the transfer rather than failed
+    // during cut_transfer a violation is reported with its transfer
     bit copy_sweep = 0;
     bit copy_violation = 0;
 
@@ -1152,6 +1152,9 @@ package qe_bench_pkg;
       real rose = 0.0;
       real acked_at = 0.0;
       read_data = '0;
+
+      // Set here, next to a wait: set ahead of the sweep's loops, the store was
+      // dropped as dead by Verilator 5.046 although the monitor reads it.
       copy_sweep = 1;
       repeat (4) @(posedge drive.clk_reg);
       first_edge = $realtime;
