@@ -143,7 +143,8 @@ package qe_bench_pkg;
 
         #(SKEW);
         if (bus_mode == BUS_TOGGLE) begin
-          drive.bus_in = ~drive.bus_in;
+          drive.bus_in[543:0] = ~drive.bus_in[543:0];
+          drive.bus_in[544] = 1'b1;
         end else begin
           for (int i = 0; i < 17; i++) begin
             drive.bus_in[32*i +: 32] = bus_random.word();
@@ -285,6 +286,53 @@ package qe_bench_pkg;
       end
     endtask
 
+    // clk_reg copy of rst_n, asserted when rst_n falls and released at the second
+    // clk_reg edge after it rises
+    int copy_edges = 2;
+    bit copy_known = 0;
+    bit copy_failed = 0;
+    real copy_fall = 0.0;
+
+    // during cut_transfer a violation is reported with its transfer
+    bit copy_sweep = 0;
+    bit copy_violation = 0;
+
+    function bit copy_asserted();
+      return copy_known && copy_edges < 2;
+    endfunction
+
+    task watch_core_copy();
+      bit was_low = 0;
+      forever begin
+        @(posedge drive.clk_reg or negedge drive.rst_n);
+        if (!drive.rst_n) begin
+          if (!was_low) begin
+            copy_known = 1;
+            copy_failed = 0;
+            copy_fall = $realtime;
+          end
+          copy_edges = 0;
+        end else if (copy_edges < 2) begin
+          copy_edges++;
+        end
+        was_low = !drive.rst_n;
+      end
+    endtask
+
+    // reg_ack moves only at these events, and is judged once they have settled
+    task watch_reset_copy();
+      forever begin
+        @(posedge drive.clk_reg or negedge drive.rst_n or posedge drive.rst_n or posedge sense.reg_ack);
+        #(0.05);
+        if (sense.reg_ack && copy_asserted() && copy_sweep) begin
+          copy_violation = 1;
+        end else if (sense.reg_ack && copy_asserted() && !copy_failed) begin
+          fail($sformatf("reg_ack high while the clk_reg copy of rst_n is asserted (rst_n fell at %0.3f ns)", copy_fall));
+          copy_failed = 1;
+        end
+      end
+    endtask
+
     // register port
     int reg_reset_edges = 0;
     bit ack_previous = 0;
@@ -403,10 +451,25 @@ package qe_bench_pkg;
       endcase
     endfunction
 
+    // An ABORT while busy stops new read addresses from its reg_ack on
+    bit abort_armed = 0;
+
+    task watch_abort();
+      forever begin
+        @(posedge sense.reg_ack);
+        if (abort_armed) begin
+          memory.quiet_after(memory.cycle + 1, "ABORT's reg_ack");
+          abort_armed = 0;
+        end
+      end
+    endtask
+
     task reg_write(int address, logic [31:0] data);
       logic [31:0] read_data;
       bit acked;
+      abort_armed = address == REG_CONTROL && data[1] && status_busy;
       reg_transfer(1, address, data, read_data, acked);
+      abort_armed = 0;
       if (!acked) begin
         fail($sformatf("write of register %02h not acknowledged", address));
       end else if (read_data != 0) begin
@@ -803,6 +866,31 @@ package qe_bench_pkg;
       return query;
     endfunction
 
+    // The same windows as skip_query, with the skipped windows' blocks of two
+    // postings counted out of blocks, term by term. They start at window 10002.
+    function qe_query rate_query(string name, int terms, int blocks[$], int skips);
+      qe_query query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
+      int window = 10000;
+      add_shared_window(query, window, 20, 4, 15, 0);
+      window++;
+      add_shared_window(query, window, 16, 1, 0, 1);
+      window++;
+      for (int i = 0; i < skips; i++) begin
+        foreach (query.terms[t]) begin
+          if (blocks[i * terms + t] > 0) begin
+            add_term_blocks(query.terms[t], window, blocks[i * terms + t], 2, 1, 0, 1);
+          end
+        end
+        window++;
+      end
+      add_shared_window(query, window, 4, 8, 255, 0);
+      builder.finish(query, 0);
+      if (query.windows_skipped != skips || query.windows_scored != 3) begin
+        fail($sformatf("%s: the model skips %0d windows and scores %0d", name, query.windows_skipped, query.windows_scored));
+      end
+      return query;
+    endfunction
+
     // Every norm table is zero, so each posting adds exactly W - 1. Term 0 adds the base
     // to every document and term k adds 2^(k-1) where bit k-1 of the document's value
     // is set, so a document scores base + value.
@@ -1053,6 +1141,137 @@ package qe_bench_pkg;
       return query;
     endfunction
 
+    // One transfer, raised just after a clk_reg edge, with rst_n pulled low from
+    // fall ns after that edge for length ns. The transfer is stale when rst_n fell
+    // before the edge at which reg_ack is sampled high.
+    task cut_transfer(bit write, int address, logic [31:0] data, real fall, real length,
+                      output bit stale, output logic [31:0] read_data, output bit ack_in_reset, output int late);
+      real first_edge;
+      real raised;
+      real fell = 0.0;
+      real rose = 0.0;
+      real acked_at = 0.0;
+      read_data = '0;
+
+      // Set here, next to a wait: set ahead of the sweep's loops, the store was
+      // dropped as dead by Verilator 5.046 although the monitor reads it.
+      copy_sweep = 1;
+      repeat (4) @(posedge drive.clk_reg);
+      first_edge = $realtime;
+      #(REG_SKEW);
+      drive.reg_we = write;
+      drive.reg_addr = 8'(address);
+      drive.reg_wdata = data;
+      drive.reg_req = 1;
+      raised = $realtime;
+      copy_violation = 0;
+      fork
+        begin
+          #(fall - REG_SKEW);
+          fell = $realtime;
+          core_reset(length);
+          rose = $realtime;
+        end
+        begin
+          int edges = 0;
+          do begin
+            @(posedge drive.clk_reg);
+            edges++;
+            if (edges > 200) begin
+              stop($sformatf("no reg_ack with rst_n low from %0.1f ns for %0.1f ns", fall, length));
+            end
+          end while (!sense.reg_ack);
+          read_data = sense.reg_rdata;
+          acked_at = $realtime;
+          #(REG_SKEW);
+          drive.reg_req = 0;
+        end
+      join
+      repeat (2) @(posedge drive.clk_reg);
+      copy_sweep = 0;
+      stale = fell < acked_at;
+      ack_in_reset = copy_violation;
+
+      // edges after the rise of rst_n, or of reg_req if later, up to the acknowledge
+      late = int'((acked_at - first_edge) / 4.0 + 0.5) - int'($floor(((rose > raised ? rose : raised) - first_edge) / 4.0));
+    endtask
+
+    // rst_n falls in each clk_reg cycle of a read, a write and a START, at the
+    // minimum length and longer
+    task sweep_cut_transfers();
+      real offsets[3] = '{0.6, 3.6, 2.0};
+      real lengths[3] = '{CORE_RESET_NS, CORE_RESET_NS, 17.3};
+      string kinds[3] = '{"read", "write", "START"};
+      memory.latency = 4;
+      foreach (kinds[kind]) begin
+        int stale_count = 0;
+        int total = 0;
+        int in_reset = 0;
+        int wrong_data = 0;
+        int too_late = 0;
+        for (int k = 0; k < 7; k++) begin
+          foreach (offsets[v]) begin
+            logic [31:0] value;
+            logic [31:0] expected = 32'h0;
+            bit stale;
+            bit ack_in_reset;
+            int late;
+            string outcome;
+            case (kind)
+              0: begin
+                reg_write(reg_weight(0), 32'h0000_d88b);
+                cut_transfer(0, reg_weight(0), 32'h0, 4.0 * k + offsets[v], lengths[v], stale, value, ack_in_reset, late);
+                expected = stale ? 32'h0 : 32'h0000_d88b;
+              end
+              1: begin
+                cut_transfer(1, reg_weight(0), 32'h0000_d88b, 4.0 * k + offsets[v], lengths[v], stale, value, ack_in_reset, late);
+              end
+              default: begin
+                qe_query tiny = tiny_query("START cut by rst_n", random.range(1, 20));
+                load_query(tiny);
+                prepare_start(tiny, EXPECT_EXACT);
+                cut_transfer(1, REG_CONTROL, 32'h1, 4.0 * k + offsets[v], lengths[v], stale, value, ack_in_reset, late);
+              end
+            endcase
+            outcome = stale ? "stale" : "performed";
+            if (ack_in_reset) begin
+              outcome = {outcome, ", reg_ack while the copy of rst_n was asserted"};
+              in_reset++;
+            end
+            if (value != expected) begin
+              outcome = {outcome, $sformatf(", reg_rdata %h against %h", value, expected)};
+              wrong_data++;
+            end
+            if (late > 12) begin
+              outcome = {outcome, $sformatf(", reg_ack at clk_reg edge %0d after the rise", late)};
+              too_late++;
+            end
+            $display("%s with rst_n low from %0.1f ns into clk_reg cycle %0d for %0.1f ns: %s",
+                     kinds[kind], offsets[v], k, lengths[v], outcome);
+
+            // nothing of the transfer is left after the reset
+            reg_check(reg_weight(0));
+            reg_check(REG_STATUS);
+            stale_count += stale;
+            total++;
+          end
+        end
+        $display("%s cut by rst_n: %0d transfers, %0d stale", kinds[kind], total, stale_count);
+        if (in_reset > 0) begin
+          fail($sformatf("%s cut by rst_n: reg_ack high while the clk_reg copy of rst_n was asserted in %0d of %0d transfers",
+                         kinds[kind], in_reset, total));
+        end
+        if (wrong_data > 0) begin
+          fail($sformatf("%s cut by rst_n: wrong reg_rdata in %0d of %0d transfers", kinds[kind], wrong_data, total));
+        end
+        if (too_late > 0) begin
+          fail($sformatf("%s cut by rst_n: reg_ack more than 12 clk_reg cycles after rst_n or reg_req rose in %0d of %0d transfers",
+                         kinds[kind], too_late, total));
+        end
+      end
+      memory.latency = 24;
+    endtask
+
     task test_resets();
       qe_query query;
       int performed;
@@ -1229,6 +1448,9 @@ package qe_bench_pkg;
       end
       $display("START under rst_reg_n: performed in %0d of 11 cycles", performed);
       memory.latency = 24;
+
+      // rst_n in each clk_reg cycle of a read, a write and a START
+      sweep_cut_transfers();
 
       // core reset while a result is held
       query = small_query("reset while streaming", 3, 4);
@@ -1425,6 +1647,39 @@ package qe_bench_pkg;
         check_stopped(STATUS_AXI_ERROR);
         run_checked(query);
       end
+
+      // an error on each of the first six beats of an eight-term query, whose list
+      // header reads go out one a cycle, so the error meets reads still to be sent;
+      // the queries share their weights and tables to save register writes
+      memory.latency = 1;
+      memory.gap_percent = 0;
+      memory.arready_percent = 100;
+      ready_mode = READY_HIGH;
+      query = new_query("error weights", 8, 1000, 20000, 10);
+      for (int k = 0; k < 6; k++) begin
+        qe_query weights = query;
+        query = new($sformatf("error on beat %0d", k));
+        foreach (weights.terms[t]) begin
+          qe_term term = query.add_term();
+          term.weight = weights.terms[t].weight;
+          term.norm_k = weights.terms[t].norm_k;
+        end
+        for (int w = 0; w < 4; w++) begin
+          builder.add_random_window(query, 400 + 2 * w, 80, 2, 64);
+        end
+        builder.finish(query, 20);
+        load_query(query);
+        memory.inject_beat = k;
+        memory.inject_response = 2'b10;
+        start_query(query, EXPECT_ERROR);
+        wait_query_end(query_limit(query));
+        if (memory.inject_beat >= 0) begin
+          fail($sformatf("%s: the query ended before beat %0d", query.name, k));
+          memory.inject_beat = -1;
+        end
+        check_stopped(STATUS_AXI_ERROR);
+        run_checked(query);
+      end
     endtask
 
     task test_stream();
@@ -1527,16 +1782,92 @@ package qe_bench_pkg;
       release_image(long_query);
     endtask
 
+    // Skipped windows with a random count of blocks a term, drawn from low to high.
+    // Each draw runs the query with skips and with twice as many, and the
+    // difference is held to 1.1 times the stated cost. The window count is set
+    // for about 160 stated cycles, so that a few cycles of fill and drain stay
+    // below 2% of the figure. Each case draws from its own seed, so its figure
+    // does not move when other cases change.
+    task measure_skip_rate(int terms, int low, int high);
+      real cost = 0.0;
+      int skips;
+      real worst = 0.0;
+      random = new(longint'(seed) * 1000 + 100 * terms + high);
+      builder.random = random;
+      for (int b = low; b <= high; b++) begin
+        cost += real'(b > 2 ? (b + 1) / 2 : 1);
+      end
+      cost = real'(terms) * cost / real'(high - low + 1);
+      skips = int'(160.0 / cost + 0.5);
+      for (int draw = 0; draw < 3; draw++) begin
+        int blocks[$];
+        string name = $sformatf("skip rate %0d terms, %0d to %0d blocks, draw %0d", terms, low, high, draw);
+        qe_query short_query;
+        qe_query long_query;
+        longint short_cycles;
+        longint long_cycles;
+        longint measured;
+        longint stated;
+        real ratio;
+        for (int i = 0; i < 2 * skips; i++) begin
+          int total;
+          do begin
+            total = 0;
+            for (int t = 0; t < terms; t++) begin
+              blocks[i * terms + t] = random.range(low, high);
+              total += blocks[i * terms + t];
+            end
+          end while (total == 0);
+        end
+        long_query = rate_query(name, terms, blocks, 2 * skips);
+        short_query = builder.drop_windows(long_query, 10002 + skips, 10001 + 2 * skips);
+        if (short_query.windows_skipped != skips) begin
+          fail($sformatf("%s: the shorter query skips %0d windows", name, short_query.windows_skipped));
+        end
+        run_query(short_query, short_cycles);
+        run_query(long_query, long_cycles);
+        measured = long_cycles - short_cycles;
+        stated = long_query.stated_cycles - short_query.stated_cycles;
+        ratio = real'(measured) / real'(stated);
+        if (ratio > worst) begin
+          worst = ratio;
+        end
+        $display("%s: %0d cycles for %0d more skipped windows, %0d stated, %0.2f", name, measured, skips, stated, ratio);
+        release_image(short_query);
+        release_image(long_query);
+      end
+      $display("SKIP RATE %0d terms, %0d to %0d blocks a term: worst %0.2f of the stated cost", terms, low, high, worst);
+      if (worst > 1.1) begin
+        fail($sformatf("skipped windows of %0d terms with %0d to %0d blocks take up to %0.2f times the stated cost", terms, low, high, worst));
+      end
+    endtask
+
+    task test_skiprate();
+      memory.latency = 60;
+
+      // fixed block patterns of 1, 2 and 8 terms
+      measure_skip(1, 300, 600);
+      measure_skip(2, 120, 240);
+      measure_skip(8, 40, 80);
+
+      // sparse windows, at most two blocks a term
+      for (int terms = 8; terms >= 1; terms--) begin
+        measure_skip_rate(terms, 0, 2);
+      end
+
+      // dense windows
+      for (int terms = 8; terms >= 3; terms--) begin
+        measure_skip_rate(terms, 0, 4);
+      end
+      measure_skip_rate(2, 0, 8);
+      measure_skip_rate(1, 1, 16);
+    endtask
+
     task test_skip();
       qe_query query;
       qe_query raised;
       int window;
       memory.latency = 60;
-
-      // cycles per skipped window
-      measure_skip(1, 300, 600);
-      measure_skip(2, 120, 240);
-      measure_skip(8, 40, 80);
 
       // warm-up of a fresh query, scores rising with docID so every document is a candidate
       begin
@@ -1795,12 +2126,93 @@ package qe_bench_pkg;
       end
       builder.finish(query, 10);
       run_checked(query);
+
+      // throughput of surviving windows made of many small blocks
+      memory.latency = 64;
+      memory.junk = 0;
+      ready_mode = READY_HIGH;
+      measure_small_blocks(1, 32, 1);
+      measure_small_blocks(1, 32, 8);
+      measure_small_blocks(1, 64, 1);
+      measure_small_blocks(4, 8, 8);
     endtask
 
+    // Window 3000 fills the list and 3001 raises the threshold. The next twelve
+    // windows hold blocks of postings one to a group of eight neighbours, so no
+    // group meets a bank twice. Their postings stay far below the threshold and
+    // their maxima are raised to 65535, so they survive and never insert, and each
+    // scans in 128 cycles. Eight of them are measured, as the query less the same
+    // query without its last eight.
+    task measure_small_blocks(int terms, int blocks, int postings);
+      string name = $sformatf("small blocks, %0d terms of %0d blocks of %0d", terms, blocks, postings);
+      qe_query long_query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
+      qe_query short_query;
+      longint long_cycles;
+      longint short_cycles;
+      longint measured;
+      longint stated;
+      add_shared_window(long_query, 3000, 20, 4, 15, 0);
+      add_shared_window(long_query, 3001, 16, 8, 255, 0);
+      for (int w = 3002; w < 3014; w++) begin
+        foreach (long_query.terms[t]) begin
+          int low = t * WINDOW_DOCS / terms / 8;
+          int slice = WINDOW_DOCS / terms / 8 / blocks;
+          for (int b = 0; b < blocks; b++) begin
+            int neighbours = low + b * slice + random.range(0, slice - 1);
+            int docs[$];
+            for (int j = 0; j < postings; j++) begin
+              docs.push_back(8 * neighbours + j);
+            end
+            long_query.terms[t].blocks.push_back(flat_block(w, docs, 1, 0, 1));
+          end
+        end
+      end
+      builder.finish(long_query, 0);
+      foreach (long_query.terms[t]) begin
+        foreach (long_query.terms[t].blocks[b]) begin
+          if (long_query.terms[t].blocks[b].window >= 3002) begin
+            long_query.terms[t].blocks[b].maximum = SCORE_MAX;
+          end
+        end
+      end
+      builder.settle(long_query);
+      short_query = builder.drop_windows(long_query, 3006, 3013);
+      if (long_query.windows_scored != 14 || short_query.windows_scored != 6) begin
+        fail($sformatf("%s: the model scores %0d and %0d windows", name, long_query.windows_scored, short_query.windows_scored));
+      end
+
+      run_query(short_query, short_cycles);
+      run_query(long_query, long_cycles);
+      measured = long_cycles - short_cycles;
+      stated = long_query.stated_cycles - short_query.stated_cycles;
+      $display("SMALL BLOCKS %0d terms of %0d blocks of %0d postings: %0d cycles for 8 windows, %0d stated, %0.3f",
+               terms, blocks, postings, measured, stated, real'(stated) / real'(measured));
+      if (100 * stated < 95 * measured) begin
+        fail($sformatf("%s: 8 surviving windows take %0d cycles, stated %0d (%0.3f, goal 0.95)",
+                       name, measured, stated, real'(stated) / real'(measured)));
+      end
+      release_image(short_query);
+      release_image(long_query);
+    endtask
+
+    // generators of a run of the given seed
+    function void reseed(int run_seed);
+      random = new(longint'(run_seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name[0]));
+      bus_random = new(longint'(run_seed) * 31 + 5);
+      ready_random = new(longint'(run_seed) * 17 + 9);
+      memory.random = new(longint'(run_seed) * 13 + 3);
+      builder.random = random;
+    endfunction
+
+    // the queries of two seeds, this run's and the next
     task test_random();
       memory.junk = 1;
-      for (int m = 0; m < 14; m++) begin
-        qe_query query = random_query($sformatf("random %0d", m));
+      for (int m = 0; m < 28; m++) begin
+        qe_query query;
+        if (m == 14) begin
+          reseed(seed + 1);
+        end
+        query = random_query($sformatf("random %0d of seed %0d", m % 14, m < 14 ? seed : seed + 1));
         memory.latency = random.range(1, 64);
         memory.arready_percent = random.chance(50) ? 100 : random.range(30, 99);
         memory.gap_percent = random.chance(50) ? 0 : random.range(1, 40);
@@ -1919,6 +2331,9 @@ package qe_bench_pkg;
         watch_bus();
         watch_results();
         watch_register_port();
+        watch_abort();
+        watch_core_copy();
+        watch_reset_copy();
       join_none
 
       // first reset of both domains
@@ -1943,6 +2358,7 @@ package qe_bench_pkg;
         "abort": test_abort();
         "stream": test_stream();
         "skip": test_skip();
+        "skiprate": test_skiprate();
         "limits": test_limits();
         "random": test_random();
         "regs": test_regs();
