@@ -21,9 +21,26 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register files have a typical view only, so their delays carry 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+# register file margin
+# The register files have a typical view only (0.7 V, 25 C), used at every
+# corner. The kit's own DFFHQNx1_ASAP7_75t_L (LVT) is 1.45 times slower at SS
+# and 0.72 times as fast at FF as at TT, clock-to-Q and constraints alike
+# (mean over its tables), so the register files' delays and checks are
+# scaled by that spread, with 5% of variation on the delays and at least
+# 10% on every arc. A run with one corner loaded (sign-off) takes that
+# corner's figures; a run with several (the flow) takes the worst of each.
+set register_files [get_lib_cells */fakeregfile_*]
+set corner_role all
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+set late_delay [expr {$corner_role in {slow all} ? 1.45 * 1.05 : 1.10}]
+set early_delay [expr {$corner_role in {fast all} ? 0.72 * 0.95 : 0.90}]
+set check_scale [expr {$corner_role in {slow all} ? 1.45 : 1.10}]
+set_timing_derate -late $late_delay -cell_delay $register_files
+set_timing_derate -early $early_delay -cell_delay $register_files
+set_timing_derate -late $check_scale -cell_check $register_files
+set_timing_derate -early $check_scale -cell_check $register_files
 
 set_max_transition 150 [current_design]
 
@@ -97,8 +114,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # asynchronous resets
 # rst_n and rst_reg_n are asserted at any time and released through the
-# reset synchronizers, and rst_n also forces axi_arvalid, axi_rready and
-# res_valid low while rst_reg_n forces reg_ack low. Their paths are bounded
+# reset synchronizers. rst_n also forces axi_arvalid, axi_rready, res_valid
+# and reg_ack low, and rst_reg_n forces reg_ack low. Their paths are bounded
 # to one core period and have no hold relation.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]

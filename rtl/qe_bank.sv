@@ -19,6 +19,7 @@ module qe_bank
   output logic [63:0]         scan_data,
   output logic                scan_hit,
 
+  output logic                computing,
   output logic                busy
 );
 
@@ -75,9 +76,9 @@ module qe_bank
   // macro
   logic         read_enable;
   logic [63:0]  read_data;
-  logic         write_valid;
-  logic [6:0]   write_word;
-  logic [63:0]  write_data;
+  logic         commit_valid;
+  logic [6:0]   commit_word;
+  logic [63:0]  commit_data;
 
   assign read_enable = word_touched && (update_valid || scan_step);
 
@@ -88,28 +89,37 @@ module qe_bank
     .rd_en(read_enable),
     .rd_addr(word),
     .rd_data(read_data),
-    .wr_en(write_valid),
-    .wr_addr(write_word),
-    .wr_data(write_data)
+    .wr_en(commit_valid),
+    .wr_addr(commit_word),
+    .wr_data(commit_data)
   );
 
   // update stage
+  logic                write_valid;
+  logic [6:0]          write_word;
   logic [1:0]          write_slot;
   logic [SCORE_W-1:0]  write_score;
   logic                write_fresh;
-  logic                write_forward;
-  logic [63:0]         forward_data;
+  logic                forward_commit;
+  logic                forward_written;
+  logic [63:0]         written_data;
+  logic [63:0]         write_data;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       write_valid <= 1'b0;
+      commit_valid <= 1'b0;
     end else begin
       write_valid <= update_valid;
+      commit_valid <= write_valid;
     end
   end
 
-  // A read of the word being written in the same cycle returns unknown data,
-  // so the update behind it takes the written word from forward_data.
+  // The sum is registered before it is written, so the macro's read delay and
+  // its write setup are not in one cycle. An update then reads its word while
+  // the two updates ahead of it may still be unwritten: the one in the commit
+  // stage is taken from commit_data, and the one written in the cycle of the
+  // read, whose read data is unknown, from written_data.
   // The stage loads on an offer, a superset of update_valid without scan_ready,
   // and only write_valid marks what it holds.
   always_ff @(posedge clk) begin
@@ -118,10 +128,15 @@ module qe_bank
       write_slot <= update_slot;
       write_score <= update_score;
       write_fresh <= !word_touched;
-      write_forward <= write_valid && (write_word == update_word);
+      forward_commit <= write_valid && (write_word == update_word);
+      forward_written <= commit_valid && (commit_word == update_word);
     end
     if (write_valid) begin
-      forward_data <= write_data;
+      commit_word <= write_word;
+      commit_data <= write_data;
+    end
+    if (commit_valid) begin
+      written_data <= commit_data;
     end
   end
 
@@ -131,7 +146,17 @@ module qe_bank
   logic [SCORE_W:0]    sum;
   logic [SCORE_W-1:0]  new_score;
 
-  assign old_data = write_fresh ? '0 : (write_forward ? forward_data : read_data);
+  always_comb begin
+    if (write_fresh) begin
+      old_data = '0;
+    end else if (forward_commit) begin
+      old_data = commit_data;
+    end else if (forward_written) begin
+      old_data = written_data;
+    end else begin
+      old_data = read_data;
+    end
+  end
 
   always_comb begin
     case (write_slot)
@@ -151,7 +176,8 @@ module qe_bank
     assign write_data[slot*SCORE_W +: SCORE_W] = (write_slot == 2'(slot)) ? new_score : old_data[slot*SCORE_W +: SCORE_W];
   end
 
-  assign busy = write_valid;
+  assign computing = write_valid;
+  assign busy = write_valid || commit_valid;
 
   // scan beat, zero for an untouched word
   always_ff @(posedge clk) begin
