@@ -41,7 +41,7 @@ sim:
 # not report and its key (the check's name with underscores) is not in
 # signoff/pending.
 SIGNOFF_RESULTS = $(GRID_RESULTS)
-OWN_CHECKS = vt-share clock-skew power-ratio ir-estimate fourstate enable-count scan-shift
+OWN_CHECKS = vt-share clock-skew power-ratio ir-estimate fourstate enable-count scan-shift skip-rate
 OWN_LOGS = build/own_checks
 
 signoff: grid
@@ -70,7 +70,13 @@ own-checks-verdict:
 
 # own checks
 SCAN_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.odb))
-.PHONY: fourstate fourstate-selftest enable-count enable-count-selftest scan-shift scan-shift-selftest
+.PHONY: fourstate fourstate-selftest enable-count enable-count-selftest scan-shift scan-shift-selftest skip-rate skip-rate-selftest
+
+skip-rate:
+	python3 scripts/skip_rate.py --work build/skip_rate
+
+skip-rate-selftest:
+	bash tests/skip_rate_selftest.sh
 
 fourstate:
 	bash scripts/fourstate/run.sh --work build/fourstate
@@ -124,7 +130,7 @@ own-checks-selftest:
 # continuous integration
 # The steps run in order and stop at the first failure. CI reads the last
 # line, which counts the steps that passed and failed.
-CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest
+CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest skip-rate-selftest
 CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_SDC = constraints/func.sdc
 CI_LEGAL = $(FLOW_RESULTS)/ci_legal.odb

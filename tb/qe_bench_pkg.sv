@@ -1773,18 +1773,15 @@ package qe_bench_pkg;
       run_query(long_query, long_cycles);
       measured = long_cycles - short_cycles;
       $display("skip %0d terms: %0d cycles for %0d more skipped windows, %0d stated", terms, measured, more - fewer, stated);
-
-      // tolerance 10%
-      if (10 * measured > 11 * stated) begin
-        fail($sformatf("%0d-term skips take %0d cycles, stated %0d", terms, measured, stated));
-      end
+      $display("RATE skip %0d terms: measured %0d stated %0d", terms, measured, stated);
       release_image(short_query);
       release_image(long_query);
     endtask
 
     // Skipped windows with a random count of blocks a term, drawn from low to high.
-    // Each draw runs the query with skips and with twice as many, and the
-    // difference is held to 1.1 times the stated cost. The window count is set
+    // Each draw runs the query with skips and with twice as many, and prints the
+    // difference against the stated cost on a RATE line, which the skip-rate
+    // check holds to 1.1 times the stated cost. The window count is set
     // for about 160 stated cycles, so that a few cycles of fill and drain stay
     // below 2% of the figure. Each case draws from its own seed, so its figure
     // does not move when other cases change.
@@ -1833,13 +1830,11 @@ package qe_bench_pkg;
           worst = ratio;
         end
         $display("%s: %0d cycles for %0d more skipped windows, %0d stated, %0.2f", name, measured, skips, stated, ratio);
+        $display("RATE %s: measured %0d stated %0d", name, measured, stated);
         release_image(short_query);
         release_image(long_query);
       end
       $display("SKIP RATE %0d terms, %0d to %0d blocks a term: worst %0.2f of the stated cost", terms, low, high, worst);
-      if (worst > 1.1) begin
-        fail($sformatf("skipped windows of %0d terms with %0d to %0d blocks take up to %0.2f times the stated cost", terms, low, high, worst));
-      end
     endtask
 
     task test_skiprate();
