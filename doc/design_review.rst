@@ -10,14 +10,16 @@ case is listed below with its fix and the test or run that covers it. Rows
 C1 and C2 record changes to the plan made while the specification was
 written, which were reviewed in the same way. Rows F1 to F5 record findings
 made while the RTL was simulated, synthesized, placed and given its clock
-tree.
+tree, and rows F6 to F10 findings on the routed design and its interface.
 
 Testbench runs are named by their ``+test`` option and flow runs by their
-name in the run table. The status column is for the RTL at commit 3187e3d
-with four lanes. On it ``+test`` peak, load, idle, quarter, resets, abort,
-stream, limits, regs and random with seeds 1 and 2 pass, and ``+test=skip``
-fails only its 8-term rate check (row F3). Shift-mode timing, power by unit,
-the IR estimate and sign-off ``ir`` have not been run.
+name in the run table. The status column of rows 1 and 12, S3, C1, F3 and
+F6 to F10 is for the RTL of the commit that adds rows F6 to F10, with four
+lanes, and the other rows keep the status of commit 3187e3d. On it every
+bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
+stream, skip, skiprate, limits, random and regs), and the skip-rate check
+(``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
+(row F3). No layout of it has been run.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +42,10 @@ the IR estimate and sign-off ``ir`` have not been run.
        gets S = 2 floor(64/T) entries, and a term with more than K = S - 4
        blocks in one window counts as 65535. Skip cost is max(1, ceil(b/2))
        a term.
-     - ``+test=skip`` (1, 2 and 8 terms, cycles per skipped window against
-       the formula), ``+test=limits`` (2, 13, 16 and 32 blocks of a term in
-       one window)
-     - ``+test=limits`` passes. ``+test=skip`` fails only its 8-term rate
-       check (F3).
+     - ``+test=skiprate`` with ``make skip-rate`` (1 to 8 terms, cycles
+       per skipped window against the formula), ``+test=limits`` and
+       ``+test=skip`` (2, 13, 16 and 32 blocks of a term in one window)
+     - ``+test=limits`` and ``+test=skip`` pass. The skip rate misses (F3).
    * - 2
      - The bus pipeline was reset with ``rst_n`` and held in the clear pass.
        The bus has no ready, so about 64 beats are lost after an engine
@@ -170,7 +171,7 @@ the IR estimate and sign-off ``ir`` have not been run.
        and the interface states what a higher or lower maximum does.
      - ``+test=skip`` (maxima above the true ones, results unchanged), the
        interface (Block maximum)
-     - ``+test=skip`` fails only its 8-term rate check (F3).
+     - Passes.
    * - 13
      - ``scan_en`` was a constant in both modes, so its fanout and the
        change from shift to capture were timed in neither.
@@ -208,8 +209,7 @@ the IR estimate and sign-off ``ir`` have not been run.
      - One surviving window of look-ahead with a deterministic threshold
        (row C1), in place of a recheck at the unpacker.
      - ``+test=skip``, ``+test=load``
-     - ``+test=load`` passes. ``+test=skip`` fails only its 8-term rate check
-       (F3).
+     - Both pass.
    * - C1
      - With the threshold taken whenever the top-k updates it, the skip
        decisions, counters and SRAM enable counts of a query depend on
@@ -218,11 +218,11 @@ the IR estimate and sign-off ``ir`` have not been run.
      - serious
      - A window decided after survivor m uses the threshold after every
        insertion of survivors 0 to m-1, and fetch waits for those.
-     - ``+test=random`` seeds 1 and 2 (random latency, counters checked
-       against the model), SRAM enable counts of the power runs (planned)
-     - Both seeds pass. The power runs, and with them the enable-count
-       comparison with the model, have not been run. The model still counts
-       one header read a header.
+     - ``+test=random`` (seeds 1 and 2 in one run, random latency, counters
+       checked against the model), SRAM enable counts of the power runs
+     - ``+test=random`` passes. The enable counts differ from the model's
+       for the header macros, because the model counts one header read a
+       header (``make enable-count``).
    * - C2
      - The plan's 128-cycle clear pass after every reset and abort holds
        the register port after reset and writes every bank word outside a
@@ -252,22 +252,24 @@ the IR estimate and sign-off ``ir`` have not been run.
      - The reset check of every bench run
      - Passes.
    * - F3
-     - Eight terms with 0 to 4 blocks a term in each window skip 40 windows
-       in 566 cycles against 448 stated, 1.26 times, at about 60 cycles of
-       memory latency. The header store cannot keep enough headers in
-       flight for eight terms.
+     - Skipped windows at about 60 cycles of memory latency take more than
+       1.1 times the stated cost once the terms take headers faster than
+       their shares refill: 2.13 times for eight terms with 0 to 4 blocks a
+       term, 1.26 for eight with at most two, 1.18 for two terms with 0 to
+       8 and 1.12 for one term with 1 to 16.
      - serious
-     - None within the plan. At the stated pace an 8-term query consumes
-       about 1.4 headers a cycle, so about 84 headers are in flight at
-       60 cycles of latency, and a header keeps its entry until the records
-       of its window are committed. A cycle model of a store shared among
-       the terms met the stated cost with 192 entries and missed with 128
-       and 160, so sharing the 128 entries does not close the gap either.
-       Meeting it needs two 128x64 header macros or a stated skip cost that
-       depends on memory latency, both changes to the plan. The miss is
-       stated with the throughput in the specification.
-     - ``+test=skip`` (8-term rate check, limit 1.1 times the stated cost)
-     - Open, fails.
+     - None yet. A header keeps its entry from its arrival until its
+       window's records are committed, and a term refills only a beat of
+       four at a time. A cycle estimate with fixed shares stays above 1.1
+       for five to eight terms with 0 to 4 blocks even with each entry
+       freed at evaluation (1.40 for eight). Pooling the 128 entries, refilled
+       to the term that holds fewest, reaches 1.32 at best, and the pool
+       meets it in every case only with 192 entries (a third header macro)
+       or fixed shares with 256, both outside the plan's two 64x64 macros.
+       The miss is stated with the throughput in the specification.
+     - ``+test=skiprate`` and ``make skip-rate`` (limit 1.1 times the stated
+       cost)
+     - Open, fails in 28 of 51 cases.
    * - F4
      - The first synthesis counted 133,851 cells with eight lanes (r01) and
        109,220 with four (r02), 2.2 times the planned 50,000 instances. ASAP7
@@ -291,6 +293,65 @@ the IR estimate and sign-off ``ir`` have not been run.
        clocks each macro from a copy of a leaf buffer at its pins.
      - Clock tree of r05 and r06
      - -6.0 ps after the tree in r06. Hold is open (-89.5 ps).
+
+   * - F6
+     - ``rst_n`` falls while the core's acknowledge of a register read
+       crosses to ``clk_reg``. ``reg_ack`` pulses while ``rst_n`` is low,
+       and the read returns the register's old value although the transfer
+       is stale.
+     - serious
+     - The ``clk_reg`` side holds completion and ``reg_ack`` while its copy
+       of ``rst_n`` is asserted, keeps the request up until completion so
+       the core acknowledges it again after the reset, sends a masked
+       acknowledge again once the copy is released, and returns 0 for a
+       stale transfer.
+     - ``+test=resets`` (the fall of ``rst_n`` swept over every
+       ``clk_reg`` cycle of a read, a write and a START, at 12 ns and
+       longer)
+     - Passes.
+   * - F7
+     - An error beat accepted in cycle c is followed by a new read address
+       in cycle c + 1, because the load of the address register was
+       stopped only by the registered error.
+     - serious
+     - A request loaded in the cycle of an error beat does not raise
+       ``axi_arvalid`` and is taken back from the route queue.
+     - ``+test=abort`` (an error on each of the first six beats of an
+       eight-term query at one cycle of latency), and a check in every run
+       that no address follows an error beat or an ABORT's ``reg_ack``
+     - Passes.
+   * - F8
+     - Surviving windows of more than about 16 small blocks took about four
+       cycles a block at 64 cycles of memory latency (0.66 to 0.76 of the
+       stated pace at four lanes), because the commit pass read one header,
+       waited for it and sent each block as a burst of its own.
+     - serious
+     - The headers of a surviving window are read one a cycle into the
+       descriptor queue, and the data reads follow the window's records on
+       their own, a term's contiguous blocks in bursts of up to 16 beats.
+     - ``+test=limits`` (one term of 32 blocks of 1 and of 8 postings, one
+       of 64 blocks of 1, four terms of 8 blocks of 8)
+     - Passes, 0.990 to 0.996.
+   * - F9
+     - The register files have a typical view only, used unchanged at SS
+       and FF, while the kit's own flop moves by +45% and -28% between those
+       corners, so every slack at a macro pin was optimistic.
+     - serious
+     - The SDC files scale the macros' delays and checks by the kit's
+       spread (specification, Register file margin).
+     - Placement with the margin, then sign-off timing
+     - On the RTL of commit 702e659 the placed design missed by 44.8 ps in
+       the header macros' loop and by 18.3 ps in the banks'
+       read-modify-write (row F10). Not routed.
+   * - F10
+     - With the margin, a bank's read-modify-write (read delay, add and
+       write setup of one macro in one cycle) misses setup at SS.
+     - serious
+     - The sum is registered and written a cycle later, with the word
+       forwarded from the commit register and from the last written word.
+       The scan waits one cycle more for the last sum.
+     - Every bench run (results against the model), placement timing
+     - The bench passes. Placement timing is in the run table.
 
 The first review also recomputed these budgets by reading and found them met:
 the read-modify-write through a bank at about 840 ps of the 913 ps left after

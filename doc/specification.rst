@@ -145,10 +145,13 @@ the largest block maximum of the term's blocks in the window. A header that
 is the newest of its term and closes its window is read alone rather than
 held for its pair. The bound and
 the skip decision follow the rules in `Window skipping`_. For a surviving
-window the headers become block descriptors (term, posting count, widths,
-first docID, last-of-window flag) in the descriptor queue, and the data reads
-for the blocks are sent. A read is sent only when the FIFO has room for its
-whole burst, so data beats never wait for the FIFO.
+window the headers are read again, one a cycle, and become block descriptors
+(term, posting count, widths, first docID, last-of-window flag) in the
+descriptor queue, as long as the queue has room for every read in flight.
+The data reads follow the window's records on their own. A term's blocks in
+a window are contiguous in memory, so they go out as bursts of up to 16
+beats that stop at each 4 KB boundary. A read is sent only when the FIFO has
+room for its whole burst, so data beats never wait for the FIFO.
 
 Unpacker and lanes
 ------------------
@@ -173,10 +176,14 @@ Accumulate
 
 The scatter crossbar routes each lane's result to the bank of its document,
 so each bank takes at most one update a cycle. A bank performs a
-read-modify-write with the macro's read and write ports. An update can reach
-the same word in the next cycle, and a read and a write of one macro address
-in one cycle return unknown data in the macro model, so each bank forwards
-every write in flight to the same word into the next read. The storage layout
+read-modify-write with the macro's read and write ports. The word is read,
+the sum is formed and registered in the next cycle, and it is written in the
+cycle after that, so the macro's read delay and its write setup never fall
+in one cycle. An update can reach the same word in the next cycle, and a
+read and a write of one macro address in one cycle return unknown data in
+the macro model. Each bank therefore takes the word from its commit register
+when the update ahead was to the same word, and from a register of the last
+written word when the update two ahead wrote it in the cycle of the read. The storage layout
 and the touched-word map are given in `Accumulation, scan and top-k`_.
 
 The scan of a window overlaps the start of the next one. The unpacker may
@@ -205,8 +212,10 @@ surviving window has been scanned and its insertions are done. The list then
 streams out as described in the interface specification (qe_engine
 interface, Result stream).
 
-An abort or an AXI error response ends the query early. The fetch unit sends
-no further reads and accepts and discards every outstanding read beat. The
+An abort or an AXI error response ends the query early. The fetch unit
+presents no new read address from the cycle after the error beat is
+accepted, or after the abort is performed, and accepts and discards every
+outstanding read beat. The
 FIFO, the descriptor and header queues, the skid, the lane valid bits and the
 touched-word maps are emptied, the top-k list is emptied, and only then is
 the status beat offered.
@@ -504,16 +513,22 @@ For example, one term of 128 postings at docIDs 0 to 127 has 16 groups, each
 spread over eight banks, and its window takes 16 + 128 = 144 cycles at eight
 lanes and 32 + 128 = 160 cycles at four.
 
-The skip cost is not met by eight-term queries at memory latencies near 64
-cycles. At the stated pace such a query consumes about 1.4 headers a cycle,
-so about 84 headers must be in flight, and every header keeps its entry from
-its arrival until the records of its window are committed, about 17 cycles
-after it is evaluated. A share of 16 entries holds too few of these for one
-term, and sharing the entries among the terms does not close the gap,
-because the demand of all eight terms is above 128 entries. With 0 to 4
-blocks a term in each window and 60 cycles of memory latency, skipped windows
-take 1.26 times the stated cost. This is a known miss, and ``+test=skip``
-fails on it (see `Measured figures`_). One and two terms meet the formula.
+The skip cost is not met at memory latencies near 64 cycles once the terms
+take headers faster than their shares refill. Each term's share of
+S = 2 floor(64/T) entries must hold every header in flight to it for the
+round trip of about 60 cycles of memory plus the fetch unit's own stages,
+the beat of four that a refill waits for, and the headers of the window
+being evaluated, and every header keeps its entry from its arrival until
+its window's records are committed. At the stated pace eight terms with 0
+to 4 blocks a term consume about 1.4 headers a cycle, about 0.18 a term, so
+a share of 16 runs dry. A cycle estimate with fixed shares stays above 1.1
+times the stated cost for 5 to 8 terms with 0 to 4 blocks a term even when
+each entry is freed as soon as its header is evaluated (1.40 for eight
+terms). A pool of the 128 entries, refilled to the term that holds fewest,
+reaches 1.32 at best. The estimate meets the bound in every case only with
+a pool of 192 entries or fixed shares of 256, which the two 64x64 header
+macros cannot hold. The figures measured on this RTL are in `Measured
+figures`_. This is a known miss.
 
 Scan warm-up
 ------------
@@ -554,39 +569,72 @@ stated_cycles M`` for the same windows by the formulas above. The measured
 windows follow each query's first two surviving windows, so the warm-up is
 excluded. The goal holds M / N at 0.95 or above, which leaves 5% for fill and
 drain at window boundaries. Two such costs are known. A surviving window
-costs one cycle more in the accumulate unit, because the scan starts in the
+costs two cycles more in the accumulate unit, because the scan reads in the
 cycle after the last update is written, and the unpacker ends each window
 one cycle late.
 
-In ``+test=peak`` the measured windows took 19,612 cycles against 19,584
-stated, so M / N is 0.9986.
-
-``+test=skip`` measures the cycles taken by a number of extra skipped windows
-at about 60 cycles of memory latency. It fails when they exceed 1.1 times the
-stated cost.
+In ``+test=peak`` the measured windows took 19,621 cycles against 19,584
+stated, so M / N is 0.9981. ``+test=limits`` holds windows of many small
+blocks to the same goal at 64 cycles of memory latency, each measured as
+8 surviving windows after the threshold has risen:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - ``+test=skip`` case
+   * - Window shape
      - Measured (cycles)
      - Stated (cycles)
-     - Measured / stated
-   * - 1 term, 300 skipped windows
-     - 305
-     - 303
-     - 1.01
-   * - 2 terms, 120 skipped windows
-     - 315
-     - 322
-     - 0.98
-   * - 8 terms, 40 skipped windows, 0 to 4 blocks a term in each
-     - 566
-     - 448
-     - 1.26, fails
+     - Stated / measured
+   * - 1 term, 32 blocks of 1 posting
+     - 1,544
+     - 1,536
+     - 0.995
+   * - 1 term, 32 blocks of 8 postings
+     - 1,552
+     - 1,536
+     - 0.990
+   * - 1 term, 64 blocks of 1 posting
+     - 2,056
+     - 2,048
+     - 0.996
+   * - 4 terms, 8 blocks of 8 postings
+     - 1,552
+     - 1,536
+     - 0.990
 
-The runs were made on the RTL of run r06 with four lanes.
+``+test=skiprate`` measures the cycles taken by extra skipped windows at 60
+cycles of memory latency, as the difference between a query with X skipped
+windows and the same query with 2X. It prints each case against the stated
+cost, and the skip-rate check (``make skip-rate``) fails when one exceeds 1.1
+times it. Three cases use fixed block patterns. The others draw each term's
+count of two-posting blocks in each window at random, three draws a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - ``+test=skiprate`` case
+     - Measured / stated, worst of three draws
+   * - 1 term, fixed pattern
+     - 1.01 (302 / 300)
+   * - 2 terms, fixed pattern
+     - 1.10 (351 / 318), fails
+   * - 8 terms, fixed pattern, 0 to 4 blocks a term
+     - 1.29 (567 / 440), fails
+   * - 1 to 4 terms, 0 to 2 blocks a term
+     - 1.00 to 1.01
+   * - 5, 6, 7 and 8 terms, 0 to 2 blocks a term
+     - 1.12, 1.11, 1.12 and 1.26, fail
+   * - 3, 4, 5, 6, 7 and 8 terms, 0 to 4 blocks a term
+     - 1.13, 1.27, 1.38, 1.64, 1.83 and 2.13, fail
+   * - 2 terms, 0 to 8 blocks a term
+     - 1.18, fails
+   * - 1 term, 1 to 16 blocks
+     - 1.12, fails
+
+The runs were made on the RTL of the commit that this text belongs to, with
+four lanes.
 
 SRAM enables
 ============
@@ -645,6 +693,45 @@ Both clocks are defined on their ports. The two domains meet only in the
 register handshake, which is constrained by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period and ``set_false_path -hold``. In
 ``func``, ``scan_en`` is held at 0 by case analysis.
+
+Register file margin
+--------------------
+
+The ``fakeregfile`` macros have one Liberty view, typical at 0.7 V and 25 C
+(a read delay of 218 ps and setup and hold of 50 ps on every input), which
+the slow and fast libraries use unchanged. The kit's own flop
+DFFHQNx1_ASAP7_75t_L (LVT) is 1.43 to 1.46 times slower at SS than at TT
+and 0.72 to 0.74 times as fast at FF, in clock-to-Q and in the mean of its
+setup and hold tables, so both SDC files scale the macros' arcs by 1.45 at
+SS and 0.72 at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Late delay
+     - Early delay
+     - Setup and hold checks
+   * - SS
+     - 1.45 x 1.05 = 1.52 (331 ps)
+     - 0.90
+     - 1.45 (72.5 ps)
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.10 (55 ps)
+   * - FF
+     - 1.10
+     - 0.72 x 0.95 = 0.68 (149 ps)
+     - 1.10 (55 ps)
+
+The 5% on the scaled delays is the block's variation derate, and no arc
+carries less than the 10% that a typical-only view is given. A timing
+session with one corner loaded takes that corner's row. The flow loads the
+slow and fast corners together, so it takes the worst of each column (1.52,
+0.68 and 1.45). Every slack at a macro pin rests on this scaled typical
+view and is an estimate until the macros have corner views of their own.
 
 The clock enters at the middle of the south edge. The tree is built from the
 register sinks, with clock wires estimated on M5 and the tree builder's
