@@ -345,13 +345,16 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
        read-modify-write (row F10). Not routed.
    * - F10
      - With the margin, a bank's read-modify-write (read delay, add and
-       write setup of one macro in one cycle) misses setup at SS.
+       write setup of one macro in one cycle) missed setup at SS by 18.3 ps
+       on the placed design of commit 702e659.
      - serious
-     - The sum is registered and written a cycle later, with the word
-       forwarded from the commit register and from the last written word.
-       The scan waits one cycle more for the last sum.
+     - Each slot of the word has its own adder, so the slot select follows
+       the add. A commit stage that wrote the sum a cycle later left
+       -11.4 ps on placement (run r15) and raised the floorplan's utilization from
+       52.3% to 53.5%, outside the frozen outline's 52 +/- 1, so it was taken
+       out.
      - Every bench run (results against the model), placement timing
-     - The bench passes. Placement timing is in the run table.
+     - The bench passes. Placement timing of this RTL is in the run table.
 
 The first review also recomputed these budgets by reading and found them met:
 the read-modify-write through a bank at about 840 ps of the 913 ps left after

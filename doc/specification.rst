@@ -176,14 +176,12 @@ Accumulate
 
 The scatter crossbar routes each lane's result to the bank of its document,
 so each bank takes at most one update a cycle. A bank performs a
-read-modify-write with the macro's read and write ports. The word is read,
-the sum is formed and registered in the next cycle, and it is written in the
-cycle after that, so the macro's read delay and its write setup never fall
-in one cycle. An update can reach the same word in the next cycle, and a
-read and a write of one macro address in one cycle return unknown data in
-the macro model. Each bank therefore takes the word from its commit register
-when the update ahead was to the same word, and from a register of the last
-written word when the update two ahead wrote it in the cycle of the read. The storage layout
+read-modify-write with the macro's read and write ports. An update can reach
+the same word in the next cycle, and a read and a write of one macro address
+in one cycle return unknown data in the macro model, so each bank forwards
+every write in flight to the same word into the next read. The read data
+reaches the write data in the same cycle, so each of the word's four slots
+has its own adder and the slot select follows them. The storage layout
 and the touched-word map are given in `Accumulation, scan and top-k`_.
 
 The scan of a window overlaps the start of the next one. The unpacker may
@@ -569,12 +567,12 @@ stated_cycles M`` for the same windows by the formulas above. The measured
 windows follow each query's first two surviving windows, so the warm-up is
 excluded. The goal holds M / N at 0.95 or above, which leaves 5% for fill and
 drain at window boundaries. Two such costs are known. A surviving window
-costs two cycles more in the accumulate unit, because the scan reads in the
+costs one cycle more in the accumulate unit, because the scan starts in the
 cycle after the last update is written, and the unpacker ends each window
 one cycle late.
 
-In ``+test=peak`` the measured windows took 19,621 cycles against 19,584
-stated, so M / N is 0.9981. ``+test=limits`` holds windows of many small
+In ``+test=peak`` the measured windows took 19,612 cycles against 19,584
+stated, so M / N is 0.9986. ``+test=limits`` holds windows of many small
 blocks to the same goal at 64 cycles of memory latency, each measured as
 8 surviving windows after the threshold has risen:
 

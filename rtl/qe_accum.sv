@@ -84,12 +84,11 @@ module qe_accum
   logic [WINDOW_W-1:0]  pending_window;
   logic [15:0]          pending_postings;
   logic [15:0]          applied;
-  logic [BANKS-1:0]     bank_computing;
 
   // a row waits while the scan owns the read ports and the touched maps
   assign apply = row_valid && !stepping && !(scan_valid && !scan_ready);
   assign scan_step = stepping && (!scan_valid || scan_ready);
-  assign scan_start = pending_valid && (applied == pending_postings) && !(|bank_computing);
+  assign scan_start = pending_valid && (applied == pending_postings);
 
   // banks
   logic [BANKS-1:0]  bank_busy;
@@ -112,7 +111,6 @@ module qe_accum
       .step_word(step_word),
       .scan_data(bank_data[b]),
       .scan_hit(scan_hit[b]),
-      .computing(bank_computing[b]),
       .busy(bank_busy[b])
     );
   end

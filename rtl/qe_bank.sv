@@ -19,7 +19,6 @@ module qe_bank
   output logic [63:0]         scan_data,
   output logic                scan_hit,
 
-  output logic                computing,
   output logic                busy
 );
 
@@ -76,9 +75,9 @@ module qe_bank
   // macro
   logic         read_enable;
   logic [63:0]  read_data;
-  logic         commit_valid;
-  logic [6:0]   commit_word;
-  logic [63:0]  commit_data;
+  logic         write_valid;
+  logic [6:0]   write_word;
+  logic [63:0]  write_data;
 
   assign read_enable = word_touched && (update_valid || scan_step);
 
@@ -89,37 +88,28 @@ module qe_bank
     .rd_en(read_enable),
     .rd_addr(word),
     .rd_data(read_data),
-    .wr_en(commit_valid),
-    .wr_addr(commit_word),
-    .wr_data(commit_data)
+    .wr_en(write_valid),
+    .wr_addr(write_word),
+    .wr_data(write_data)
   );
 
   // update stage
-  logic                write_valid;
-  logic [6:0]          write_word;
   logic [1:0]          write_slot;
   logic [SCORE_W-1:0]  write_score;
   logic                write_fresh;
-  logic                forward_commit;
-  logic                forward_written;
-  logic [63:0]         written_data;
-  logic [63:0]         write_data;
+  logic                write_forward;
+  logic [63:0]         forward_data;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       write_valid <= 1'b0;
-      commit_valid <= 1'b0;
     end else begin
       write_valid <= update_valid;
-      commit_valid <= write_valid;
     end
   end
 
-  // The sum is registered before it is written, so the macro's read delay and
-  // its write setup are not in one cycle. An update then reads its word while
-  // the two updates ahead of it may still be unwritten: the one in the commit
-  // stage is taken from commit_data, and the one written in the cycle of the
-  // read, whose read data is unknown, from written_data.
+  // A read of the word being written in the same cycle returns unknown data,
+  // so the update behind it takes the written word from forward_data.
   // The stage loads on an offer, a superset of update_valid without scan_ready,
   // and only write_valid marks what it holds.
   always_ff @(posedge clk) begin
@@ -128,56 +118,33 @@ module qe_bank
       write_slot <= update_slot;
       write_score <= update_score;
       write_fresh <= !word_touched;
-      forward_commit <= write_valid && (write_word == update_word);
-      forward_written <= commit_valid && (commit_word == update_word);
+      write_forward <= write_valid && (write_word == update_word);
     end
     if (write_valid) begin
-      commit_word <= write_word;
-      commit_data <= write_data;
-    end
-    if (commit_valid) begin
-      written_data <= commit_data;
+      forward_data <= write_data;
     end
   end
 
   // read-modify-write
-  logic [63:0]         old_data;
-  logic [SCORE_W-1:0]  old_score;
-  logic [SCORE_W:0]    sum;
-  logic [SCORE_W-1:0]  new_score;
+  // Each slot is summed on its own, so the slot select comes after the adders
+  // and off the path from the macro's read data, which the register files'
+  // slow-corner margin leaves short of time.
+  logic [63:0]  old_data;
 
-  always_comb begin
-    if (write_fresh) begin
-      old_data = '0;
-    end else if (forward_commit) begin
-      old_data = commit_data;
-    end else if (forward_written) begin
-      old_data = written_data;
-    end else begin
-      old_data = read_data;
-    end
-  end
-
-  always_comb begin
-    case (write_slot)
-      2'd0: old_score = old_data[0*SCORE_W +: SCORE_W];
-      2'd1: old_score = old_data[1*SCORE_W +: SCORE_W];
-      2'd2: old_score = old_data[2*SCORE_W +: SCORE_W];
-      default: old_score = old_data[3*SCORE_W +: SCORE_W];
-    endcase
-  end
-
-  assign sum = {1'b0, old_score} + {1'b0, write_score};
-  assign new_score = sum[SCORE_W] ? '1 : sum[SCORE_W-1:0];
+  assign old_data = write_fresh ? '0 : (write_forward ? forward_data : read_data);
 
   // a slot select by constant ranges, because a variable part-select on the
   // left-hand side did not survive the mutation tool's Verilog round trip
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [SCORE_W:0]    sum;
+    logic [SCORE_W-1:0]  new_score;
+
+    assign sum = {1'b0, old_data[slot*SCORE_W +: SCORE_W]} + {1'b0, write_score};
+    assign new_score = sum[SCORE_W] ? '1 : sum[SCORE_W-1:0];
     assign write_data[slot*SCORE_W +: SCORE_W] = (write_slot == 2'(slot)) ? new_score : old_data[slot*SCORE_W +: SCORE_W];
   end
 
-  assign computing = write_valid;
-  assign busy = write_valid || commit_valid;
+  assign busy = write_valid;
 
   // scan beat, zero for an untouched word
   always_ff @(posedge clk) begin
