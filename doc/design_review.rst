@@ -348,13 +348,14 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
        write setup of one macro in one cycle) missed setup at SS by 18.3 ps
        on the placed design of commit 702e659.
      - serious
-     - Each slot of the word has its own adder, so the slot select follows
-       the add. A commit stage that wrote the sum a cycle later left
-       -11.4 ps on placement (run r15) and raised the floorplan's utilization from
-       52.3% to 53.5%, outside the frozen outline's 52 +/- 1, so it was taken
-       out.
-     - Every bench run (results against the model), placement timing
-     - The bench passes. Placement timing of this RTL is in the run table.
+     - None yet in the RTL. A commit stage that wrote the sum a cycle later
+       left -11.4 ps on placement (run r15) and raised the floorplan's
+       utilization from 52.3% to 53.5%, and an adder for each slot raised
+       it to 53.1% (run r16), both outside the frozen outline's 52 +/- 1.
+       Faster cells on the path and a later write clock on the bank macros
+       are left to the flow.
+     - Placement and sign-off timing
+     - Open.
 
 The first review also recomputed these budgets by reading and found them met:
 the read-modify-write through a bank at about 840 ps of the 913 ps left after

@@ -179,9 +179,7 @@ so each bank takes at most one update a cycle. A bank performs a
 read-modify-write with the macro's read and write ports. An update can reach
 the same word in the next cycle, and a read and a write of one macro address
 in one cycle return unknown data in the macro model, so each bank forwards
-every write in flight to the same word into the next read. The read data
-reaches the write data in the same cycle, so each of the word's four slots
-has its own adder and the slot select follows them. The storage layout
+every write in flight to the same word into the next read. The storage layout
 and the touched-word map are given in `Accumulation, scan and top-k`_.
 
 The scan of a window overlaps the start of the next one. The unpacker may

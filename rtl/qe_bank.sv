@@ -126,21 +126,28 @@ module qe_bank
   end
 
   // read-modify-write
-  // Each slot is summed on its own, so the slot select comes after the adders
-  // and off the path from the macro's read data, which the register files'
-  // slow-corner margin leaves short of time.
-  logic [63:0]  old_data;
+  logic [63:0]         old_data;
+  logic [SCORE_W-1:0]  old_score;
+  logic [SCORE_W:0]    sum;
+  logic [SCORE_W-1:0]  new_score;
 
   assign old_data = write_fresh ? '0 : (write_forward ? forward_data : read_data);
+
+  always_comb begin
+    case (write_slot)
+      2'd0: old_score = old_data[0*SCORE_W +: SCORE_W];
+      2'd1: old_score = old_data[1*SCORE_W +: SCORE_W];
+      2'd2: old_score = old_data[2*SCORE_W +: SCORE_W];
+      default: old_score = old_data[3*SCORE_W +: SCORE_W];
+    endcase
+  end
+
+  assign sum = {1'b0, old_score} + {1'b0, write_score};
+  assign new_score = sum[SCORE_W] ? '1 : sum[SCORE_W-1:0];
 
   // a slot select by constant ranges, because a variable part-select on the
   // left-hand side did not survive the mutation tool's Verilog round trip
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic [SCORE_W:0]    sum;
-    logic [SCORE_W-1:0]  new_score;
-
-    assign sum = {1'b0, old_data[slot*SCORE_W +: SCORE_W]} + {1'b0, write_score};
-    assign new_score = sum[SCORE_W] ? '1 : sum[SCORE_W-1:0];
     assign write_data[slot*SCORE_W +: SCORE_W] = (write_slot == 2'(slot)) ? new_score : old_data[slot*SCORE_W +: SCORE_W];
   end
 
