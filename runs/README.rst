@@ -181,3 +181,35 @@ count are blank where the run stopped before routing.
        sign-off 4 shorts, 447 routing and 27 DRC markers
      - 35,626
      - r13e_eco.rst
+   * - r14
+     - 702e659 (r13's RTL) with the register-file margin in the constraints
+     - detailed placement
+     - -44.8
+     - -3.142
+     - -36.0 (FF)
+     -
+     -
+     - 35,626
+     - r14_place.rst
+   * - r15
+     - 4713c1b (register port, read port and commit-pass repairs, bank
+       commit stage), register-file margin
+     - global routing, setup repair stopped by hand
+     - -58.1 placed, -107.1 after the tree, -121.9 at global routing
+     - -3.466 placed
+     - -59.0 (after the tree)
+     - 0
+     -
+     - 35,626
+     - r15_grt.rst
+   * - r16
+     - 0499cff (an adder for each slot of a bank word), register-file
+       margin
+     - detailed placement
+     - -94.6
+     - -23.458
+     - -35.6 (FF)
+     -
+     -
+     - 35,626
+     - r16_place.rst
