@@ -57,6 +57,9 @@ signoff: grid
 
 # every own check in the status list passed or is pending
 PENDING = signoff/pending
+own-checks-list:
+	@echo $(OWN_CHECKS)
+
 own-checks-verdict:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -102,7 +105,7 @@ CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_ct
 CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_ODB)),--spef $(dir $(CHECK_ODB))6_final.spef)
 CHECK_SOURCES = $(if $(filter-out $(FLOW_RESULTS)/%,$(CHECK_ODB)),--sources $(subst /results/,/reports/,$(dir $(CHECK_ODB)))6_bump_sources.txt)
 
-.PHONY: power-ratio ir-estimate clock-skew vt-share own-checks own-checks-selftest own-checks-verdict own-checks-verdict-selftest
+.PHONY: power-ratio ir-estimate clock-skew vt-share own-checks own-checks-selftest own-checks-verdict own-checks-verdict-selftest own-checks-list
 
 power-ratio:
 	python3 scripts/power_ratio.py $(CHECK_ODB) $(CHECK_SPEF) --work $(CURDIR)/build/power

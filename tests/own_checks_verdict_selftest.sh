@@ -5,7 +5,7 @@
 set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-checks="vt-share clock-skew power-ratio ir-estimate fourstate enable-count scan-shift"
+checks=$(make --no-print-directory -s own-checks-list)
 printf 'enable_count  listed miss\n' > "$work/pending"
 
 verdict() {
