@@ -697,6 +697,7 @@ module qe_fetch
 
   // evaluation, stage 1 results from the header macros
   header_entry_t header_rd_data [2];
+  logic [1:0]    read_last;
   logic          e1_valid;
   logic [2:0]    e1_term;
   logic [1:0]    e1_kind;
@@ -725,7 +726,7 @@ module qe_fetch
     header_summary_t summary;
     assign summary = '{
       list_end: header_rd_data[m].list_end,
-      window_last: header_rd_data[m].window_last,
+      window_last: read_last[m],
       next_window: header_rd_data[m].next_window,
       cost: '{
         block_max: header_rd_data[m].block_max,
@@ -962,20 +963,48 @@ module qe_fetch
   logic [5:0]  look_addr_a_n;
   logic [5:0]  look_addr_b_n;
 
-  // The look-ahead position trails the write position by the headers still to be looked
-  // at, so it follows from registers that load without an enable and needs no register
-  // of its own. It is a macro slot (term base included) and settles well ahead of the
-  // read decision.
-  for (genvar t = 0; t < TERMS; t++) begin : g_look_pair
-    logic [7:0] behind;
-    logic [6:0] ring;
+  // look-ahead slots
+  // The next macro slot to look at (term base included) and the address of the
+  // header after it are registers, stepped for both read counts ahead of the issue
+  // decision, so that the read address comes from flops alone.
+  function automatic logic [12:0] slot_step(
+    input logic [6:0] slot,
+    input logic [1:0] step,
+    input logic [5:0] base,
+    input logic [6:0] end_pair
+  );
+    logic [7:0] sum;
     logic [6:0] following;
+    sum = {1'b0, slot} + {6'd0, step};
+    if (sum >= {end_pair, 1'b0}) begin
+      sum = sum - {end_pair - {1'b0, base}, 1'b0};
+    end
+    following = {1'b0, sum[6:1]} + 7'd1;
+    slot_step[12:6] = sum[6:0];
+    slot_step[5:0] = ~sum[0] ? sum[6:1] : ((following == end_pair) ? base : following[5:0]);
+  endfunction
 
-    assign behind = {1'b0, write_pos[t]} - look_avail[t];
-    assign ring = behind[7] ? behind[6:0] + share[6:0] : behind[6:0];
-    assign look_slot[t] = {term_base[t], 1'b0} + ring;
-    assign following = {1'b0, look_slot[t][6:1]} + 7'd1;
-    assign look_pair_b[t] = ~look_slot[t][0] ? look_slot[t][6:1] : ((following == term_end[t]) ? term_base[t] : following[5:0]);
+  logic [1:0] look_step [TERMS];
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_look_pair
+    logic [12:0] one;
+    logic [12:0] two;
+
+    assign one = slot_step(look_slot[t], 2'd1, term_base[t], term_end[t]);
+    assign two = slot_step(look_slot[t], 2'd2, term_base[t], term_end[t]);
+
+    always_ff @(posedge gclk) begin
+      if (core_rst || clear) begin
+        look_slot[t] <= {base_next[t], 1'b0};
+        look_pair_b[t] <= base_next[t];
+      end else if (look_step[t] == 2'd2) begin
+        look_slot[t] <= two[12:6];
+        look_pair_b[t] <= two[5:0];
+      end else if (look_step[t] == 2'd1) begin
+        look_slot[t] <= one[12:6];
+        look_pair_b[t] <= one[5:0];
+      end
+    end
   end
 
   assign look_pos_c = look_slot[term_c];
@@ -1435,7 +1464,7 @@ module qe_fetch
   assign pass_read = pass_active & ~halt & pass_room
                    & (pass_more | (pass_beyond & ~pass_wait & (look_avail[pass_term] != 8'd0)));
   assign pass_list_end = header_rd_data[pass_macro].list_end;
-  assign pass_last = header_rd_data[pass_macro].window_last;
+  assign pass_last = read_last[pass_macro];
   assign pass_next = header_rd_data[pass_macro].next_window;
   assign pass_first_doc = header_rd_data[pass_macro].first_doc;
   assign pass_delta_width_m1 = header_rd_data[pass_macro].delta_width_m1;
@@ -1697,6 +1726,22 @@ module qe_fetch
     );
   end
 
+  // window flags
+  // Every flag written to a header macro is also kept in a flop copy, read at the
+  // macro's read address in every cycle. Whether a read ends its term's window is
+  // then known from a flop, which keeps the macro outputs out of the next read
+  // address. A flag is used only in the cycle after its macro was read.
+  logic [63:0] last_copy [2];
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (header_wr_en[m]) begin
+        last_copy[m][header_wr_addr[m]] <= header_wr_data[m].window_last;
+      end
+      read_last[m] <= last_copy[m][header_rd_addr[m]];
+    end
+  end
+
   // Lowest head over the terms seen in the current window. Here cand_next is already the
   // lower of the lowest head and the completed one, and no visit completes while a pass
   // resolves, because a pass read holds off the issue stage.
@@ -1726,6 +1771,10 @@ module qe_fetch
     assign allocated_base[t] = allocated[t]
                              - ((commit_skip && record_head.term == 3'(t)) ? {1'b0, record_head.blocks} : 8'd0)
                              - {7'd0, pass_read && pass_term == 3'(t)};
+  end
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_look_count
+    assign look_step[t] = (e0_reads & {2{e0_term == 3'(t)}}) | {1'b0, pass_read && pass_beyond && pass_term == 3'(t)};
   end
 
   // per-term control state
