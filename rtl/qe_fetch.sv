@@ -247,6 +247,7 @@ module qe_fetch
   logic [6:0]          write_pos [TERMS];
   logic [6:0]          look_slot [TERMS];
   logic [7:0]          look_avail [TERMS];
+  logic [7:0]          look_avail_now [TERMS];
   logic [6:0]          commit_pos [TERMS];
   logic [TERMS-1:0]    newest_last;
   logic [TERMS-1:0]    staged_flag;
@@ -829,6 +830,7 @@ module qe_fetch
   logic          ready_read_n;
   logic          window_start;
   logic [20:0]   cand_next;
+  logic          cand_none;
   logic          carry_fresh;
   logic          p_valid;
   logic          p_ready;
@@ -841,6 +843,7 @@ module qe_fetch
   logic          e0_finish;
   logic [1:0]    e0_reads;
   logic          pass_read;
+  logic          pass_closing;
 
   // continuing term
   logic [2:0]    term_c;
@@ -869,11 +872,11 @@ module qe_fetch
   logic          issue_n;
   logic          ready_base;
 
-  assign ready_base = eval_started & ~eval_done & ~halt & ~pass_read & (record_total <= 5'd13) & (data_total <= 5'd13);
+  assign ready_base = eval_started & ~eval_done & ~halt & ~pass_read & ~pass_closing & (record_total <= 5'd13) & (data_total <= 5'd13);
 
   assign term_c = hold_valid ? hold_term : e1_term;
   assign count_c = hold_valid ? hold_count : e1_count;
-  assign avail_c = look_avail[term_c];
+  assign avail_c = look_avail_now[term_c];
   assign room_two_c = (limit - count_c) >= 8'd2;
   assign pair_ok_c = room_two_c & (avail_c >= 8'd2);
   // a lone header that ends its window is read alone rather than wait a memory latency for its pair
@@ -884,7 +887,7 @@ module qe_fetch
   assign start_n = visit_term == 3'd0;
   assign head_is_lowest = head[0] == lowest;
   assign cand_member = head[visit_term] == {1'b0, cand_current};
-  assign avail_n = look_avail[visit_term];
+  assign avail_n = look_avail_now[visit_term];
 
   // a carried header counts one block against the limit
   assign pair_one = ((limit - 8'd1) >= 8'd2) & (avail_n >= 8'd2);
@@ -897,9 +900,13 @@ module qe_fetch
   assign window_start = ~cont & start_n;
   assign cand_next = e1_above ? lowest : e1_complete_head;
 
+  // the lower of two heads is empty only when both are, which keeps the
+  // head comparison out of the issue and finish conditions
+  assign cand_none = lowest[20] & e1_complete_head[20];
+
   always_comb begin
     if (single_term) begin
-      member_n = ~cand_next[20];
+      member_n = ~cand_none;
     end else if (start_n) begin
       member_n = head_is_lowest & e1_above & ~lowest[20];
     end else begin
@@ -932,7 +939,7 @@ module qe_fetch
 
   // a new window needs every head, a free decision slot and a window to visit
   assign ready_n = ready_base
-                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_next[20]));
+                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_none));
   assign issue_n = ready_n & ((kind_n != VISIT_READ) | pair_ok_n | single_ok_n);
 
   // A member never has an empty candidate, so the read path leaves out that term of ready_n
@@ -950,7 +957,13 @@ module qe_fetch
   assign count_one_c = count_c + 8'd1;
   assign count_two_c = count_c + 8'd2;
   assign count_n = {1'b0, p_ready} + reads_n;
-  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_next[20];
+
+  logic [2:0] at_limit_n;
+
+  for (genvar k = 0; k < 3; k++) begin : g_at_limit
+    assign at_limit_n[k] = limit == 8'(k) + {7'd0, p_ready};
+  end
+  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_none;
 
   assign windows_left = windows_open - {2'd0, decide};
 
@@ -1066,7 +1079,7 @@ module qe_fetch
         e1_at_limit <= pair_ok_c ? count_two_c == limit : count_one_c == limit;
       end else begin
         e1_count <= {6'd0, count_n};
-        e1_at_limit <= limit == {6'd0, count_n};
+        e1_at_limit <= at_limit_n[reads_n];
       end
       e1_new_visit <= ~cont;
       e1_p_used <= p_valid & (e0_kind != VISIT_ABSENT);
@@ -1439,6 +1452,7 @@ module qe_fetch
   logic [6:0]   pass_count_m1;
   logic         pass_resolve;
   logic [20:0]  pass_head;
+  logic [20:0]  resolve_head;
   logic         commit_skip;
   logic [6:0]   pass_blocks;
   logic         pass_more;
@@ -1462,7 +1476,7 @@ module qe_fetch
   assign pass_room = ({1'b0, desc_level} + {5'd0, desc_pending} + {5'd0, pass_wait}) <= 6'd15;
   assign pass_beyond = pass_saturated & (pass_index >= limit);
   assign pass_read = pass_active & ~halt & pass_room
-                   & (pass_more | (pass_beyond & ~pass_wait & (look_avail[pass_term] != 8'd0)));
+                   & (pass_more | (pass_beyond & ~pass_wait & (look_avail_now[pass_term] != 8'd0)));
   assign pass_list_end = header_rd_data[pass_macro].list_end;
   assign pass_last = read_last[pass_macro];
   assign pass_next = header_rd_data[pass_macro].next_window;
@@ -1470,8 +1484,20 @@ module qe_fetch
   assign pass_delta_width_m1 = header_rd_data[pass_macro].delta_width_m1;
   assign pass_tf_width_m1 = header_rd_data[pass_macro].tf_width_m1;
   assign pass_count_m1 = header_rd_data[pass_macro].count_m1;
-  assign pass_resolve = pass_wait & pass_saturated & pass_last;
+  assign pass_closing = pass_wait & pass_saturated & pass_last;
   assign pass_head = pass_list_end ? NO_WINDOW : {1'b0, pass_next};
+
+  // A saturated term's new head is registered and taken a cycle later, which
+  // keeps the macro outputs off the head comparison. The issue stage waits in
+  // the cycle between, so that no visit completes while the head is taken.
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      pass_resolve <= 1'b0;
+    end else begin
+      pass_resolve <= pass_closing;
+    end
+    resolve_head <= pass_head;
+  end
 
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
@@ -1744,7 +1770,7 @@ module qe_fetch
 
   // Lowest head over the terms seen in the current window. Here cand_next is already the
   // lower of the lowest head and the completed one, and no visit completes while a pass
-  // resolves, because a pass read holds off the issue stage.
+  // resolves, because the issue stage waits in the cycle before.
   always_ff @(posedge gclk) begin
     if (core_rst || clear) begin
       lowest <= NO_WINDOW;
@@ -1754,7 +1780,7 @@ module qe_fetch
       end else if (first_beat) begin
         lowest <= lower(lowest, {1'b0, beat_header[0][19:0]});
       end else if (pass_resolve) begin
-        lowest <= lower(lowest, pass_head);
+        lowest <= lower(lowest, resolve_head);
       end else begin
         lowest <= cand_next;
       end
@@ -1765,7 +1791,7 @@ module qe_fetch
   logic [7:0] look_avail_base [TERMS];
 
   for (genvar t = 0; t < TERMS; t++) begin : g_look_step
-    assign look_avail_base[t] = look_avail[t]
+    assign look_avail_base[t] = look_avail_now[t]
                               + ((header_beat && beat_term == 3'(t)) ? {6'd0, write_count} : 8'd0)
                               - {7'd0, pass_read && pass_beyond && pass_term == 3'(t)};
     assign allocated_base[t] = allocated[t]
@@ -1773,7 +1799,15 @@ module qe_fetch
                              - {7'd0, pass_read && pass_term == 3'(t)};
   end
 
+  // look-ahead counts
+  // The register leaves out the reads issued in the cycle before, which are
+  // taken from stage 1, so that the late read count loads no counter.
+  logic [1:0] stage_reads;
+
+  assign stage_reads = (e1_valid && e1_read) ? (e1_pair ? 2'd2 : 2'd1) : 2'd0;
+
   for (genvar t = 0; t < TERMS; t++) begin : g_look_count
+    assign look_avail_now[t] = look_avail[t] - ((e1_term == 3'(t)) ? {6'd0, stage_reads} : 8'd0);
     assign look_step[t] = (e0_reads & {2{e0_term == 3'(t)}}) | {1'b0, pass_read && pass_beyond && pass_term == 3'(t)};
   end
 
@@ -1802,13 +1836,7 @@ module qe_fetch
         if (header_beat && beat_term == 3'(t)) begin
           write_pos[t] <= ring_add(write_pos[t], {6'd0, write_count}, share);
         end
-        if (e0_reads == 2'd2 && e0_term == 3'(t)) begin
-          look_avail[t] <= look_avail_base[t] - 8'd2;
-        end else if (e0_reads == 2'd1 && e0_term == 3'(t)) begin
-          look_avail[t] <= look_avail_base[t] - 8'd1;
-        end else begin
-          look_avail[t] <= look_avail_base[t];
-        end
+        look_avail[t] <= look_avail_base[t];
         if (commit_skip && record_head.term == 3'(t)) begin
           commit_pos[t] <= ring_add(commit_pos[t], {1'b0, record_head.blocks}, share);
         end else if (pass_read && pass_term == 3'(t)) begin
@@ -1875,7 +1903,7 @@ module qe_fetch
       end else if (e1_complete && e1_term == 3'(t)) begin
         head[t] <= e1_head;
       end else if (pass_resolve && pass_term == 3'(t)) begin
-        head[t] <= pass_head;
+        head[t] <= resolve_head;
       end
       if (e1_valid && e1_overread && e1_term == 3'(t)) begin
         carry_max[t] <= e1_b.cost.block_max;
