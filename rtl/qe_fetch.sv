@@ -142,6 +142,13 @@ module qe_fetch
     end
   endfunction
 
+  // windows from a header to its successor, 0 when eight or more
+  function automatic logic [2:0] window_step(input logic [19:0] window, input logic [19:0] successor);
+    logic [19:0] distance;
+    distance = successor - window;
+    window_step = (distance < 20'd8) ? distance[2:0] : 3'd0;
+  endfunction
+
   function automatic logic [20:0] lower(input logic [20:0] a, input logic [20:0] b);
     lower = (a < b) ? a : b;
   endfunction
@@ -664,6 +671,8 @@ module qe_fetch
   logic                 write_b;
   header_entry_t        entry_a;
   header_entry_t        entry_b;
+  logic [2:0]           step_a;
+  logic [2:0]           step_b;
   logic [6:0]           write_pos_a;
   logic [5:0]           write_pair_b;
   logic [1:0]           write_count;
@@ -691,6 +700,8 @@ module qe_fetch
   assign write_b = header_beat & (item_b < write_total);
   assign entry_a = make_entry(item[item_a], item[item_a + 3'd1][19:0], beat_end & (item_a == beat_items - 3'd1));
   assign entry_b = make_entry(item[item_b], item[item_b + 3'd1][19:0], beat_end & (item_b == beat_items - 3'd1));
+  assign step_a = window_step(item[item_a][19:0], item[item_a + 3'd1][19:0]);
+  assign step_b = window_step(item[item_b][19:0], item[item_b + 3'd1][19:0]);
   assign write_pos_a = write_pos[beat_term];
   assign write_pair_b = pair_after(write_pos_a, half[5:0]);
   assign write_count = {1'b0, write_a} + {1'b0, write_b};
@@ -699,6 +710,8 @@ module qe_fetch
   // evaluation, stage 1 results from the header macros
   header_entry_t header_rd_data [2];
   logic [1:0]    read_last;
+  logic [1:0]    read_end;
+  logic [2:0]    read_step [2];
   logic          e1_valid;
   logic [2:0]    e1_term;
   logic [1:0]    e1_kind;
@@ -726,7 +739,7 @@ module qe_fetch
   for (genvar m = 0; m < 2; m++) begin : g_summary
     header_summary_t summary;
     assign summary = '{
-      list_end: header_rd_data[m].list_end,
+      list_end: read_end[m],
       window_last: read_last[m],
       next_window: header_rd_data[m].next_window,
       cost: '{
@@ -743,21 +756,25 @@ module qe_fetch
   assign e1_a = e1_a_macro ? g_summary[1].summary : g_summary[0].summary;
   assign e1_b = e1_a_macro ? g_summary[0].summary : g_summary[1].summary;
 
-  // The loop from a header read to the next read address runs through the macro, so only
-  // the window flags and the head comparisons below see its output. Everything else
-  // in the issue stage is prepared from registers for both outcomes.
+  // The issue stage sees no macro output. A completed term's new head is its window
+  // plus the step kept in the flop copy. A step of eight windows or more is not
+  // kept, so that head is registered from the macro and taken a cycle later, and
+  // no window starts until then.
   logic [20:0]   lowest;
-  logic [1:0]    rd_above;
   logic          e1_read;
+  logic [2:0]    close_step;
+  logic          close_end;
+  logic [20:0]   close_window;
+  logic          e1_late;
+  logic [19:0]   cand_current;
+  logic          late_pending;
+  logic [2:0]    late_term;
+  logic [20:0]   late_head;
   logic          a_last;
   logic          b_last;
   logic          e1_above;
   logic          carry_above;
   logic          head_above;
-
-  for (genvar m = 0; m < 2; m++) begin : g_flags
-    assign rd_above[m] = header_rd_data[m].list_end | (lowest <= {1'b0, header_rd_data[m].next_window});
-  end
 
   assign a_last = e1_a.window_last;
   assign b_last = e1_b.window_last;
@@ -768,20 +785,21 @@ module qe_fetch
   assign e1_take_b = e1_read & ~a_last & e1_pair;
   assign e1_overread = e1_read & a_last & e1_pair;
 
+  assign close_step = (a_last ^ e1_a_macro) ? read_step[0] : read_step[1];
+  assign close_end = a_last ? e1_a.list_end : e1_b.list_end;
+  assign close_window = {1'b0, cand_current} + {18'd0, close_step};
+
   always_comb begin
     e1_head = head[e1_term];
     if (e1_kind == VISIT_CARRY) begin
       e1_head = e1_p_end ? NO_WINDOW : {1'b0, e1_p_next};
     end else if (e1_kind == VISIT_READ) begin
-      if (a_last) begin
-        e1_head = e1_a.list_end ? NO_WINDOW : {1'b0, e1_a.next_window};
-      end else begin
-        e1_head = e1_b.list_end ? NO_WINDOW : {1'b0, e1_b.next_window};
-      end
+      e1_head = close_end ? NO_WINDOW : close_window;
     end
   end
 
   assign e1_complete = e1_valid & e1_done & ~e1_saturated;
+  assign e1_late = e1_complete & e1_read & ~close_end & (close_step == 3'd0);
   assign e1_complete_head = e1_complete ? e1_head : NO_WINDOW;
   assign e1_continue = e1_valid & ~e1_done;
 
@@ -795,11 +813,21 @@ module qe_fetch
       if (e1_kind == VISIT_CARRY) begin
         e1_above = carry_above;
       end else if (e1_kind == VISIT_READ) begin
-        e1_above = a_last ? (e1_a_macro ? rd_above[1] : rd_above[0]) : (e1_a_macro ? rd_above[0] : rd_above[1]);
+        e1_above = close_end | e1_late | (lowest <= close_window);
       end else begin
         e1_above = head_above;
       end
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || clear) begin
+      late_pending <= 1'b0;
+    end else begin
+      late_pending <= e1_late;
+    end
+    late_term <= e1_term;
+    late_head <= {1'b0, a_last ? e1_a.next_window : e1_b.next_window};
   end
 
   // evaluation, stage 0 issue
@@ -809,7 +837,6 @@ module qe_fetch
   logic [19:0]   cand;
   logic [19:0]   cand_captured;
   logic          cand_started;
-  logic [19:0]   cand_current;
   logic [2:0]    windows_open;
   logic [4:0]    record_total;
   logic [4:0]    data_total;
@@ -939,13 +966,13 @@ module qe_fetch
 
   // a new window needs every head, a free decision slot and a window to visit
   assign ready_n = ready_base
-                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_none));
+                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | e1_late | late_pending | (windows_open == 3'd4) | cand_none));
   assign issue_n = ready_n & ((kind_n != VISIT_READ) | pair_ok_n | single_ok_n);
 
   // A member never has an empty candidate, so the read path leaves out that term of ready_n
   // and sees the head comparison only at its last gate.
   assign read_n = member_n & ~(p_ready & p_last) & (pair_ok_n | single_ok_n);
-  assign ready_read_n = ready_base & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4)));
+  assign ready_read_n = ready_base & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | e1_late | late_pending | (windows_open == 3'd4)));
 
   assign e0_kind = cont ? VISIT_READ : kind_n;
   assign e0_issue = cont ? issue_c : issue_n;
@@ -963,7 +990,7 @@ module qe_fetch
   for (genvar k = 0; k < 3; k++) begin : g_at_limit
     assign at_limit_n[k] = limit == 8'(k) + {7'd0, p_ready};
   end
-  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_none;
+  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & ~e1_late & ~late_pending & cand_none;
 
   assign windows_left = windows_open - {2'd0, decide};
 
@@ -1699,6 +1726,7 @@ module qe_fetch
   logic [1:0]  header_wr_en;
   logic [5:0]  header_wr_addr [2];
   header_entry_t header_wr_data [2];
+  logic [2:0]  header_wr_step [2];
   logic [5:0]  look_addr_a;
   logic [5:0]  look_addr_b;
   logic [5:0]  pass_addr;
@@ -1730,10 +1758,12 @@ module qe_fetch
         header_wr_en[m] = write_a;
         header_wr_addr[m] = write_addr_a;
         header_wr_data[m] = entry_a;
+        header_wr_step[m] = step_a;
       end else begin
         header_wr_en[m] = write_b;
         header_wr_addr[m] = write_addr_b;
         header_wr_data[m] = entry_b;
+        header_wr_step[m] = step_b;
       end
     end
   end
@@ -1758,13 +1788,19 @@ module qe_fetch
   // then known from a flop, which keeps the macro outputs out of the next read
   // address. A flag is used only in the cycle after its macro was read.
   logic [63:0] last_copy [2];
+  logic [63:0] end_copy [2];
+  logic [2:0]  step_copy [2][64];
 
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
       if (header_wr_en[m]) begin
         last_copy[m][header_wr_addr[m]] <= header_wr_data[m].window_last;
+        end_copy[m][header_wr_addr[m]] <= header_wr_data[m].list_end;
+        step_copy[m][header_wr_addr[m]] <= header_wr_step[m];
       end
       read_last[m] <= last_copy[m][header_rd_addr[m]];
+      read_end[m] <= end_copy[m][header_rd_addr[m]];
+      read_step[m] <= step_copy[m][header_rd_addr[m]];
     end
   end
 
@@ -1781,6 +1817,8 @@ module qe_fetch
         lowest <= lower(lowest, {1'b0, beat_header[0][19:0]});
       end else if (pass_resolve) begin
         lowest <= lower(lowest, resolve_head);
+      end else if (late_pending) begin
+        lowest <= lower(cand_next, late_head);
       end else begin
         lowest <= cand_next;
       end
@@ -1900,8 +1938,10 @@ module qe_fetch
       end
       if ((first_beat || (list_seen && list_blocks == 32'd0)) && beat_term == 3'(t)) begin
         head[t] <= first_beat ? {1'b0, beat_header[0][19:0]} : NO_WINDOW;
-      end else if (e1_complete && e1_term == 3'(t)) begin
+      end else if (e1_complete && !e1_late && e1_term == 3'(t)) begin
         head[t] <= e1_head;
+      end else if (late_pending && late_term == 3'(t)) begin
+        head[t] <= late_head;
       end else if (pass_resolve && pass_term == 3'(t)) begin
         head[t] <= resolve_head;
       end
