@@ -714,6 +714,7 @@ module qe_fetch
   logic [2:0]    read_step [2];
   logic          e1_valid;
   logic [2:0]    e1_term;
+  logic [TERMS-1:0] e1_term_hot;
   logic [1:0]    e1_kind;
   logic          e1_pair;
   logic          e1_a_macro;
@@ -1005,44 +1006,35 @@ module qe_fetch
 
   // look-ahead slots
   // The next macro slot to look at (term base included) and the address of the
-  // header after it are registers, stepped for both read counts ahead of the issue
-  // decision, so that the read address comes from flops alone.
-  function automatic logic [12:0] slot_step(
-    input logic [6:0] slot,
-    input logic [1:0] step,
-    input logic [5:0] base,
-    input logic [6:0] end_pair
-  );
-    logic [7:0] sum;
-    logic [6:0] following;
-    sum = {1'b0, slot} + {6'd0, step};
-    if (sum >= {end_pair, 1'b0}) begin
-      sum = sum - {end_pair - {1'b0, base}, 1'b0};
-    end
-    following = {1'b0, sum[6:1]} + 7'd1;
-    slot_step[12:6] = sum[6:0];
-    slot_step[5:0] = ~sum[0] ? sum[6:1] : ((following == end_pair) ? base : following[5:0]);
-  endfunction
-
+  // header after it are registers, so that the read address comes from flops alone.
   logic [1:0] look_step [TERMS];
 
   for (genvar t = 0; t < TERMS; t++) begin : g_look_pair
-    logic [12:0] one;
-    logic [12:0] two;
+    logic [5:0] pair;
+    logic       odd;
+    logic [6:0] pair_one;
+    logic [6:0] pair_two;
+    logic [5:0] next_pair;
+    logic [5:0] after_pair;
 
-    assign one = slot_step(look_slot[t], 2'd1, term_base[t], term_end[t]);
-    assign two = slot_step(look_slot[t], 2'd2, term_base[t], term_end[t]);
+    assign pair = look_slot[t][6:1];
+    assign odd = look_slot[t][0];
+    assign pair_one = {1'b0, pair} + 7'd1;
+    assign pair_two = {1'b0, pair} + 7'd2;
+    assign next_pair = (pair_one == term_end[t]) ? term_base[t] : pair_one[5:0];
+    assign after_pair = (pair_two == term_end[t]) ? term_base[t]
+                      : (pair_one == term_end[t]) ? term_base[t] + 6'd1 : pair_two[5:0];
 
     always_ff @(posedge gclk) begin
       if (core_rst || clear) begin
         look_slot[t] <= {base_next[t], 1'b0};
         look_pair_b[t] <= base_next[t];
       end else if (look_step[t] == 2'd2) begin
-        look_slot[t] <= two[12:6];
-        look_pair_b[t] <= two[5:0];
+        look_slot[t] <= {next_pair, odd};
+        look_pair_b[t] <= odd ? after_pair : next_pair;
       end else if (look_step[t] == 2'd1) begin
-        look_slot[t] <= one[12:6];
-        look_pair_b[t] <= one[5:0];
+        look_slot[t] <= odd ? {next_pair, 1'b0} : {pair, 1'b1};
+        look_pair_b[t] <= next_pair;
       end
     end
   end
@@ -1098,6 +1090,7 @@ module qe_fetch
   always_ff @(posedge gclk) begin
     if (ready_base) begin
       e1_term <= e0_term;
+      e1_term_hot <= 8'd1 << e0_term;
       e1_kind <= e0_kind;
       e1_pair <= e0_reads == 2'd2;
       e1_a_macro <= cont ? look_pos_c[0] : look_pos_n[0];
@@ -1126,7 +1119,7 @@ module qe_fetch
   logic          e2_saturated;
   logic          e2_window_end;
   logic [19:0]   e2_window;
-  logic [15:0]   e2_in_max;
+  logic [15:0]   e2_block_max [3];
   logic [1:0]    e2_in_blocks;
   logic          e2_p_used;
   logic          e2_read;
@@ -1135,30 +1128,7 @@ module qe_fetch
   block_shape_t  e2_shape_a;
   block_shape_t  e2_shape_b;
 
-  // the visit's own maxima are combined in stage 1, off the accumulation loop
-  logic [15:0]   max_p;
-  logic [15:0]   max_a;
-  logic [15:0]   max_b;
-  logic          a_over_p;
-  logic          b_over_p;
-  logic          b_over_a;
-  logic [15:0]   in_max;
   logic [1:0]    in_blocks;
-
-  assign max_p = e1_p_used ? e1_p_max : 16'd0;
-  assign max_a = e1_read ? e1_a.cost.block_max : 16'd0;
-  assign max_b = e1_take_b ? e1_b.cost.block_max : 16'd0;
-  assign a_over_p = max_a > max_p;
-  assign b_over_p = max_b > max_p;
-  assign b_over_a = max_b > max_a;
-
-  always_comb begin
-    if (a_over_p) begin
-      in_max = b_over_a ? max_b : max_a;
-    end else begin
-      in_max = b_over_p ? max_b : max_p;
-    end
-  end
 
   assign in_blocks = {1'b0, e1_p_used} + {1'b0, e1_read} + {1'b0, e1_take_b};
 
@@ -1187,8 +1157,6 @@ module qe_fetch
   logic          bound_saturated;
   logic [16:0]   bound_sum;
   logic [15:0]   bound_base;
-  logic [16:0]   bound_acc;
-  logic [16:0]   bound_in;
   logic [15:0]   bound_next;
   logic          saturated_next;
   logic          window_recorded;
@@ -1212,7 +1180,9 @@ module qe_fetch
       e2_saturated <= e1_saturated;
       e2_window_end <= e1_window_end;
       e2_window <= cand_current;
-      e2_in_max <= in_max;
+      e2_block_max[0] <= e1_p_used ? e1_p_max : 16'd0;
+      e2_block_max[1] <= e1_read ? e1_a.cost.block_max : 16'd0;
+      e2_block_max[2] <= e1_take_b ? e1_b.cost.block_max : 16'd0;
       e2_in_blocks <= in_blocks;
       e2_p_used <= e1_p_used;
       e2_read <= e1_read;
@@ -1223,15 +1193,50 @@ module qe_fetch
     end
   end
 
-  assign visit_max = (~e2_new_visit && acc_max > e2_in_max) ? acc_max : e2_in_max;
+  // largest maximum of the visit so far
+  // The block maxima reach stage 2 as read, so that the macro outputs see no
+  // comparison. All pairs are compared at once and every sum is formed beside
+  // them, which keeps the accumulation loop at one comparison and a select.
+  logic [15:0] e2_max [4];
+  logic [3:0]  largest;
+  logic [16:0] bound_each [4];
+
+  assign e2_max[0] = e2_new_visit ? 16'd0 : acc_max;
+  assign e2_max[1] = e2_block_max[0];
+  assign e2_max[2] = e2_block_max[1];
+  assign e2_max[3] = e2_block_max[2];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      largest[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          largest[i] &= e2_max[i] > e2_max[j];
+        end else if (j > i) begin
+          largest[i] &= e2_max[i] >= e2_max[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    visit_max = '0;
+    bound_sum = '0;
+    for (int i = 0; i < 4; i++) begin
+      visit_max |= largest[i] ? e2_max[i] : 16'd0;
+      bound_sum |= largest[i] ? bound_each[i] : 17'd0;
+    end
+  end
+
   assign visit_blocks = (e2_new_visit ? 8'd0 : acc_blocks) + {6'd0, e2_in_blocks};
   assign visit_beats = (e2_new_visit ? 11'd0 : acc_beats) + {5'd0, in_beats};
 
-  // both sums are formed while the maxima are compared
   assign bound_base = (e2_term == 3'd0) ? 16'd0 : bound;
-  assign bound_acc = {1'b0, bound_base} + {1'b0, acc_max};
-  assign bound_in = {1'b0, bound_base} + {1'b0, e2_in_max};
-  assign bound_sum = (~e2_new_visit && acc_max > e2_in_max) ? bound_acc : bound_in;
+
+  for (genvar i = 0; i < 4; i++) begin : g_bound_each
+    assign bound_each[i] = {1'b0, bound_base} + {1'b0, e2_max[i]};
+  end
+
   assign bound_next = bound_sum[16] ? 16'hffff : bound_sum[15:0];
   assign saturated_next = ((e2_term != 3'd0) & bound_saturated) | e2_saturated;
   assign record_push = e2_valid & e2_done & (visit_blocks != 8'd0);
@@ -1845,7 +1850,7 @@ module qe_fetch
   assign stage_reads = (e1_valid && e1_read) ? (e1_pair ? 2'd2 : 2'd1) : 2'd0;
 
   for (genvar t = 0; t < TERMS; t++) begin : g_look_count
-    assign look_avail_now[t] = look_avail[t] - ((e1_term == 3'(t)) ? {6'd0, stage_reads} : 8'd0);
+    assign look_avail_now[t] = look_avail[t] - (e1_term_hot[t] ? {6'd0, stage_reads} : 8'd0);
     assign look_step[t] = (e0_reads & {2{e0_term == 3'(t)}}) | {1'b0, pass_read && pass_beyond && pass_term == 3'(t)};
   end
 
