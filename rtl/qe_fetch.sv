@@ -144,9 +144,12 @@ module qe_fetch
 
   // windows from a header to its successor, 0 when eight or more
   function automatic logic [2:0] window_step(input logic [19:0] window, input logic [19:0] successor);
-    logic [19:0] distance;
-    distance = successor - window;
-    window_step = (distance < 20'd8) ? distance[2:0] : 3'd0;
+    logic low_over;
+    logic near;
+    low_over = successor[2:0] >= window[2:0];
+    near = (low_over & (successor[19:3] == window[19:3]))
+         | (~low_over & (successor[19:3] == window[19:3] + 17'd1));
+    window_step = near ? successor[2:0] - window[2:0] : 3'd0;
   endfunction
 
   function automatic logic [20:0] lower(input logic [20:0] a, input logic [20:0] b);
@@ -255,6 +258,11 @@ module qe_fetch
   logic [6:0]          look_slot [TERMS];
   logic [7:0]          look_avail [TERMS];
   logic [7:0]          look_avail_now [TERMS];
+  logic [4:1]          avail_least [TERMS];
+  logic [3:1]          avail_exact [TERMS];
+  logic [TERMS-1:0]    avail_two;
+  logic [TERMS-1:0]    avail_any;
+  logic [TERMS-1:0]    avail_one;
   logic [6:0]          commit_pos [TERMS];
   logic [TERMS-1:0]    newest_last;
   logic [TERMS-1:0]    staged_flag;
@@ -835,9 +843,6 @@ module qe_fetch
   logic          eval_started;
   logic          eval_done;
   logic [2:0]    visit_term;
-  logic [19:0]   cand;
-  logic [19:0]   cand_captured;
-  logic          cand_started;
   logic [2:0]    windows_open;
   logic [4:0]    record_total;
   logic [4:0]    data_total;
@@ -875,8 +880,9 @@ module qe_fetch
 
   // continuing term
   logic [2:0]    term_c;
+  logic [TERMS-1:0] term_c_hot;
+  logic [TERMS-1:0] hold_term_hot;
   logic [7:0]    count_c;
-  logic [7:0]    avail_c;
   logic          room_two_c;
   logic          pair_ok_c;
   logic          single_ok_c;
@@ -888,7 +894,6 @@ module qe_fetch
   logic          member_n;
   logic          head_is_lowest;
   logic          cand_member;
-  logic [7:0]    avail_n;
   logic          pair_ok_n;
   logic          single_ok_n;
   logic          single_zero;
@@ -903,25 +908,24 @@ module qe_fetch
   assign ready_base = eval_started & ~eval_done & ~halt & ~pass_read & ~pass_closing & (record_total <= 5'd13) & (data_total <= 5'd13);
 
   assign term_c = hold_valid ? hold_term : e1_term;
+  assign term_c_hot = hold_valid ? hold_term_hot : e1_term_hot;
   assign count_c = hold_valid ? hold_count : e1_count;
-  assign avail_c = look_avail_now[term_c];
   assign room_two_c = (limit - count_c) >= 8'd2;
-  assign pair_ok_c = room_two_c & (avail_c >= 8'd2);
+  assign pair_ok_c = room_two_c & |(avail_two & term_c_hot);
   // a lone header that ends its window is read alone rather than wait a memory latency for its pair
-  assign lone_c = newest_last[term_c] & (avail_c == 8'd1);
-  assign single_ok_c = (avail_c != 8'd0) & (~room_two_c | lone_c);
+  assign lone_c = |(newest_last & avail_one & term_c_hot);
+  assign single_ok_c = |(avail_any & term_c_hot) & (~room_two_c | lone_c);
   assign issue_c = ready_base & (pair_ok_c | single_ok_c);
 
   assign start_n = visit_term == 3'd0;
   assign head_is_lowest = head[0] == lowest;
   assign cand_member = head[visit_term] == {1'b0, cand_current};
-  assign avail_n = look_avail_now[visit_term];
 
   // a carried header counts one block against the limit
-  assign pair_one = ((limit - 8'd1) >= 8'd2) & (avail_n >= 8'd2);
-  assign lone_n = newest_last[visit_term] & (avail_n == 8'd1);
-  assign single_zero = (avail_n != 8'd0) & (~(limit >= 8'd2) | lone_n);
-  assign single_one = (avail_n != 8'd0) & (~((limit - 8'd1) >= 8'd2) | lone_n);
+  assign pair_one = ((limit - 8'd1) >= 8'd2) & avail_two[visit_term];
+  assign lone_n = newest_last[visit_term] & avail_one[visit_term];
+  assign single_zero = avail_any[visit_term] & (~(limit >= 8'd2) | lone_n);
+  assign single_one = avail_any[visit_term] & (~((limit - 8'd1) >= 8'd2) | lone_n);
 
   assign cont = e1_continue | hold_valid;
   assign e0_term = cont ? term_c : visit_term;
@@ -952,7 +956,7 @@ module qe_fetch
   assign p_next = carry_fresh ? e1_b.next_window : carry_next[visit_term];
   assign p_end = carry_fresh ? e1_b.list_end : carry_end[visit_term];
 
-  assign pair_ok_n = p_ready ? pair_one : ((limit >= 8'd2) & (avail_n >= 8'd2));
+  assign pair_ok_n = p_ready ? pair_one : ((limit >= 8'd2) & avail_two[visit_term]);
   assign single_ok_n = p_ready ? single_one : single_zero;
 
   always_comb begin
@@ -1039,10 +1043,17 @@ module qe_fetch
     end
   end
 
-  assign look_pos_c = look_slot[term_c];
+  always_comb begin
+    look_pos_c = '0;
+    look_addr_b_c = '0;
+    for (int t = 0; t < TERMS; t++) begin
+      look_pos_c |= term_c_hot[t] ? look_slot[t] : 7'd0;
+      look_addr_b_c |= term_c_hot[t] ? look_pair_b[t] : 6'd0;
+    end
+  end
+
   assign look_pos_n = look_slot[visit_term];
   assign look_addr_a_c = look_pos_c[6:1];
-  assign look_addr_b_c = look_pair_b[term_c];
   assign look_addr_a_n = look_pos_n[6:1];
   assign look_addr_b_n = look_pair_b[visit_term];
 
@@ -1070,19 +1081,14 @@ module qe_fetch
   // registers while hold_valid is set.
   always_ff @(posedge gclk) begin
     hold_term <= term_c;
+    hold_term_hot <= term_c_hot;
     hold_count <= count_c;
   end
 
-  // The candidate window is taken a cycle after the window starts, from a copy of
-  // cand_next, so that no register enable sees the header macros. Until then
-  // cand_current bypasses the copy. Every visit in stage 1 belongs to cand_current.
-  assign cand_started = e1_valid & e1_new_visit & (e1_term == 3'd0);
-  assign cand_current = cand_started ? cand_captured : cand;
-
+  // candidate window, loaded as the window starts
   always_ff @(posedge gclk) begin
-    cand_captured <= cand_next[19:0];
-    if (cand_started) begin
-      cand <= cand_captured;
+    if (e0_issue && window_start) begin
+      cand_current <= cand_next[19:0];
     end
   end
 
@@ -1508,7 +1514,7 @@ module qe_fetch
   assign pass_room = ({1'b0, desc_level} + {5'd0, desc_pending} + {5'd0, pass_wait}) <= 6'd15;
   assign pass_beyond = pass_saturated & (pass_index >= limit);
   assign pass_read = pass_active & ~halt & pass_room
-                   & (pass_more | (pass_beyond & ~pass_wait & (look_avail_now[pass_term] != 8'd0)));
+                   & (pass_more | (pass_beyond & ~pass_wait & avail_any[pass_term]));
   assign pass_list_end = header_rd_data[pass_macro].list_end;
   assign pass_last = read_last[pass_macro];
   assign pass_next = header_rd_data[pass_macro].next_window;
@@ -1851,6 +1857,25 @@ module qe_fetch
 
   for (genvar t = 0; t < TERMS; t++) begin : g_look_count
     assign look_avail_now[t] = look_avail[t] - (e1_term_hot[t] ? {6'd0, stage_reads} : 8'd0);
+
+    // The issue stage tests the count through flags of the register, picked by
+    // the reads of stage 1, rather than through the subtraction.
+    always_comb begin
+      case (e1_term_hot[t] ? stage_reads : 2'd0)
+        2'd0: {avail_two[t], avail_any[t], avail_one[t]} = {avail_least[t][2], avail_least[t][1], avail_exact[t][1]};
+        2'd1: {avail_two[t], avail_any[t], avail_one[t]} = {avail_least[t][3], avail_least[t][2], avail_exact[t][2]};
+        default: {avail_two[t], avail_any[t], avail_one[t]} = {avail_least[t][4], avail_least[t][3], avail_exact[t][3]};
+      endcase
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int k = 1; k <= 4; k++) begin
+        avail_least[t][k] <= ~core_rst & ~clear & (look_avail_base[t] >= 8'(k));
+      end
+      for (int k = 1; k <= 3; k++) begin
+        avail_exact[t][k] <= ~core_rst & ~clear & (look_avail_base[t] == 8'(k));
+      end
+    end
     assign look_step[t] = (e0_reads & {2{e0_term == 3'(t)}}) | {1'b0, pass_read && pass_beyond && pass_term == 3'(t)};
   end
 
