@@ -133,12 +133,12 @@ own-checks-selftest:
 # continuous integration
 # The steps run in order and stop at the first failure. CI reads the last
 # line, which counts the steps that passed and failed.
-CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest skip-rate-selftest
+CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest skip-rate-selftest floorplan-verdict-selftest
 CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_SDC = constraints/func.sdc
 CI_LEGAL = $(FLOW_RESULTS)/ci_legal.odb
 
-.PHONY: ci-bench ci-mutants ci-coverage ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+.PHONY: ci-bench ci-mutants ci-coverage ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest floorplan-verdict floorplan-verdict-selftest
 
 ci:
 	@passed=0; failed=0; number=0; left="$(CI_STEPS)"; \
@@ -177,11 +177,30 @@ ci-early:
 $(CI_LEGAL): $(FLOW_RESULTS)/3_3_place_gp.odb flow/ci_legalize.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=ci_legalize
 
+# A failed item passes only when signoff/pending lists it as floorplan_ITEM;
+# a run that fails with no FAIL line fails.
+FLOORPLAN_REPORT = build/floorplan_check.txt
 ci-floorplan: $(CI_LEGAL)
-	openroad -python -exit -no_splash -no_init scripts/check_floorplan.py $(CI_LEGAL)
+	mkdir -p $(dir $(FLOORPLAN_REPORT))
+	openroad -python -exit -no_splash -no_init scripts/check_floorplan.py $(CI_LEGAL) > $(FLOORPLAN_REPORT) 2>&1; \
+	status=$$?; cat $(FLOORPLAN_REPORT); \
+	$(MAKE) --no-print-directory floorplan-verdict FLOORPLAN_STATUS=$$status
+
+floorplan-verdict:
+	@failed=0; \
+	if ! grep -q "^PASS " $(FLOORPLAN_REPORT); then echo "floorplan check: no item reported"; failed=1; fi; \
+	for item in $$(awk '$$1 == "FAIL" {print $$2}' $(FLOORPLAN_REPORT) | sort -u); do \
+	  if grep -q "^floorplan_$$item " $(PENDING); then echo "floorplan check $$item: miss, listed in $(PENDING)"; \
+	  else echo "floorplan check $$item: failed, not in $(PENDING)"; failed=1; fi; \
+	done; \
+	if [ "$(FLOORPLAN_STATUS)" != 0 ] && ! grep -q "^FAIL " $(FLOORPLAN_REPORT); then echo "floorplan check: exit $(FLOORPLAN_STATUS) with no FAIL line"; failed=1; fi; \
+	test $$failed -eq 0
 
 ci-floorplan-selftest: $(CI_LEGAL)
 	bash tests/check_floorplan_selftest.sh $(CI_LEGAL)
+
+floorplan-verdict-selftest:
+	bash tests/floorplan_verdict_selftest.sh
 
 ci-checks-selftest:
 	bash tests/ci_checks_selftest.sh $(CI_ODB)

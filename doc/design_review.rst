@@ -10,12 +10,11 @@ case is listed below with its fix and the test or run that covers it. Rows
 C1 and C2 record changes to the plan made while the specification was
 written, which were reviewed in the same way. Rows F1 to F5 record findings
 made while the RTL was simulated, synthesized, placed and given its clock
-tree, and rows F6 to F10 findings on the routed design and its interface.
+tree, and rows F6 to F11 findings on the routed design and its interface.
 
 Testbench runs are named by their ``+test`` option and flow runs by their
 name in the run table. The status column of rows 1 and 12, S3, C1, F3 and
-F6 to F10 is for the RTL of the commit that adds rows F6 to F10, with four
-lanes, and the other rows keep the status of commit 3187e3d. On it every
+F6 to F11 is for the RTL of commit b9899c8, with four lanes, and the other rows keep the status of commit 3187e3d. On it every
 bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
 stream, skip, skiprate, limits, random and regs), and the skip-rate check
 (``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
@@ -269,7 +268,7 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
        The miss is stated with the throughput in the specification.
      - ``+test=skiprate`` and ``make skip-rate`` (limit 1.1 times the stated
        cost)
-     - Open, fails in 28 of 51 cases.
+     - Open, fails in 27 of 51 cases.
    * - F4
      - The first synthesis counted 133,851 cells with eight lanes (r01) and
        109,220 with four (r02), 2.2 times the planned 50,000 instances. ASAP7
@@ -341,7 +340,7 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
        spread (specification, Register file margin).
      - Placement with the margin, then sign-off timing
      - On the RTL of commit 702e659 the placed design missed by 44.8 ps in
-       the header macros' loop and by 18.3 ps in the banks'
+       the header macros' loop (row F11) and by 18.3 ps in the banks'
        read-modify-write (row F10). Not routed.
    * - F10
      - With the margin, a bank's read-modify-write (read delay, add and
@@ -355,7 +354,23 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
        Faster cells on the path and a later write clock on the bank macros
        are left to the flow.
      - Placement and sign-off timing
-     - Open.
+     - -0.8 ps on the placement of r17, with the same bank RTL. Open until
+       routed.
+   * - F11
+     - With the margin, the header macros' loop missed setup by about
+       120 ps after the tree (r15). The macros' read data set the next read
+       address through the window compare in the same cycle, and the flops
+       it reached fed the address back, so neither clock skew nor the
+       repair could mend it.
+     - serious
+     - Flops beside the header macros keep each header's window flags and
+       the step to its term's next window, so the issue stage works from
+       registers, and the block maxima are registered as read. It adds 916
+       flops and takes the floorplan's utilization to 53.8%, a listed miss
+       against the frozen outline's 52 +/- 1.
+     - Placement timing (r17), every bench run
+     - -2.3 ps placed in r17, no header macro path failing; every bench run
+       passes. Not routed.
 
 The first review also recomputed these budgets by reading and found them met:
 the read-modify-write through a bank at about 840 ps of the 913 ps left after

@@ -138,6 +138,15 @@ following beat writes it. A term is sent a refill of up to 16 beats once its
 share, counting its reads in flight, has room for a whole beat, and entries
 are freed as their headers are consumed.
 
+Flops beside the header macros keep, for every entry, the header's
+last-of-window and end-of-list flags and the step from its window to the
+next window of its term (1 to 7), written with the header. The issue stage
+takes a term's next window and its look-ahead from these flops and from
+registers, never from the macros' read data in the same cycle. A step of 8
+or more is read from the macro a cycle later, and no window starts until
+then. The block maxima are registered as they are read and compared a
+stage later.
+
 The candidate window is the lowest window number among the terms' next
 unread headers. The unit looks at one term a cycle. It reads the term's next
 pair of headers, and further pairs until a flag closes the window, and keeps
@@ -613,7 +622,7 @@ count of two-posting blocks in each window at random, three draws a case.
    * - ``+test=skiprate`` case
      - Measured / stated, worst of three draws
    * - 1 term, fixed pattern
-     - 1.01 (302 / 300)
+     - 1.01
    * - 2 terms, fixed pattern
      - 1.10 (351 / 318), fails
    * - 8 terms, fixed pattern, 0 to 4 blocks a term
@@ -621,16 +630,15 @@ count of two-posting blocks in each window at random, three draws a case.
    * - 1 to 4 terms, 0 to 2 blocks a term
      - 1.00 to 1.01
    * - 5, 6, 7 and 8 terms, 0 to 2 blocks a term
-     - 1.12, 1.11, 1.12 and 1.26, fail
+     - 1.12, 1.14, 1.11 and 1.24, fail
    * - 3, 4, 5, 6, 7 and 8 terms, 0 to 4 blocks a term
-     - 1.13, 1.27, 1.38, 1.64, 1.83 and 2.13, fail
+     - 1.12, 1.27, 1.36, 1.63, 1.82 and 2.12, fail
    * - 2 terms, 0 to 8 blocks a term
-     - 1.18, fails
+     - 1.17, fails
    * - 1 term, 1 to 16 blocks
-     - 1.12, fails
+     - 1.11, fails
 
-The runs were made on the RTL of the commit that this text belongs to, with
-four lanes.
+The runs were made on the RTL of commit b9899c8 with four lanes.
 
 SRAM enables
 ============

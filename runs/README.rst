@@ -213,3 +213,14 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r16_place.rst
+   * - r17
+     - b9899c8 (the header macros' loop taken apart in the fetch unit,
+       bank of 702e659), register-file margin
+     - detailed placement
+     - -2.3
+     - -0.009
+     - -37.4 (FF)
+     -
+     -
+     - 35,626
+     - r17_place.rst

@@ -23,10 +23,12 @@ synthesized area at 52% utilization and a height of 1.2 times the width
 The RTL of this commit has not been routed. It carries repairs to the
 register port under `rst_n`, to the read port after an error response, to
 the fetch unit's commit pass for windows of many small blocks, and the
-constraints time the register files with
-a margin that follows the kit's spread between corners (specification,
-Register file margin). Its fetch unit was placed and globally routed in
-run r15 (record `runs/r15_grt.rst`), with a bank change since taken out.
+constraints time the register files with a margin that follows the kit's
+spread between corners (specification, Register file margin). To meet
+that margin the fetch unit takes its next header read address from flops
+and registers, no longer from the header macros' read data. Its placement
+is run r17 (record `runs/r17_place.rst`): -2.3 ps at SS with ideal clocks,
+at 53.8% utilization of the frozen outline against 52 +/- 1, a listed miss.
 The last routed block, run r13 (RTL of commit
 25eab97, before these repairs and that margin), is what `make signoff`
 signed last; figures in the table that name r13 come from it, and its
@@ -45,19 +47,19 @@ or gives no status and its key is not in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -58.1 ps (TNS -3.47 ns), the header macros' loop; -44.8 ps on r13's RTL with the same constraints (r14); r13 without the margin -6.6 ps | r15 and r14 placement |
-| Setup at SS after global routing and repair | 0 at sign-off | -107.1 ps after the tree and -121.9 ps at global routing, the header macros' loop, which the repair did not move; 0 overflow | r15 |
+| Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -2.3 ps (TNS -8.8 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r17 placement |
+| Setup at SS after the tree and global routing | 0 at sign-off | not run on this RTL; before the fetch unit's change -107.1 ps after the tree and -121.9 ps at global routing, the header macros' loop (0 overflow) | r15 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Windows of many small blocks, stated over measured | at least 0.95 | 0.990 to 0.996 in four shapes | bench `+test=limits` |
-| Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 23 of 51 cases pass; worst 2.13 (8 terms, 0 to 4 blocks a term), 1.26 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
+| Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 24 of 51 cases pass; worst 2.12 (8 terms, 0 to 4 blocks a term), 1.24 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
 | Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | both bars pass; 5 survivors, 4 of them shown equivalent by reading (below) and one bit 20 of a window counter | `make mutants` |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.40% of branches | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling | 112,136 cells at synthesis in r15 (109,231 in r14); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r15, r13 |
-| Outline | 52% utilization, height 1.2 times width | 51.9%, frozen with the RTL | r06, r07 |
-| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes; regions 49.1% to 59.1% | `make ci-floorplan` on the global placement of commit 70fcca5 |
+| Mutants | 26 of 30, 14 of 20 in control | both bars pass; 6 survivors (below) | `make mutants` |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `make coverage` |
+| Size | about 50,000 instances planned, 100,000 ceiling | 112,063 cells at synthesis and 123,236 instances placed (r17); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r17, r13 |
+| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 53.8% at the floorplan stage of this RTL (missed, listed) | r06, r07, r17 |
+| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above); regions 50.2% to 59.7% | `make ci-floorplan` on the global placement of r17 |
 | Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r13's final database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544, every other count equal | `make enable-count` |
@@ -74,17 +76,18 @@ or gives no status and its key is not in `signoff/pending`.
 - No layout of this commit's RTL has been routed, so sign-off's timing,
   power, IR, DRC and LVS figures above belong to r13. The next full run
   starts from this commit with `make signoff`.
+- The fetch unit's change for the header macros' loop adds 916 flops and
+  takes the floorplan stage to 53.8% of the frozen outline, against
+  52 +/- 1 (`floorplan_utilization` in `signoff/pending`; `make
+  ci-floorplan` accepts a failed item only when it is listed there). Without
+  it, setup at SS misses by about 120 ps under the register-file margin
+  (r15). Every region of the placement stays within the placer's 62%.
 - With the register-file margin, a bank's read-modify-write (read data
-  through the add into the same macro's write data in one cycle) misses
-  setup by 18.3 ps on placement (r14). A commit stage (r15) and an adder
-  for each slot (r16) each took the floorplan's utilization outside the
-  frozen outline's 52 +/- 1, so neither is in the RTL.
-- With the register-file margin, the header macros' loop (read data
-  through the window compare into the next read address) misses setup:
-  -58.1 ps placed and -121.9 ps at global routing in r15 (record `runs/r15_grt.rst`), with both its halves short, the read data into the flops that set the next read address and those flops back into the macros' address. The loop runs through the macros and flops in both
-  directions, so moving the macros' clock cannot mend it; the RTL must
-  shorten it.
-- The skip rate misses its bound in 28 of 51 cases of `+test=skiprate` at
+  through the add into the same macro's write data in one cycle) missed
+  setup by 18.3 ps on r14's placement and by 0.8 ps on r17's. A commit
+  stage (r15) and an adder for each slot (r16) each took the utilization
+  further and are not in the RTL. It stays open until routed.
+- The skip rate misses its bound in 27 of 51 cases of `+test=skiprate` at
   60 cycles of memory latency (listed in `signoff/pending` as
   `skip_rate`). Each term's share of the 128 header entries runs dry, and
   a cycle estimate meets the bound in every case only with a pool of 192
@@ -98,15 +101,21 @@ or gives no status and its key is not in `signoff/pending`.
   held high. The power and static IR figures above were taken with the old
   stimulus, in which the payload registers reloaded the same word, and
   must be taken again on the next routed block.
-- Of the mutants that survive, four change no output under legal inputs,
+- Six mutants survive. One, in the fetch unit's step from a header's
+  window to its successor (bit 4 of the next-octet compare stuck at 1),
+  came with the change for the header macros' loop; a directed query of
+  far successors after the last window of an octet, at each place in a
+  header beat, passed on a hand-mutated copy, so no test catches it yet
+  and no reason has been found. Four change no output under legal inputs,
   by reading: the fetch unit's stale mark on a saturated record's data
   reads, left set by a reset, is cleared at the next fetch-clock edge
   before it acts; a bank macro's write clock inverted moves its write half
   a cycle earlier with no read between; the unpacker's high-beat load, when
   always taken, loads a beat that holds no valid data; and `ar_valid` in
   the fetch unit's idle condition matters only after a read beat ahead of
-  its address, which AXI4 forbids. No proof of these has run. The fifth
-  is bit 20 of a 32-bit window counter.
+  its address, which AXI4 forbids. A copy of each mutant simulated beside
+  the design on all twelve runs changed no output; no proof of these has
+  run. The sixth is bit 20 of a 32-bit window counter.
 - Hold repair after the tree stops at its cap of 6% more instances, and in
   r13 the tree's repair stopped after its first slice (0.6% off the
   shortfall, under the 2% that the loop asks for); the repair ahead of
@@ -118,8 +127,8 @@ or gives no status and its key is not in `signoff/pending`.
   commit 702e659 on r13's block (run r13e, record `runs/r13e_eco.rst`),
   whose repaired block failed LVS on 4 shorts, and it is outside CI and
   `make signoff`. A new layout starts from its own synthesis instead.
-- `make ci` takes about an hour; most of it is the flow through global
-  placement and the mutants.
+- `make ci` took 50 minutes in a clean clone of this work, most of it the
+  flow through global placement and the mutants (8 minutes).
 
 ## Using the repository
 
