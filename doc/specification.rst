@@ -144,7 +144,8 @@ next window of its term (1 to 7), written with the header. The issue stage
 takes a term's next window and its look-ahead from these flops and from
 registers, never from the macros' read data in the same cycle. A step of 8
 or more is read from the macro a cycle later, and no window starts until
-then. The block maxima are registered as they are read and compared a
+then. A saturated term's new head is likewise taken a cycle late. The block
+maxima are registered as they are read and compared a
 stage later.
 
 The candidate window is the lowest window number among the terms' next
