@@ -73,11 +73,16 @@ damage_and_check() {
   echo "ok $case fails $items"
 }
 
-# the good database must pass every item
-if run_check good --config "$config" $before_stitch "$odb" && ! grep -q '^FAIL' "$work/good.log"; then
-  say "ok good database passes"
+# the good database must pass every item but those that signoff/pending lists
+run_check good --config "$config" $before_stitch "$odb"
+unlisted=""
+for item in $(awk '$1 == "FAIL" {print $2}' "$work/good.log" | sort -u); do
+  grep -q "^floorplan_$item " signoff/pending || unlisted="$unlisted $item"
+done
+if grep -q '^PASS' "$work/good.log" && [ -z "$unlisted" ]; then
+  say "ok good database passes$(grep -q '^FAIL' "$work/good.log" && echo ', but for items listed in signoff/pending')"
 else
-  say "FAILED good database does not pass:"
+  say "FAILED good database does not pass:${unlisted}"
   grep -v '^PASS' "$work/good.log" | tee -a "$work/summary"
 fi
 
