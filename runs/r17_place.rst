@@ -46,3 +46,37 @@ bench run passes, ``+test=peak`` is unchanged (19,612 cycles against
 19,584), 46 of the 51 skip-rate cases are 1 to 3 cycles faster and none
 slower, and the SRAM enable counts are unchanged. The clock tree, routing
 and sign-off of this RTL have not run.
+
+The tree
+--------
+
+The same database went on through the clock tree in the session that
+wrote this record (six threads). The header macros now have slack on both
+sides, so the tree step delays their clocks slightly for input hold:
+
+.. code-block:: text
+
+   macro clock u_fetch/g_header[0]: latency 676.0 ps, input setup 16.3, output setup 290.0, input hold -48.3 ps, advance -23.7 ps
+   macro clock u_fetch/g_header[1]: latency 676.4 ps, input setup 4.6, output setup 309.1, input hold -53.1 ps, advance -35.4 ps
+
+After the tree and its repair the worst setup slack at SS is -99.0 ps and
+hold -113.1 ps; the hold repair stopped after one slice (678 cells). With
+the tree's clocks propagated:
+
+.. code-block:: text
+
+   count  worst (ps)  start -> end
+     509     -99.0    M:u_accum/g_bank[*] -> u_accum/g_bank[*].u_bank.forward_data[*]
+     384     -74.1    u_fetch/beat_phase[*] -> u_fetch/step_copy[*][*]
+      13     -63.9    u_unpack/field_group[*] -> u_unpack/u_schedule.g_four.first_cycle[*]
+      42     -62.8    u_fetch/record_read[*] -> u_fetch/commit_pos[*][*]
+     173     -58.5    u_fetch/data_record_read[*] -> u_fetch/data_addr[*][*]
+     129     -53.1    u_fetch/refill_left[*] -> u_fetch/header_beats_left[*][*]
+
+The bank macros' read data into the forward register (the read-modify-write
+that also ends at the macro's write data) is now the worst group: the
+tree places the bank macros' clocks after the registers' and the advance
+is held back by their input setup. The write of the new flop copy
+(``step_copy``) is the next, which the sixth step in
+``r17_fetch_loop_step6.patch`` registers. The setup repair at global
+routing had not finished when this record was written.

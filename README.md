@@ -48,7 +48,7 @@ or gives no status and its key is not in `signoff/pending`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -2.3 ps (TNS -8.8 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r17 placement |
-| Setup at SS after the tree and global routing | 0 at sign-off | not run on this RTL; before the fetch unit's change -107.1 ps after the tree and -121.9 ps at global routing, the header macros' loop (0 overflow) | r15 |
+| Setup at SS after the tree and global routing | 0 at sign-off | -99.0 ps after the tree (bank macros' read data into the forward register, then the fetch unit's new flop copy), global routing not finished; before the fetch unit's change -107.1 ps after the tree and -121.9 ps at global routing in the header macros' loop | r17, r15 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
@@ -86,7 +86,9 @@ or gives no status and its key is not in `signoff/pending`.
   through the add into the same macro's write data in one cycle) missed
   setup by 18.3 ps on r14's placement and by 0.8 ps on r17's. A commit
   stage (r15) and an adder for each slot (r16) each took the utilization
-  further and are not in the RTL. It stays open until routed.
+  further and are not in the RTL. After r17's tree the bank macros' read
+  data into the forward register is the worst group (-99.0 ps), because
+  the tree places the bank macros' clocks after the registers'.
 - The skip rate misses its bound in 27 of 51 cases of `+test=skiprate` at
   60 cycles of memory latency (listed in `signoff/pending` as
   `skip_rate`). Each term's share of the 128 header entries runs dry, and
