@@ -216,11 +216,11 @@ count are blank where the run stopped before routing.
    * - r17
      - b9899c8 (the header macros' loop taken apart in the fetch unit,
        bank of 702e659), register-file margin
-     - clock tree; global routing not finished in its session
-     - -2.3 placed, -99.0 after the tree
+     - global routing, setup repair stopped by hand
+     - -2.3 placed, -99.0 after the tree, -115.5 at global routing
      - -0.009 placed
      - -37.4 (FF, placed), -113.1 (after the tree)
-     -
+     - 0
      -
      - 35,626
      - r17_place.rst

@@ -78,5 +78,11 @@ that also ends at the macro's write data) is now the worst group: the
 tree places the bank macros' clocks after the registers' and the advance
 is held back by their input setup. The write of the new flop copy
 (``step_copy``) is the next, which the sixth step in
-``r17_fetch_loop_step6.patch`` registers. The setup repair at global
-routing had not finished when this record was written.
+``r17_fetch_loop_step6.patch`` registers.
+
+Global routing found no overflow (1,156,113 um). The hold repair ahead of
+it took 4,272 endpoints below its 10 ps margin and added 126 buffers, and
+the setup repair at global routing started at -115.5 ps on 2,504
+endpoints, worst ``u_accum/g_bank[3].u_bank.forward_data[16]``. The run
+was stopped by hand after that repair's first 100 iterations, at the end
+of its session.

@@ -48,7 +48,7 @@ or gives no status and its key is not in `signoff/pending`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -2.3 ps (TNS -8.8 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r17 placement |
-| Setup at SS after the tree and global routing | 0 at sign-off | -99.0 ps after the tree (bank macros' read data into the forward register, then the fetch unit's new flop copy), global routing not finished; before the fetch unit's change -107.1 ps after the tree and -121.9 ps at global routing in the header macros' loop | r17, r15 |
+| Setup at SS after the tree and global routing | 0 at sign-off | -99.0 ps after the tree and -115.5 ps at the start of the repair at global routing (bank macros' read data into the forward register, then the fetch unit's new flop copy), 0 overflow, repair stopped unfinished; before the fetch unit's change -107.1 ps after the tree and -121.9 ps at global routing in the header macros' loop | r17, r15 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
