@@ -1008,6 +1008,60 @@ package qe_bench_pkg;
       return query;
     endfunction
 
+    // The fetch unit forms each header's window step in two copies, one for each header
+    // written in a cycle. The first copy takes headers 0 and 2 and then every odd one
+    // from 3, and a step is used only when a pair read closes its window, the pairs
+    // starting at even headers. A window that such a header closes is followed by one
+    // with lower low bits in octet o + 17, o being its own octet with bit 4 of o + 1
+    // clear. That window lies 129 to 135 windows on and differs from the next octet in
+    // that bit alone. There is one posting a block, 16 in all, so all are in the results.
+    function qe_query octet_query(string name, int terms, int sizes[$]);
+      qe_query query = plain_query(name, terms, 10000);
+      bit far[$];
+      int header = 0;
+      int octet = 32 * random.range(1, 1000);
+      int low = 7;
+      foreach (query.terms[t]) begin
+        query.terms[t].weight += 611 * t;
+      end
+      foreach (sizes[w]) begin
+        header += sizes[w];
+        far.push_back(w < sizes.size() - 1 && (header == 1 || header == 3 || (header >= 4 && header % 2 == 0)));
+      end
+
+      foreach (sizes[w]) begin
+        int run = 0;
+        if (w == 0 || !far[w - 1]) begin
+          while (w + run < far.size() && far[w + run]) begin
+            run++;
+          end
+          octet += 1 + random.range(0, 60);
+          while (run == 2 ? (octet + 1) % 32 != 15 : run == 1 && (octet + 1) % 32 >= 16) begin
+            octet++;
+          end
+          low = 7;
+        end else if ((octet + 1) % 32 >= 16 || low == 0) begin
+          bench_fail($sformatf("%s: no far step after window %0d", name, 8 * octet + low));
+        end else begin
+          octet += 17;
+          low = far[w] ? low - 1 : random.range(0, low - 1);
+        end
+        foreach (query.terms[t]) begin
+          for (int b = 0; b < sizes[w]; b++) begin
+            int docs[$];
+            docs.push_back(random.range((4 * t + b) * 256, (4 * t + b) * 256 + 255));
+            query.terms[t].blocks.push_back(flat_block(8 * octet + low, docs, 8, random.range(0, 255), 0));
+          end
+        end
+      end
+      builder.finish(query, 0);
+      if (query.windows_scored != sizes.size() || query.result_beats.size() != 16) begin
+        fail($sformatf("%s: the model scores %0d of %0d windows with %0d results", name, query.windows_scored,
+                       sizes.size(), query.result_beats.size()));
+      end
+      return query;
+    endfunction
+
     function bit same_results(qe_query first, qe_query second);
       if (first.result_beats.size() != second.result_beats.size()) begin
         return 0;
@@ -1959,6 +2013,17 @@ package qe_bench_pkg;
         fail("threshold from window 0: the model does not keep windows 0 and 1 alone");
       end
       run_checked(query);
+
+      // far steps from headers 0, 2, 5, 9 and 11, then 3, 5, 9 and 11, and 0, 2 and 5 of two terms
+      query = octet_query("octet plus 17, from header 0", 1, '{1, 1, 1, 3, 1, 3, 2, 1, 3});
+      run_checked(query);
+      release_image(query);
+      query = octet_query("octet plus 17, from header 3", 1, '{2, 2, 2, 1, 3, 2, 1, 3});
+      run_checked(query);
+      release_image(query);
+      query = octet_query("octet plus 17, two terms", 2, '{1, 1, 1, 3, 2});
+      run_checked(query);
+      release_image(query);
     endtask
 
     task run_pattern(string name, int fill, int count, int last);
