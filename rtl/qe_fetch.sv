@@ -575,6 +575,7 @@ module qe_fetch
   logic [255:0] beat_data;
   logic [1:0]   beat_kind;
   logic [2:0]   beat_term;
+  logic [TERMS-1:0] beat_term_hot;
   logic         beat_end;
   logic         beat_staged;
   logic [2:0]   beat_items;
@@ -630,6 +631,7 @@ module qe_fetch
       beat_data <= axi_rdata;
       beat_kind <= route_head[7:6];
       beat_term <= route_head[5:3];
+      beat_term_hot <= 8'd1 << route_head[5:3];
       beat_end <= accept_end;
       beat_staged <= accept_staged;
       beat_items <= accept_items;
@@ -682,6 +684,7 @@ module qe_fetch
   logic [2:0]           step_a;
   logic [2:0]           step_b;
   logic [6:0]           write_pos_a;
+  logic [5:0]           write_base;
   logic [5:0]           write_pair_b;
   logic [1:0]           write_count;
   logic                 first_beat;
@@ -710,7 +713,15 @@ module qe_fetch
   assign entry_b = make_entry(item[item_b], item[item_b + 3'd1][19:0], beat_end & (item_b == beat_items - 3'd1));
   assign step_a = window_step(item[item_a][19:0], item[item_a + 3'd1][19:0]);
   assign step_b = window_step(item[item_b][19:0], item[item_b + 3'd1][19:0]);
-  assign write_pos_a = write_pos[beat_term];
+  // the write address selects its term through a one-hot copy, off the wide header selects
+  always_comb begin
+    write_pos_a = '0;
+    write_base = '0;
+    for (int t = 0; t < TERMS; t++) begin
+      write_pos_a |= beat_term_hot[t] ? write_pos[t] : 7'd0;
+      write_base |= beat_term_hot[t] ? term_base[t] : 6'd0;
+    end
+  end
   assign write_pair_b = pair_after(write_pos_a, half[5:0]);
   assign write_count = {1'b0, write_a} + {1'b0, write_b};
   assign first_beat = header_beat & ~beat_staged & (beat_phase == 2'd0);
@@ -1752,8 +1763,8 @@ module qe_fetch
   assign look_macro_a = cont ? look_pos_c[0] : look_pos_n[0];
   assign pass_addr = term_base[pass_term] + commit_pos[pass_term][6:1];
   assign pass_read_macro = commit_pos[pass_term][0];
-  assign write_addr_a = term_base[beat_term] + write_pos_a[6:1];
-  assign write_addr_b = term_base[beat_term] + write_pair_b;
+  assign write_addr_a = write_base + write_pos_a[6:1];
+  assign write_addr_b = write_base + write_pair_b;
   assign write_macro_a = write_pos_a[0];
 
   always_comb begin
@@ -1794,24 +1805,46 @@ module qe_fetch
   end
 
   // window flags
-  // Every flag written to a header macro is also kept in a flop copy, read at the
-  // macro's read address in every cycle. Whether a read ends its term's window is
-  // then known from a flop, which keeps the macro outputs out of the next read
-  // address. A flag is used only in the cycle after its macro was read.
+  // Each header's window flag, list-end flag and successor step are also kept in a
+  // flop copy, read at the macro's read address in every cycle. Whether a read ends
+  // its term's window, and the term's next head, are then known from flops, which
+  // keeps the macro outputs out of the next read. A copy is used only in the cycle
+  // after its macro was read.
+  // The copy is written a cycle after its macro, so that its 64 loads stay off
+  // the macro's write data, and a read in that cycle takes the pending write.
   logic [63:0] last_copy [2];
   logic [63:0] end_copy [2];
   logic [2:0]  step_copy [2][64];
+  logic [1:0]  copy_wr_en;
+  logic [5:0]  copy_wr_addr [2];
+  logic [4:0]  copy_wr_data [2];
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      copy_wr_en <= '0;
+    end else begin
+      copy_wr_en <= header_wr_en;
+    end
+    for (int m = 0; m < 2; m++) begin
+      copy_wr_addr[m] <= header_wr_addr[m];
+      copy_wr_data[m] <= {header_wr_data[m].window_last, header_wr_data[m].list_end, header_wr_step[m]};
+    end
+  end
 
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
-      if (header_wr_en[m]) begin
-        last_copy[m][header_wr_addr[m]] <= header_wr_data[m].window_last;
-        end_copy[m][header_wr_addr[m]] <= header_wr_data[m].list_end;
-        step_copy[m][header_wr_addr[m]] <= header_wr_step[m];
+      if (copy_wr_en[m]) begin
+        last_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][4];
+        end_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][3];
+        step_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][2:0];
       end
-      read_last[m] <= last_copy[m][header_rd_addr[m]];
-      read_end[m] <= end_copy[m][header_rd_addr[m]];
-      read_step[m] <= step_copy[m][header_rd_addr[m]];
+      if (copy_wr_en[m] && copy_wr_addr[m] == header_rd_addr[m]) begin
+        {read_last[m], read_end[m], read_step[m]} <= copy_wr_data[m];
+      end else begin
+        read_last[m] <= last_copy[m][header_rd_addr[m]];
+        read_end[m] <= end_copy[m][header_rd_addr[m]];
+        read_step[m] <= step_copy[m][header_rd_addr[m]];
+      end
     end
   end
 
