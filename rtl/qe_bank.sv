@@ -98,7 +98,9 @@ module qe_bank
   logic [SCORE_W-1:0]  write_score;
   logic                write_fresh;
   logic                write_forward;
-  logic [63:0]         forward_data;
+  logic [63:0]         forward_base;
+  logic [1:0]          forward_slot;
+  logic [SCORE_W-1:0]  forward_score;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
@@ -120,9 +122,6 @@ module qe_bank
       write_fresh <= !word_touched;
       write_forward <= write_valid && (write_word == update_word);
     end
-    if (write_valid) begin
-      forward_data <= write_data;
-    end
   end
 
   // read-modify-write
@@ -130,6 +129,18 @@ module qe_bank
   logic [SCORE_W-1:0]  old_score;
   logic [SCORE_W:0]    sum;
   logic [SCORE_W-1:0]  new_score;
+  logic [63:0]         forward_data;
+
+  // The forward register keeps the old word and the new score apart and
+  // rebuilds the written word behind its flops, so that the macro's read
+  // data reaches it without the final slot select.
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      forward_base <= old_data;
+      forward_slot <= write_slot;
+      forward_score <= new_score;
+    end
+  end
 
   assign old_data = write_fresh ? '0 : (write_forward ? forward_data : read_data);
 
@@ -149,6 +160,7 @@ module qe_bank
   // left-hand side did not survive the mutation tool's Verilog round trip
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     assign write_data[slot*SCORE_W +: SCORE_W] = (write_slot == 2'(slot)) ? new_score : old_data[slot*SCORE_W +: SCORE_W];
+    assign forward_data[slot*SCORE_W +: SCORE_W] = (forward_slot == 2'(slot)) ? forward_score : forward_base[slot*SCORE_W +: SCORE_W];
   end
 
   assign busy = write_valid;
