@@ -106,6 +106,45 @@ source $::env(QE_SDC)
 estimate_parasitics -placement
 report_clock_min_period
 
+# bank macros' write clock
+# A bank's read-modify-write runs from the macro's read data through the
+# adder into its own write data within one cycle, and no move of the shared
+# clock copy changes that path. Each bank macro's write clock is therefore
+# taken through a few buffers after its read clock, about 18 ps each at SS,
+# until that path has 20 ps. The register file has no check between its two
+# clocks, and a read of the word written in the same cycle is already taken
+# from the forward register.
+set write_delay_step 18e-12
+set write_delay_target 20e-12
+set write_delay_buffers 0
+sta::worst_slack_cmd max
+foreach macro [array names macro_buffer] {
+  if {![string match "u_accum/*" [$macro getName]]} continue
+  set read_clock ""
+  set write_clock ""
+  set write_inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq "rclk"} { set read_clock $pin }
+    if {$port eq "wclk"} { set write_clock $pin }
+    if {[string match "wdata_in*" $port]} { lappend write_inputs $pin }
+  }
+  set path_end [find_timing_paths -from $read_clock -to $write_inputs -path_delay max -group_path_count 1]
+  set slack [expr {[get_property $path_end slack] * 1e-12}]
+  set count [expr {min(5, max(0, int(ceil(($write_delay_target - $slack) / $write_delay_step))))}]
+  lassign [[$macro findITerm wclk] getAvgXY] found x y
+  set micron [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $write_clock] -location $location \
+      -buffer_name bank_wclk_$write_delay_buffers -net_name bank_wclk_net_$write_delay_buffers
+    incr write_delay_buffers
+  }
+  puts [format "bank write clock %s: read data to write data %.1f ps, %d buffers" [$macro getName] [expr {$slack * 1e12}] $count]
+}
+global_connect
+estimate_parasitics -placement
+
 # macro clock skew
 # A macro whose clock copy sits at the tree's median latency comes out 35
 # to 70 ps late at SS, since its copy is fed over a long wire (run r09).
@@ -115,10 +154,22 @@ report_clock_min_period
 # buffer chain by as much as the macro's input setup slack allows, far
 # enough to clear the hold misses or its output setup misses, whichever
 # needs more, but never across a clock gate.
+# The input setup slack that bounds the advance is taken over the paths
+# from registers and ports only. A bank's read-modify-write runs from the
+# macro's read data through the adder to its own write data; both ends
+# share the copy's clock, so moving the copy leaves that path as it is,
+# and with it in the bound the bank macros got no advance at all (run r17:
+# input setup about 0 ps, read data -122 to -169 ps into the forward
+# register, input hold -105 to -151 ps).
 set macro_setup_reserve 40e-12
 set macro_hold_target 15e-12
+set ::register_starts [all_inputs]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match "fakeregfile*" [get_property [get_cells -of_objects $pin] ref_name]]} { lappend ::register_starts $pin }
+}
 proc macro_pin_slacks {macro} {
   set setup_in 1; set setup_out 1; set hold_in 1
+  set inputs {}
   foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
     if {[get_property $pin is_clock]} continue
     set setup [get_property $pin slack_max]
@@ -126,10 +177,15 @@ proc macro_pin_slacks {macro} {
     set setup [expr {$setup * 1e-12}]
     if {[get_property $pin direction] eq "input"} {
       set hold [expr {[get_property $pin slack_min] * 1e-12}]
-      set setup_in [expr {min($setup_in, $setup)}]
       set hold_in [expr {min($hold_in, $hold)}]
+      lappend inputs $pin
     } else {
       set setup_out [expr {min($setup_out, $setup)}]
+    }
+  }
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -from $::register_starts -to $inputs -path_delay max -group_path_count 1] {
+      set setup_in [expr {min($setup_in, [get_property $path_end slack] * 1e-12)}]
     }
   }
   return [list $setup_in $setup_out $hold_in]
