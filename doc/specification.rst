@@ -140,7 +140,9 @@ are freed as their headers are consumed.
 
 Flops beside the header macros keep, for every entry, the header's
 last-of-window and end-of-list flags and the step from its window to the
-next window of its term (1 to 7), written with the header. The issue stage
+next window of its term (1 to 7). They are written from a register a cycle
+after the header is written, and a read in that cycle takes the pending
+value. The issue stage
 takes a term's next window and its look-ahead from these flops and from
 registers, never from the macros' read data in the same cycle. A step of 8
 or more is read from the macro a cycle later, and no window starts until
@@ -189,7 +191,10 @@ so each bank takes at most one update a cycle. A bank performs a
 read-modify-write with the macro's read and write ports. An update can reach
 the same word in the next cycle, and a read and a write of one macro address
 in one cycle return unknown data in the macro model, so each bank forwards
-every write in flight to the same word into the next read. The storage layout
+every write in flight to the same word into the next read. The forward
+register holds the old word, the slot and the new score, and the written
+word is rebuilt from them after its flops, so the macro's read data reaches
+the register without the final slot select. The storage layout
 and the touched-word map are given in `Accumulation, scan and top-k`_.
 
 The scan of a window overlaps the start of the next one. The unpacker may
@@ -756,6 +761,28 @@ then clocked by a copy of a leaf buffer of its own gate's tree, placed at
 its clock pins and driven from the same net, and the leaf is chosen near the
 median latency of that tree. The macro is so clocked with the flops that
 talk to it, also where all leaves of the tree lie far off (the FIFO's).
+
+Each bank macro's write clock first runs through BUFx4 after the copy that
+clocks its read port, added one at a time until the read-modify-write, from
+the macro's read data through the adder into its own write data, has 20 ps
+of setup slack, five at most. One buffer into the clock pin adds about
+65 ps at SS. The register file has no timing check between its two clocks,
+and a read of the word written in the same cycle takes the forward register
+in any case.
+
+Each copy is then moved up its own buffer chain, never across a clock gate,
+far enough to clear the macro's input hold misses or its output setup
+misses, whichever needs more. The move is bounded by the setup slack of the
+paths into the macro from registers and input ports, less 40 ps. The
+read-modify-write is left out of that bound, because both of its ends are
+clocked by the copy and no move changes it. A move is estimated from the
+drivers' arrivals without the longer wire to the copy, so one that leaves
+the macro later is undone.
+
+The forward register of each bank takes the macro's read data, and the
+tree clocks it up to 200 ps before the macro at SS. Its clock then runs
+through BUFx4 until it lies 50 ps before the macro's read clock, delayed by
+150 ps at most. Its loads are all inside the bank.
 
 A clock gate's clock pin sits above the subtree that it drives, so its
 enable must settle earlier than a register input by the gate's delay and

@@ -110,37 +110,42 @@ report_clock_min_period
 # A bank's read-modify-write runs from the macro's read data through the
 # adder into its own write data within one cycle, and no move of the shared
 # clock copy changes that path. Each bank macro's write clock is therefore
-# taken through a few buffers after its read clock, about 18 ps each at SS,
-# until that path has 20 ps. The register file has no check between its two
-# clocks, and a read of the word written in the same cycle is already taken
-# from the forward register.
-set write_delay_step 18e-12
-set write_delay_target 20e-12
+# taken through BUFx4 after its read clock, one at a time, until that path
+# has 20 ps, five at most. A BUFx2 there added about 90 ps at SS into the
+# clock pin (run r19), which the write data's hold then paid for. The
+# register file has no check between its two clocks, and a read of the word
+# written in the same cycle is already taken from the forward register.
+set write_delay_target 20
 set write_delay_buffers 0
-sta::worst_slack_cmd max
-foreach macro [array names macro_buffer] {
-  if {![string match "u_accum/*" [$macro getName]]} continue
+set micron [$block getDbUnitsPerMicron]
+proc read_modify_write_slack {macro} {
   set read_clock ""
-  set write_clock ""
   set write_inputs {}
   foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
     set port [get_property $pin lib_pin_name]
     if {$port eq "rclk"} { set read_clock $pin }
-    if {$port eq "wclk"} { set write_clock $pin }
     if {[string match "wdata_in*" $port]} { lappend write_inputs $pin }
   }
-  set path_end [find_timing_paths -from $read_clock -to $write_inputs -path_delay max -group_path_count 1]
-  set slack [expr {[get_property $path_end slack] * 1e-12}]
-  set count [expr {min(5, max(0, int(ceil(($write_delay_target - $slack) / $write_delay_step))))}]
+  return [get_property [find_timing_paths -from $read_clock -to $write_inputs -path_delay max -group_path_count 1] slack]
+}
+sta::worst_slack_cmd max
+foreach macro [array names macro_buffer] {
+  if {![string match "u_accum/*" [$macro getName]]} continue
+  set write_clock [get_pins [[$macro findITerm wclk] getName]]
   lassign [[$macro findITerm wclk] getAvgXY] found x y
-  set micron [$block getDbUnitsPerMicron]
   set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $write_clock] -location $location \
+  set before [read_modify_write_slack $macro]
+  set slack $before
+  set count 0
+  while {$slack < $write_delay_target && $count < 5} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $write_clock] -location $location \
       -buffer_name bank_wclk_$write_delay_buffers -net_name bank_wclk_net_$write_delay_buffers
     incr write_delay_buffers
+    incr count
+    estimate_parasitics -placement
+    set slack [read_modify_write_slack $macro]
   }
-  puts [format "bank write clock %s: read data to write data %.1f ps, %d buffers" [$macro getName] [expr {$slack * 1e12}] $count]
+  puts [format "bank write clock %s: read data to write data %.1f ps, %d buffers, then %.1f ps" [$macro getName] $before $count $slack]
 }
 global_connect
 estimate_parasitics -placement
@@ -236,20 +241,86 @@ foreach macro [array names macro_buffer] {
     }
   }
   if {$best_net ne [$copy_input getNet]} {
+    set old_net [$copy_input getNet]
     $copy_input disconnect
     $copy_input connect $best_net
-    lappend macro_moves [list $macro $latency $setup_in $setup_out $hold_in $advance [$best_net getName]]
+    lappend macro_moves [list $macro $latency $setup_in $setup_out $hold_in $advance [$best_net getName] $copy_input $old_net]
   }
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
+
+# A move's gain is estimated from the drivers' arrivals, without the longer
+# wire from the new net to the copy, and in run r19 three bank macros came
+# out 20 to 30 ps later for it. Such a move is undone.
+set undone 0
 foreach move $macro_moves {
-  lassign $move macro latency setup_in setup_out hold_in advance name
+  lassign $move macro latency setup_in setup_out hold_in advance name copy_input old_net
+  set new_latency [slow_latency [$macro findITerm rclk]]
   lassign [macro_pin_slacks $macro] new_in new_out new_hold
   puts [format "macro clock %s on %s: latency %.1f to %.1f ps (advance wanted %.1f), input setup %.1f to %.1f, output setup %.1f to %.1f, input hold %.1f to %.1f ps" \
-    [$macro getName] $name [expr {$latency * 1e12}] [expr {[slow_latency [$macro findITerm rclk]] * 1e12}] [expr {$advance * 1e12}] \
+    [$macro getName] $name [expr {$latency * 1e12}] [expr {$new_latency * 1e12}] [expr {$advance * 1e12}] \
     [expr {$setup_in * 1e12}] [expr {$new_in * 1e12}] [expr {$setup_out * 1e12}] [expr {$new_out * 1e12}] [expr {$hold_in * 1e12}] [expr {$new_hold * 1e12}]]
+  if {$new_latency > $latency} {
+    $copy_input disconnect
+    $copy_input connect $old_net
+    puts "macro clock [$macro getName]: move undone"
+    incr undone
+  }
+}
+if {$undone} {
+  estimate_parasitics -placement
+}
+
+# bank forward registers' clock
+# A bank macro's read clock cannot come much earlier than its read address
+# from the scatter allows, and the tree clocks the forward register, which
+# takes the macro's read data, well before it (run r19: 540 against 745 ps
+# at SS). Each forward register's clock therefore runs through a chain of
+# BUFx4 until it lies 50 ps before its macro's read clock, delayed by 150 ps
+# at most. Its loads are all inside the bank, and the inputs that lose hold
+# are repaired below. Up to the write clock, the update stage's inputs lost
+# up to 200 ps of hold at FF, too many to repair.
+set forward_gap 50e-12
+set forward_limit 150e-12
+set forward_step 25e-12
+array unset forward_pins
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_accum/g_bank\[([0-9]+)\]\.u_bank\.forward_} $name -> bank]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  lappend forward_pins($bank,[[$clock getNet] getName]) $clock
+}
+set forward_buffers 0
+set micron [$block getDbUnitsPerMicron]
+foreach macro [array names macro_buffer] {
+  set name [string map {\\ ""} [$macro getName]]
+  if {![regexp {^u_accum/g_bank\[([0-9]+)\]} $name -> bank]} continue
+  set macro_latency [slow_latency [$macro findITerm rclk]]
+  foreach key [array names forward_pins "$bank,*"] {
+    set pins {}
+    foreach iterm $forward_pins($key) { lappend pins [get_pins [$iterm getName]] }
+    set latency [slow_latency [lindex $forward_pins($key) 0]]
+    set delay [expr {min($forward_limit, $macro_latency - $forward_gap - $latency)}]
+    set count [expr {max(0, int($delay / $forward_step))}]
+    lassign [[lindex $forward_pins($key) 0] getAvgXY] found x y
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name bank_forward_clk_$forward_buffers -net_name bank_forward_clk_net_$forward_buffers
+      incr forward_buffers
+    }
+    puts [format "bank forward clock %s (%d registers): %.1f ps against the macro's %.1f ps, %d buffers" \
+      $key [llength $pins] [expr {$latency * 1e12}] [expr {$macro_latency * 1e12}] $count]
+  }
+}
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach key [lsort [array names forward_pins]] {
+  puts [format "bank forward clock %s now %.1f ps" $key [expr {[slow_latency [lindex $forward_pins($key) 0]] * 1e12}]]
 }
 
 # setup and hold repair at both corners
