@@ -14,11 +14,11 @@ tree, and rows F6 to F11 findings on the routed design and its interface.
 
 Testbench runs are named by their ``+test`` option and flow runs by their
 name in the run table. The status column of rows 1 and 12, S3, C1, F3 and
-F6 to F11 is for the RTL of commit b9899c8, with four lanes, and the other rows keep the status of commit 3187e3d. On it every
+F6 to F11 is for the RTL of commit 4fe1a19, with four lanes, and the other rows keep the status of commit 3187e3d. On it every
 bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
 stream, skip, skiprate, limits, random and regs), and the skip-rate check
 (``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
-(row F3). No layout of it has been run.
+(row F3). It has been taken to global routing (runs r19 and r20), not routed.
 
 .. list-table::
    :header-rows: 1
@@ -345,17 +345,21 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
    * - F10
      - With the margin, a bank's read-modify-write (read delay, add and
        write setup of one macro in one cycle) missed setup at SS by 18.3 ps
-       on the placed design of commit 702e659.
+       on the placed design of commit 702e659, and after the tree the bank
+       macros' read data into the forward register missed by 99.0 ps
+       (r17), because the tree clocked the macros up to 200 ps after that
+       register.
      - serious
-     - None yet in the RTL. A commit stage that wrote the sum a cycle later
-       left -11.4 ps on placement (run r15) and raised the floorplan's
-       utilization from 52.3% to 53.5%, and an adder for each slot raised
-       it to 53.1% (run r16), both outside the frozen outline's 52 +/- 1.
-       Faster cells on the path and a later write clock on the bank macros
-       are left to the flow.
-     - Placement and sign-off timing
-     - -0.8 ps on the placement of r17, with the same bank RTL. Open until
-       routed.
+     - The forward register holds the old word, the slot and the new score,
+       so the read data reaches it without the final slot select. The tree
+       step hangs each bank macro's write clock one or more BUFx4 after its
+       read clock until the read-modify-write has 20 ps, bounds the macro
+       clock advance by the paths from registers only, and delays the
+       forward register's clock towards its macro's (specification, Clocks).
+       The register split adds 144 flops and takes the floorplan's
+       utilization to 54.6%, a listed miss.
+     - Tree and global-route timing (runs r18 to r20), every bench run
+     - After the tree of r20 no setup path fails at SS. Not routed.
    * - F11
      - With the margin, the header macros' loop missed setup by about
        120 ps after the tree (r15). The macros' read data set the next read

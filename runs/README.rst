@@ -224,3 +224,25 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r17_place.rst
+   * - r18
+     - 2aeb148 (r17's RTL with the fetch unit's sixth step), register-file
+       margin, tree step of 1591f1a
+     - global routing and its repair
+     - -17.3 placed, -62.9 after the tree, -75.3 at global routing
+     - -0.751 placed
+     - -33.5 (FF, placed), -146.8 (after the tree)
+     - 0
+     -
+     - 35,626
+     - r18_grt.rst
+   * - r19
+     - 4fe1a19 (the bank's forward register split), register-file margin,
+       tree step of 1591f1a
+     - global routing and its repair
+     - -3.4 placed, -27.2 after the tree, -24.7 at global routing
+     - -0.030 placed
+     - -35.1 (FF, placed), -148.3 (after the tree)
+     - 0
+     -
+     - 35,626
+     - r19_grt.rst

@@ -17,8 +17,8 @@ compared a stage later, and each term's look-ahead slot and pair address
 are registers. The change took five commits (cf27768 to b9899c8). A
 sixth step, which writes the flop copy a cycle after its macro and selects
 the write address through a one-hot term, was measured only on a synthesis
-of the fetch unit alone; it is kept as ``r17_fetch_loop_step6.patch``
-(``git am`` on this commit) and is not in the RTL.
+of the fetch unit alone; it was kept as ``r17_fetch_loop_step6.patch``
+(``git am`` on this commit) and is applied at commit 2aeb148 (run r18).
 
 .. code-block:: text
 
