@@ -246,3 +246,14 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r19_grt.rst
+   * - r20
+     - 4fe1a19 (placement of r19), register-file margin, tree step of
+       b6d44e6
+     - global routing and its repair
+     - +0.006 after the tree, -9.6 at global routing
+     - -0.094 at global routing
+     - -127.1 (after the tree), -10.8 (FF, global routing)
+     - 0
+     -
+     - 35,626
+     - r20_grt.rst

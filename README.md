@@ -26,10 +26,16 @@ the fetch unit's commit pass for windows of many small blocks, and the
 constraints time the register files with a margin that follows the kit's
 spread between corners (specification, Register file margin). To meet
 that margin the fetch unit takes its next header read address from flops
-and registers, no longer from the header macros' read data. Its placement
-is run r17 (record `runs/r17_place.rst`): -2.3 ps at SS with ideal clocks,
-at 53.8% utilization of the frozen outline against 52 +/- 1, a listed miss.
-The last routed block, run r13 (RTL of commit
+and registers, no longer from the header macros' read data, each bank's
+forward register holds the old word, the slot and the new score, and the
+tree step clocks each bank macro's write port a buffer after its read port
+and brings the macro and forward register clocks together (specification,
+Clocks). Run r20 (record `runs/r20_grt.rst`) takes this RTL and flow to
+global routing: no setup path fails at SS after the tree, and at global
+routing (no overflow) the repair leaves -9.6 ps on 16 endpoints, clock gate
+enables of the top-k list behind `res_ready`.
+The floorplan stage reads 54.6% of the frozen outline against 52 +/- 1, a
+listed miss. The last routed block, run r13 (RTL of commit
 25eab97, before these repairs and that margin), is what `make signoff`
 signed last; figures in the table that name r13 come from it, and its
 slacks at macro pins rest on the unscaled typical view of the register
@@ -47,19 +53,19 @@ or gives no status and its key is not in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -2.3 ps (TNS -8.8 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r17 placement |
-| Setup at SS after the tree and global routing | 0 at sign-off | -99.0 ps after the tree and -115.5 ps at the start of the repair at global routing (bank macros' read data into the forward register, then the fetch unit's new flop copy), 0 overflow, repair stopped unfinished; before the fetch unit's change -107.1 ps after the tree and -121.9 ps at global routing in the header macros' loop | r17, r15 |
+| Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -3.4 ps (TNS -30.1 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r19 placement |
+| Setup at SS after the tree and global routing | 0 at sign-off | after the tree 0 failing endpoints (+0.006 ps after its repair, -1.4 ps after its hold repair); at global routing 0 overflow and a repair from -64.5 ps on 678 endpoints to -9.6 ps on 16 (TNS -93.7 ps); r17 had -99.0 ps after the tree | r20 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Windows of many small blocks, stated over measured | at least 0.95 | 0.990 to 0.996 in four shapes | bench `+test=limits` |
 | Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 24 of 51 cases pass; worst 2.12 (8 terms, 0 to 4 blocks a term), 1.24 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
 | Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | both bars pass; 6 survivors (below) | `make mutants` |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling | 112,063 cells at synthesis and 123,236 instances placed (r17); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r17, r13 |
-| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 53.8% at the floorplan stage of this RTL (missed, listed) | r06, r07, r17 |
-| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above); regions 50.2% to 59.7% | `make ci-floorplan` on the global placement of r17 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) | `make mutants` |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.42% of branches | `make coverage` |
+| Size | about 50,000 instances planned, 100,000 ceiling | 114,393 cells at synthesis and 125,369 instances placed (r19); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r19, r13 |
+| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 54.6% at the floorplan stage of this RTL (missed, listed) | r06, r07, r19 |
+| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above); regions 53.5% to 60.8% | `make ci-floorplan` on the global placement of r19 |
 | Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r13's final database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544, every other count equal | `make enable-count` |
@@ -76,19 +82,19 @@ or gives no status and its key is not in `signoff/pending`.
 - No layout of this commit's RTL has been routed, so sign-off's timing,
   power, IR, DRC and LVS figures above belong to r13. The next full run
   starts from this commit with `make signoff`.
-- The fetch unit's change for the header macros' loop adds 916 flops and
-  takes the floorplan stage to 53.8% of the frozen outline, against
-  52 +/- 1 (`floorplan_utilization` in `signoff/pending`; `make
-  ci-floorplan` accepts a failed item only when it is listed there). Without
-  it, setup at SS misses by about 120 ps under the register-file margin
-  (r15). Every region of the placement stays within the placer's 62%.
-- With the register-file margin, a bank's read-modify-write (read data
-  through the add into the same macro's write data in one cycle) missed
-  setup by 18.3 ps on r14's placement and by 0.8 ps on r17's. A commit
-  stage (r15) and an adder for each slot (r16) each took the utilization
-  further and are not in the RTL. After r17's tree the bank macros' read
-  data into the forward register is the worst group (-99.0 ps), because
-  the tree places the bank macros' clocks after the registers'.
+- The fetch unit's change for the header macros' loop (916 flops) and the
+  bank's split forward register (144 flops, 274 um2) take the floorplan
+  stage to 54.6% of the frozen outline, against 52 +/- 1
+  (`floorplan_utilization` in `signoff/pending`; `make ci-floorplan`
+  accepts a failed item only when it is listed there). Without the first,
+  setup at SS misses by about 120 ps under the register-file margin (r15),
+  and without the second the bank macros' read data into the forward
+  register missed by 62.9 ps after the tree (r18). Every region of the
+  placement stays within the placer's 62%.
+- The tree step's bank clocking (write clock a BUFx4 after the read clock,
+  the forward register's clock delayed towards its macro's) is judged on
+  the tree and global routing of r20 only; detailed routing and sign-off
+  of it have not run.
 - The skip rate misses its bound in 27 of 51 cases of `+test=skiprate` at
   60 cycles of memory latency (listed in `signoff/pending` as
   `skip_rate`). Each term's share of the 128 header entries runs dry, and
@@ -103,21 +109,20 @@ or gives no status and its key is not in `signoff/pending`.
   held high. The power and static IR figures above were taken with the old
   stimulus, in which the payload registers reloaded the same word, and
   must be taken again on the next routed block.
-- Six mutants survive. One, in the fetch unit's step from a header's
-  window to its successor (bit 4 of the next-octet compare stuck at 1),
-  came with the change for the header macros' loop; a directed query of
-  far successors after the last window of an octet, at each place in a
-  header beat, passed on a hand-mutated copy, so no test catches it yet
-  and no reason has been found. Four change no output under legal inputs,
-  by reading: the fetch unit's stale mark on a saturated record's data
-  reads, left set by a reset, is cleared at the next fetch-clock edge
-  before it acts; a bank macro's write clock inverted moves its write half
-  a cycle earlier with no read between; the unpacker's high-beat load, when
-  always taken, loads a beat that holds no valid data; and `ar_valid` in
+- Five mutants survive `make mutants` on this RTL. By reading, four
+  change no output under legal inputs: the fetch unit's stale mark on a
+  saturated record's data reads, left set by a reset, is cleared at the
+  next fetch-clock edge before it acts; a bank macro's write clock inverted
+  moves its write half a cycle earlier with no read between; `ar_valid` in
   the fetch unit's idle condition matters only after a read beat ahead of
-  its address, which AXI4 forbids. A copy of each mutant simulated beside
-  the design on all twelve runs changed no output; no proof of these has
-  run. The sixth is bit 20 of a 32-bit window counter.
+  its address, which AXI4 forbids; and a bank's `write_forward` loaded
+  without an offer is never read, since `write_valid` follows only an
+  offer. A copy of each of the first three simulated beside the design on
+  all twelve runs changed no output; no proof of these has run. The fifth
+  is bit 20 of a 32-bit window counter. The mutant in the fetch unit's
+  window step (bit 4 of the next-octet increment held at 1) is now caught
+  by three queries of `+test=skip` whose windows are followed by one in
+  octet o + 17.
 - Hold repair after the tree stops at its cap of 6% more instances, and in
   r13 the tree's repair stopped after its first slice (0.6% off the
   shortfall, under the 2% that the loop asks for); the repair ahead of
