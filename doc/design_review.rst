@@ -369,12 +369,13 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
      - serious
      - Flops beside the header macros keep each header's window flags and
        the step to its term's next window, so the issue stage works from
-       registers, and the block maxima are registered as read. It adds 916
-       flops and takes the floorplan's utilization to 53.8%, a listed miss
-       against the frozen outline's 52 +/- 1.
-     - Placement timing (r17), every bench run
-     - -2.3 ps placed in r17, no header macro path failing; every bench run
-       passes. Not routed.
+       registers, and the block maxima are registered as read. The copy is
+       written from a register a cycle after its macro. The 916 flops take
+       the floorplan's utilization to 53.8%, a listed miss against the
+       frozen outline's 52 +/- 1 (54.6% with row F10's register).
+     - Placement, tree and global-route timing (r17, r20), every bench run
+     - -2.3 ps placed in r17; in r20 no header macro path fails after the
+       tree or at global routing. Every bench run passes. Not routed.
 
 The first review also recomputed these budgets by reading and found them met:
 the read-modify-write through a bank at about 840 ps of the 913 ps left after
