@@ -271,6 +271,7 @@ foreach move $macro_moves {
 }
 if {$undone} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
 
 # bank forward registers' clock
@@ -295,6 +296,7 @@ foreach inst [$block getInsts] {
 }
 set forward_buffers 0
 set micron [$block getDbUnitsPerMicron]
+sta::worst_slack_cmd max
 foreach macro [array names macro_buffer] {
   set name [string map {\\ ""} [$macro getName]]
   if {![regexp {^u_accum/g_bank\[([0-9]+)\]} $name -> bank]} continue
@@ -303,6 +305,10 @@ foreach macro [array names macro_buffer] {
     set pins {}
     foreach iterm $forward_pins($key) { lappend pins [get_pins [$iterm getName]] }
     set latency [slow_latency [lindex $forward_pins($key) 0]]
+    if {$macro_latency eq "" || $latency eq ""} {
+      puts "bank forward clock $key: no clock arrival at the register or its macro, left as built"
+      continue
+    }
     set delay [expr {min($forward_limit, $macro_latency - $forward_gap - $latency)}]
     set count [expr {max(0, int($delay / $forward_step))}]
     lassign [[lindex $forward_pins($key) 0] getAvgXY] found x y
