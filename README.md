@@ -42,8 +42,8 @@ slacks at macro pins rest on the unscaled typical view of the register
 files, so they are estimates.
 
 `make signoff` rebuilds every stage from an empty build folder and takes
-about six hours on this machine (AMD EPYC, 15 cores, 47 GB): about an hour
-to global routing, about four hours of detailed routing (r13: 3 hours 53
+about six and a half hours on this machine (AMD EPYC, 15 cores, 47 GB):
+about 1.5 hours to global routing (r20: 47 minutes for the tree step), about four hours of detailed routing (r13: 3 hours 53
 minutes, peak 42.2 GB, so nothing large can run beside it), a quarter of
 an hour to the GDS with the top mesh and 40 to 60 minutes of sign-off. It
 fails when sign-off fails, or when one of the project's own checks fails
