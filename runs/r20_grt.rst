@@ -64,12 +64,14 @@ Hold in that session is -10.8 ps at FF, on a bank macro's write data from
 the forward register (``g_bank[7]``), where the flow scales the macros'
 hold check by 1.45 and the fast sign-off corner by 1.10 (about 17 ps less).
 
-What is left is the input ports' budget into logic behind them: the top-k
-list's inferred clock gates take ``res_ready`` through their load
-condition, and a gate sits above its subtree, so its enable must settle
-about 220 ps before a register input would. Taking ``res_ready`` out of
-those gates' enables, as the engine and unit gates already are, is the
-next change; it has not been made or run. The database was not routed
+What is left is the input ports' budget into logic behind them. The RTL
+opens each top-k entry's own gate from flops and keeps ``res_ready`` in the
+entry's load condition, but synthesis's clock gate inference
+(``clockgate`` in ``flow/synth.tcl``) turns that load condition into a
+second gate below the first. A gate sits above its subtree, so its enable
+must settle about 220 ps before a register input would. The inference
+takes a selection, so leaving the top-k entries out of it is the next
+change; it has not been made or run. The database was not routed
 further, and its placement came from six threads where ``make signoff``
 runs eight.
 
