@@ -257,3 +257,13 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r20_grt.rst
+   * - r21
+     - 4fe1a19 from an empty folder on eight threads, tree step of f9a141e
+     - the tree and the hold repair ahead of global routing
+     - -40.5 after the tree
+     -
+     - -115.3 (after the tree)
+     -
+     -
+     - 35,626
+     - r21_cts.rst

@@ -33,7 +33,10 @@ and brings the macro and forward register clocks together (specification,
 Clocks). Run r20 (record `runs/r20_grt.rst`) takes this RTL and flow to
 global routing: no setup path fails at SS after the tree, and at global
 routing (no overflow) the repair leaves -9.6 ps on 16 endpoints, clock gate
-enables of the top-k list behind `res_ready`.
+enables of the top-k list behind `res_ready`. Run r21 (record
+`runs/r21_cts.rst`), the same RTL and flow from an empty folder on the
+eight threads of `make signoff`, placed differently and left -40.5 ps on
+7 endpoints after the tree.
 The floorplan stage reads 54.6% of the frozen outline against 52 +/- 1, a
 listed miss. The last routed block, run r13 (RTL of commit
 25eab97, before these repairs and that margin), is what `make signoff`
