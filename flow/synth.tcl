@@ -54,8 +54,12 @@ opt -purge
 
 # clock gates from register enables
 # Enables of fewer than four flops keep their multiplexer. SE is tied low
-# here and moved to scan_en when the scan flops go in.
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# here and moved to scan_en when the scan flops go in. The top-k list is
+# left out: its entries' load condition holds res_ready and the score
+# compare, which come too late for a gate enable, and each entry already
+# has a gate of its own that opens from flops.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4 \
+  * *qe_topk* %d
 
 # registers keep their names
 splitnets
