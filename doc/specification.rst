@@ -789,9 +789,11 @@ enable must settle earlier than a register input by the gate's delay and
 that subtree, about 80 ps for an inferred gate of a few dozen flops and 250
 to 500 ps for a unit gate or the engine gate. The engine and unit gates
 therefore open from flops through a few levels of logic, and none depends on
-an input port. The gates that synthesis infers from register enables can
-still take one through the register's load condition (``res_ready`` in the
-top-k list, ``axi_arready`` in the fetch unit's request queue).
+an input port. Synthesis infers no gates in the top-k list, whose entries
+load on ``res_ready`` and the score compare behind a gate of their own that
+opens from flops. The gates that it infers elsewhere from register enables
+can still take an input port through the register's load condition
+(``axi_arready`` in the fetch unit's request queue).
 
 Port timing
 -----------
