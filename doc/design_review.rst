@@ -18,7 +18,8 @@ F6 to F11 is for the RTL of commit 4fe1a19, with four lanes, and the other rows 
 bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
 stream, skip, skiprate, limits, random and regs), and the skip-rate check
 (``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
-(row F3). It has been taken to global routing (runs r19 and r20), not routed.
+(row F3). It has been taken to global routing (runs r19, r20 and r22), and
+r22's detailed routing was stopped unfinished at 38 violations; not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +358,11 @@ stream, skip, skiprate, limits, random and regs), and the skip-rate check
        clock advance by the paths from registers only, and delays the
        forward register's clock towards its macro's (specification, Clocks).
        The register split adds 144 flops and takes the floorplan's
-       utilization to 54.6%, a listed miss.
+       utilization to 54.6% (55.3% in r22), a listed miss.
      - Tree and global-route timing (runs r18 to r20), every bench run
-     - After the tree of r20 no setup path fails at SS. Not routed.
+     - After the tree of r20 no setup path fails at SS; r22 (no inferred
+       gates in the top-k list) -4.1 ps after the tree and -21.3 ps at
+       global routing, worst a forward register. Not routed to the end.
    * - F11
      - With the margin, the header macros' loop missed setup by about
        120 ps after the tree (r15). The macros' read data set the next read

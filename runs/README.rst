@@ -267,3 +267,15 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r21_cts.rst
+   * - r22
+     - 4fe1a19 with synthesis of d449bef (no inferred gates in the top-k
+       list), from an empty folder on twelve threads (``make signoff``)
+     - detailed routing, stopped in its ninth pass at 38 violations
+     - -4.1 after the tree, -60.1 after its hold repair, -21.3 at global
+       routing
+     - -0.184 at global routing
+     - -69.8 (after the tree), +5.4 (ahead of global routing)
+     - 0
+     - 38 (router, pass 8)
+     - 35,626
+     - r22_signoff.rst

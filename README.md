@@ -20,7 +20,7 @@ synthesized area at 52% utilization and a height of 1.2 times the width
 (specification, Core outline). `LANES` is 4, which comes nearer the planned
 50,000 instances than 8 (runs r01 and r02).
 
-The RTL of this commit has not been routed. It carries repairs to the
+The RTL of this commit has not been routed to the end. It carries repairs to the
 register port under `rst_n`, to the read port after an error response, to
 the fetch unit's commit pass for windows of many small blocks, and the
 constraints time the register files with a margin that follows the kit's
@@ -30,14 +30,15 @@ and registers, no longer from the header macros' read data, each bank's
 forward register holds the old word, the slot and the new score, and the
 tree step clocks each bank macro's write port a buffer after its read port
 and brings the macro and forward register clocks together (specification,
-Clocks). Run r20 (record `runs/r20_grt.rst`) takes this RTL and flow to
-global routing: no setup path fails at SS after the tree, and at global
-routing (no overflow) the repair leaves -9.6 ps on 16 endpoints, clock gate
-enables of the top-k list behind `res_ready`. Run r21 (record
-`runs/r21_cts.rst`), the same RTL and flow from an empty folder on the
-eight threads of `make signoff`, placed differently and left -40.5 ps on
-7 endpoints after the tree.
-The floorplan stage reads 54.6% of the frozen outline against 52 +/- 1, a
+Clocks). Synthesis infers no clock gates in the top-k list, so `res_ready`
+reaches no gate enable. Run r22 (record `runs/r22_signoff.rst`), `make
+signoff` from an empty folder on the RTL and flow of commit d449bef (the
+same as this commit's), met setup within 4.1 ps after the tree and left
+-21.3 ps on 49 endpoints after the repair at global routing (no
+overflow); its detailed routing stood at 38 violations after nine passes,
+no longer falling, and was stopped unfinished, so it has no GDS and no
+sign-off verdict.
+The floorplan stage reads 55.3% of the frozen outline against 52 +/- 1, a
 listed miss. The last routed block, run r13 (RTL of commit
 25eab97, before these repairs and that margin), is what `make signoff`
 signed last; figures in the table that name r13 come from it, and its
@@ -45,10 +46,13 @@ slacks at macro pins rest on the unscaled typical view of the register
 files, so they are estimates.
 
 `make signoff` rebuilds every stage from an empty build folder and takes
-about six and a half hours on this machine (AMD EPYC, 15 cores, 47 GB):
-about 1.5 hours to global routing (r20: 47 minutes for the tree step), about four hours of detailed routing (r13: 3 hours 53
-minutes, peak 42.2 GB, so nothing large can run beside it), a quarter of
-an hour to the GDS with the top mesh and 40 to 60 minutes of sign-off. It
+about six and a half hours or more on this machine (AMD EPYC, 15 cores, 47 GB):
+about 1.2 hours to global routing (r22: 10 minutes to detailed placement,
+33 for the tree step, 29 for global routing and its repairs), four hours
+or more of detailed routing (r13: 3 hours 53 minutes to 0 violations; r22:
+about 4 hours 10 minutes for pin access and nine passes, not finished;
+peak 44.0 GB, so nothing large can run beside it), a quarter of an hour to
+the GDS with the top mesh and 40 to 60 minutes of sign-off (r13). It
 fails when sign-off fails, or when one of the project's own checks fails
 or gives no status and its key is not in `signoff/pending`.
 
@@ -57,7 +61,7 @@ or gives no status and its key is not in `signoff/pending`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -3.4 ps (TNS -30.1 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r19 placement |
-| Setup at SS after the tree and global routing | 0 at sign-off | after the tree 0 failing endpoints (+0.006 ps after its repair, -1.4 ps after its hold repair); at global routing 0 overflow and a repair from -64.5 ps on 678 endpoints to -9.6 ps on 16 (TNS -93.7 ps); r17 had -99.0 ps after the tree | r20 |
+| Setup at SS after the tree and global routing | 0 at sign-off | after the tree -4.1 ps on 4 endpoints after its repair, -60.1 ps after its hold repair; at global routing 0 overflow and a repair from -490.9 ps on 1,254 endpoints to -21.3 ps on 49 (TNS -184.4 ps, worst a bank's forward register); r20 (r19's placement): -9.6 ps on 16 | r22 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
@@ -66,9 +70,9 @@ or gives no status and its key is not in `signoff/pending`.
 | Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.42% of branches | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling | 114,393 cells at synthesis and 125,369 instances placed (r19); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r19, r13 |
-| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 54.6% at the floorplan stage of this RTL (missed, listed) | r06, r07, r19 |
-| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above); regions 53.5% to 60.8% | `make ci-floorplan` on the global placement of r19 |
+| Size | about 50,000 instances planned, 100,000 ceiling | 117,694 cells at synthesis (r22); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r22, r13 |
+| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 55.3% at the floorplan stage of this RTL (missed, listed) | r06, r07, r22 |
+| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above) and the strip below the north macro row at 62.9% (missed, listed); other regions 55.0% to 60.4% | `make ci-floorplan` on the global placement of r22 |
 | Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r13's final database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544, every other count equal | `make enable-count` |
@@ -82,22 +86,26 @@ or gives no status and its key is not in `signoff/pending`.
 
 ## Open items
 
-- No layout of this commit's RTL has been routed, so sign-off's timing,
-  power, IR, DRC and LVS figures above belong to r13. The next full run
-  starts from this commit with `make signoff`.
-- The fetch unit's change for the header macros' loop (916 flops) and the
-  bank's split forward register (144 flops, 274 um2) take the floorplan
-  stage to 54.6% of the frozen outline, against 52 +/- 1
-  (`floorplan_utilization` in `signoff/pending`; `make ci-floorplan`
-  accepts a failed item only when it is listed there). Without the first,
-  setup at SS misses by about 120 ps under the register-file margin (r15),
-  and without the second the bank macros' read data into the forward
-  register missed by 62.9 ps after the tree (r18). Every region of the
-  placement stays within the placer's 62%.
+- No layout of this commit's RTL has been routed to the end, so sign-off's
+  timing, power, IR, DRC and LVS figures above belong to r13. Run r22's
+  detailed routing stood at 38 violations (shorts and spacing on M2 and
+  M3) from its sixth to its ninth pass and was stopped unfinished; its
+  global routing has 7.6% more wire than r20's. The next full run starts
+  from this commit with `make signoff`.
+- The fetch unit's change for the header macros' loop (916 flops), the
+  bank's split forward register (144 flops, 274 um2) and the top-k list's
+  load multiplexers (209 um2) take the floorplan stage to 55.3% of the
+  frozen outline, against 52 +/- 1 (`floorplan_utilization` in
+  `signoff/pending`; `make ci-floorplan` accepts a failed item only when
+  it is listed there), and the strip below the north macro row to 62.9%
+  against the placer's 62% (`floorplan_region_density`). Without the
+  first, setup at SS misses by about 120 ps under the register-file margin
+  (r15), and without the second the bank macros' read data into the
+  forward register missed by 62.9 ps after the tree (r18).
 - The tree step's bank clocking (write clock a BUFx4 after the read clock,
   the forward register's clock delayed towards its macro's) is judged on
-  the tree and global routing of r20 only; detailed routing and sign-off
-  of it have not run.
+  the tree and global routing of r20 and r22 only; sign-off of it has not
+  run.
 - The skip rate misses its bound in 27 of 51 cases of `+test=skiprate` at
   60 cycles of memory latency (listed in `signoff/pending` as
   `skip_rate`). Each term's share of the 128 header entries runs dry, and
