@@ -197,7 +197,9 @@ module qe_engine
   block_desc_t  desc;
   logic         desc_ready;
 
-  qe_fetch u_fetch (
+  qe_fetch #(
+    .LANES(LANES)
+  ) u_fetch (
     .clk(eng_clk),
     .core_rst(core_rst),
     .scan_en(scan_en),

@@ -1,6 +1,8 @@
 module qe_fetch
   import qe_pkg::*;
-(
+#(
+  parameter int LANES = 4
+) (
   input  logic                     clk,
   input  logic                     core_rst,
   input  logic                     scan_en,
@@ -40,6 +42,11 @@ module qe_fetch
 
   localparam int BEAT_ADDR_W = ADDR_W - 5;
   localparam int RECORDS = 16;
+
+  // Above four lanes a one-posting block leaves the unpacker in one cycle, so
+  // the descriptor queue must cover a whole memory latency of such blocks.
+  localparam int DESC_DEPTH = (LANES > 4) ? 64 : 16;
+  localparam int DESC_LEVEL_W = $clog2(DESC_DEPTH) + 1;
   localparam logic [20:0] NO_WINDOW = '1;
 
   localparam logic [1:0] ROUTE_LIST = 2'd0;
@@ -140,16 +147,6 @@ module qe_fetch
     if (position[0]) begin
       pair_after = (position[6:1] + 6'd1 == pairs) ? 6'd0 : position[6:1] + 6'd1;
     end
-  endfunction
-
-  // windows from a header to its successor, 0 when eight or more
-  function automatic logic [2:0] window_step(input logic [19:0] window, input logic [19:0] successor);
-    logic low_over;
-    logic near;
-    low_over = successor[2:0] >= window[2:0];
-    near = (low_over & (successor[19:3] == window[19:3]))
-         | (~low_over & (successor[19:3] == window[19:3] + 17'd1));
-    window_step = near ? successor[2:0] - window[2:0] : 3'd0;
   endfunction
 
   function automatic logic [20:0] lower(input logic [20:0] a, input logic [20:0] b);
@@ -681,8 +678,6 @@ module qe_fetch
   logic                 write_b;
   header_entry_t        entry_a;
   header_entry_t        entry_b;
-  logic [2:0]           step_a;
-  logic [2:0]           step_b;
   logic [6:0]           write_pos_a;
   logic [5:0]           write_base;
   logic [5:0]           write_pair_b;
@@ -711,8 +706,6 @@ module qe_fetch
   assign write_b = header_beat & (item_b < write_total);
   assign entry_a = make_entry(item[item_a], item[item_a + 3'd1][19:0], beat_end & (item_a == beat_items - 3'd1));
   assign entry_b = make_entry(item[item_b], item[item_b + 3'd1][19:0], beat_end & (item_b == beat_items - 3'd1));
-  assign step_a = window_step(item[item_a][19:0], item[item_a + 3'd1][19:0]);
-  assign step_b = window_step(item[item_b][19:0], item[item_b + 3'd1][19:0]);
   // the write address selects its term through a one-hot copy, off the wide header selects
   always_comb begin
     write_pos_a = '0;
@@ -730,7 +723,7 @@ module qe_fetch
   header_entry_t header_rd_data [2];
   logic [1:0]    read_last;
   logic [1:0]    read_end;
-  logic [2:0]    read_step [2];
+  logic [19:0]   read_next [2];
   logic          e1_valid;
   logic [2:0]    e1_term;
   logic [TERMS-1:0] e1_term_hot;
@@ -776,20 +769,13 @@ module qe_fetch
   assign e1_a = e1_a_macro ? g_summary[1].summary : g_summary[0].summary;
   assign e1_b = e1_a_macro ? g_summary[0].summary : g_summary[1].summary;
 
-  // The issue stage sees no macro output. A completed term's new head is its window
-  // plus the step kept in the flop copy. A step of eight windows or more is not
-  // kept, so that head is registered from the macro and taken a cycle later, and
-  // no window starts until then.
+  // The issue stage sees no macro output. A completed term's new head is the
+  // successor window kept in the flop copy of the header that closed its window.
   logic [20:0]   lowest;
   logic          e1_read;
-  logic [2:0]    close_step;
   logic          close_end;
   logic [20:0]   close_window;
-  logic          e1_late;
   logic [19:0]   cand_current;
-  logic          late_pending;
-  logic [2:0]    late_term;
-  logic [20:0]   late_head;
   logic          a_last;
   logic          b_last;
   logic          e1_above;
@@ -805,9 +791,8 @@ module qe_fetch
   assign e1_take_b = e1_read & ~a_last & e1_pair;
   assign e1_overread = e1_read & a_last & e1_pair;
 
-  assign close_step = (a_last ^ e1_a_macro) ? read_step[0] : read_step[1];
   assign close_end = a_last ? e1_a.list_end : e1_b.list_end;
-  assign close_window = {1'b0, cand_current} + {18'd0, close_step};
+  assign close_window = {1'b0, (a_last ^ e1_a_macro) ? read_next[0] : read_next[1]};
 
   always_comb begin
     e1_head = head[e1_term];
@@ -819,7 +804,6 @@ module qe_fetch
   end
 
   assign e1_complete = e1_valid & e1_done & ~e1_saturated;
-  assign e1_late = e1_complete & e1_read & ~close_end & (close_step == 3'd0);
   assign e1_complete_head = e1_complete ? e1_head : NO_WINDOW;
   assign e1_continue = e1_valid & ~e1_done;
 
@@ -833,21 +817,11 @@ module qe_fetch
       if (e1_kind == VISIT_CARRY) begin
         e1_above = carry_above;
       end else if (e1_kind == VISIT_READ) begin
-        e1_above = close_end | e1_late | (lowest <= close_window);
+        e1_above = close_end | (lowest <= close_window);
       end else begin
         e1_above = head_above;
       end
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (core_rst || clear) begin
-      late_pending <= 1'b0;
-    end else begin
-      late_pending <= e1_late;
-    end
-    late_term <= e1_term;
-    late_head <= {1'b0, a_last ? e1_a.next_window : e1_b.next_window};
   end
 
   // evaluation, stage 0 issue
@@ -982,13 +956,13 @@ module qe_fetch
 
   // a new window needs every head, a free decision slot and a window to visit
   assign ready_n = ready_base
-                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | e1_late | late_pending | (windows_open == 3'd4) | cand_none));
+                 & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4) | cand_none));
   assign issue_n = ready_n & ((kind_n != VISIT_READ) | pair_ok_n | single_ok_n);
 
   // A member never has an empty candidate, so the read path leaves out that term of ready_n
   // and sees the head comparison only at its last gate.
   assign read_n = member_n & ~(p_ready & p_last) & (pair_ok_n | single_ok_n);
-  assign ready_read_n = ready_base & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | e1_late | late_pending | (windows_open == 3'd4)));
+  assign ready_read_n = ready_base & ~(start_n & ((|head_pending) | (e1_valid & e1_saturated) | (windows_open == 3'd4)));
 
   assign e0_kind = cont ? VISIT_READ : kind_n;
   assign e0_issue = cont ? issue_c : issue_n;
@@ -1006,7 +980,7 @@ module qe_fetch
   for (genvar k = 0; k < 3; k++) begin : g_at_limit
     assign at_limit_n[k] = limit == 8'(k) + {7'd0, p_ready};
   end
-  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & ~e1_late & ~late_pending & cand_none;
+  assign e0_finish = eval_started & ~eval_done & ~halt & window_start & ~(|head_pending) & ~(e1_valid & e1_saturated) & cand_none;
 
   assign windows_left = windows_open - {2'd0, decide};
 
@@ -1506,7 +1480,7 @@ module qe_fetch
   logic [6:0]   pass_blocks;
   logic         pass_more;
   logic         pass_room;
-  logic [4:0]   desc_level;
+  logic [DESC_LEVEL_W-1:0] desc_level;
   logic         desc_pending;
   logic         data_synced;
 
@@ -1522,7 +1496,8 @@ module qe_fetch
 
   // The record's own headers are read one a cycle while the descriptor queue has room for
   // every read in flight. Headers beyond a saturated term's limit wait for the flag of the one before.
-  assign pass_room = ({1'b0, desc_level} + {5'd0, desc_pending} + {5'd0, pass_wait}) <= 6'd15;
+  assign pass_room = ({1'b0, desc_level} + (DESC_LEVEL_W + 1)'(desc_pending) + (DESC_LEVEL_W + 1)'(pass_wait))
+                   <= (DESC_LEVEL_W + 1)'(DESC_DEPTH - 1);
   assign pass_beyond = pass_saturated & (pass_index >= limit);
   assign pass_read = pass_active & ~halt & pass_room
                    & (pass_more | (pass_beyond & ~pass_wait & avail_any[pass_term]));
@@ -1711,7 +1686,7 @@ module qe_fetch
 
   qe_fetch_queue #(
     .WIDTH($bits(block_desc_t)),
-    .DEPTH(16)
+    .DEPTH(DESC_DEPTH)
   ) u_desc (
     .clk(gclk),
     .core_rst(core_rst),
@@ -1748,7 +1723,6 @@ module qe_fetch
   logic [1:0]  header_wr_en;
   logic [5:0]  header_wr_addr [2];
   header_entry_t header_wr_data [2];
-  logic [2:0]  header_wr_step [2];
   logic [5:0]  look_addr_a;
   logic [5:0]  look_addr_b;
   logic [5:0]  pass_addr;
@@ -1780,12 +1754,10 @@ module qe_fetch
         header_wr_en[m] = write_a;
         header_wr_addr[m] = write_addr_a;
         header_wr_data[m] = entry_a;
-        header_wr_step[m] = step_a;
       end else begin
         header_wr_en[m] = write_b;
         header_wr_addr[m] = write_addr_b;
         header_wr_data[m] = entry_b;
-        header_wr_step[m] = step_b;
       end
     end
   end
@@ -1805,7 +1777,7 @@ module qe_fetch
   end
 
   // window flags
-  // Each header's window flag, list-end flag and successor step are also kept in a
+  // Each header's window flag, list-end flag and successor window are also kept in a
   // flop copy, read at the macro's read address in every cycle. Whether a read ends
   // its term's window, and the term's next head, are then known from flops, which
   // keeps the macro outputs out of the next read. A copy is used only in the cycle
@@ -1814,10 +1786,10 @@ module qe_fetch
   // the macro's write data, and a read in that cycle takes the pending write.
   logic [63:0] last_copy [2];
   logic [63:0] end_copy [2];
-  logic [2:0]  step_copy [2][64];
+  logic [19:0] next_copy [2][64];
   logic [1:0]  copy_wr_en;
   logic [5:0]  copy_wr_addr [2];
-  logic [4:0]  copy_wr_data [2];
+  logic [21:0] copy_wr_data [2];
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
@@ -1827,23 +1799,23 @@ module qe_fetch
     end
     for (int m = 0; m < 2; m++) begin
       copy_wr_addr[m] <= header_wr_addr[m];
-      copy_wr_data[m] <= {header_wr_data[m].window_last, header_wr_data[m].list_end, header_wr_step[m]};
+      copy_wr_data[m] <= {header_wr_data[m].window_last, header_wr_data[m].list_end, header_wr_data[m].next_window};
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
       if (copy_wr_en[m]) begin
-        last_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][4];
-        end_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][3];
-        step_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][2:0];
+        last_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][21];
+        end_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][20];
+        next_copy[m][copy_wr_addr[m]] <= copy_wr_data[m][19:0];
       end
       if (copy_wr_en[m] && copy_wr_addr[m] == header_rd_addr[m]) begin
-        {read_last[m], read_end[m], read_step[m]} <= copy_wr_data[m];
+        {read_last[m], read_end[m], read_next[m]} <= copy_wr_data[m];
       end else begin
         read_last[m] <= last_copy[m][header_rd_addr[m]];
         read_end[m] <= end_copy[m][header_rd_addr[m]];
-        read_step[m] <= step_copy[m][header_rd_addr[m]];
+        read_next[m] <= next_copy[m][header_rd_addr[m]];
       end
     end
   end
@@ -1861,8 +1833,6 @@ module qe_fetch
         lowest <= lower(lowest, {1'b0, beat_header[0][19:0]});
       end else if (pass_resolve) begin
         lowest <= lower(lowest, resolve_head);
-      end else if (late_pending) begin
-        lowest <= lower(cand_next, late_head);
       end else begin
         lowest <= cand_next;
       end
@@ -2001,10 +1971,8 @@ module qe_fetch
       end
       if ((first_beat || (list_seen && list_blocks == 32'd0)) && beat_term == 3'(t)) begin
         head[t] <= first_beat ? {1'b0, beat_header[0][19:0]} : NO_WINDOW;
-      end else if (e1_complete && !e1_late && e1_term == 3'(t)) begin
+      end else if (e1_complete && e1_term == 3'(t)) begin
         head[t] <= e1_head;
-      end else if (late_pending && late_term == 3'(t)) begin
-        head[t] <= late_head;
       end else if (pass_resolve && pass_term == 3'(t)) begin
         head[t] <= resolve_head;
       end
