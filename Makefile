@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/qe_engine.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage early ci signoff lock sim clean
+.PHONY: all bench mutants coverage early ci signoff lock sim bench-eight clean
 
 all: bench
 
@@ -29,6 +29,27 @@ sim:
 	verilator --binary --timing -j 4 -Wno-fatal --top-module qe_engine_tb -Mdir $(SIM_DIR)/obj \
 	  $(BENCH_FILES) $(RTL_FILES) macros/*.sv tb/cells/*.sv
 	$(SIM_DIR)/obj/Vqe_engine_tb +test=$(TEST) +period_ns=0.943
+
+# bench runs at eight lanes, each of which must end with BENCH PASS
+EIGHT_DIR ?= build/bench_eight
+EIGHT_TESTS = skipfar limits
+
+bench-eight:
+	mkdir -p $(EIGHT_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module qe_engine_tb -Mdir $(EIGHT_DIR)/obj +define+QE_LANES=8 \
+	  $(BENCH_FILES) $(RTL_FILES) macros/*.sv tb/cells/*.sv > $(EIGHT_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(EIGHT_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for test in $(EIGHT_TESTS); do \
+	  $(EIGHT_DIR)/obj/Vqe_engine_tb +test=$$test +period_ns=0.943 > $(EIGHT_DIR)/$$test.log 2>&1; \
+	  grep -E "^(SKIP FAR|SMALL BLOCKS) " $(EIGHT_DIR)/$$test.log; \
+	  if [ "$$(grep '^BENCH ' $(EIGHT_DIR)/$$test.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "+test=$$test at eight lanes: pass"; \
+	  else \
+	    echo "+test=$$test at eight lanes: failed (log $(EIGHT_DIR)/$$test.log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 -include flow/flow.mk
 -include flow/views.mk
@@ -133,7 +154,7 @@ own-checks-selftest:
 # continuous integration
 # The steps run in order and stop at the first failure. CI reads the last
 # line, which counts the steps that passed and failed.
-CI_STEPS = ci-bench ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest skip-rate-selftest floorplan-verdict-selftest
+CI_STEPS = ci-bench bench-eight ci-mutants ci-coverage gp ci-checks ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest own-checks-verdict-selftest skip-rate-selftest floorplan-verdict-selftest
 CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_SDC = constraints/func.sdc
 CI_LEGAL = $(FLOW_RESULTS)/ci_legal.odb

@@ -69,6 +69,7 @@
       "+test=stream",
       "+test=skip",
       "+test=skiprate",
+      "+test=skipfar",
       "+test=limits",
       "+test=random +seed=1",
       "+test=regs"

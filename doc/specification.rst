@@ -139,16 +139,14 @@ share, counting its reads in flight, has room for a whole beat, and entries
 are freed as their headers are consumed.
 
 Flops beside the header macros keep, for every entry, the header's
-last-of-window and end-of-list flags and the step from its window to the
-next window of its term (1 to 7). They are written from a register a cycle
-after the header is written, and a read in that cycle takes the pending
-value. The issue stage
-takes a term's next window and its look-ahead from these flops and from
-registers, never from the macros' read data in the same cycle. A step of 8
-or more is read from the macro a cycle later, and no window starts until
-then. A saturated term's new head is likewise taken a cycle late. The block
-maxima are registered as they are read and compared a
-stage later.
+last-of-window and end-of-list flags and the number of the next window of
+its term (20 bits), whatever its distance. They are written from a register
+a cycle after the header is written, and a read in that cycle takes the
+pending value. The issue stage takes a term's next window and its
+look-ahead from these flops and from registers, never from the macros' read
+data in the same cycle. A saturated term's new head is taken from the macro
+a cycle late. The block maxima are registered as they are read and compared
+a stage later.
 
 The candidate window is the lowest window number among the terms' next
 unread headers. The unit looks at one term a cycle. It reads the term's next
@@ -160,6 +158,9 @@ the skip decision follow the rules in `Window skipping`_. For a surviving
 window the headers are read again, one a cycle, and become block descriptors
 (term, posting count, widths, first docID, last-of-window flag) in the
 descriptor queue, as long as the queue has room for every read in flight.
+The queue holds 16 descriptors at four lanes. Above four lanes a
+one-posting block leaves the unpacker in one cycle, so the queue holds 64,
+enough for a memory latency of such blocks.
 The data reads follow the window's records on their own. A term's blocks in
 a window are contiguous in memory, so they go out as bursts of up to 16
 beats that stop at each 4 KB boundary. A read is sent only when the FIFO has
@@ -587,32 +588,44 @@ one cycle late.
 In ``+test=peak`` the measured windows took 19,612 cycles against 19,584
 stated, so M / N is 0.9986. ``+test=limits`` holds windows of many small
 blocks to the same goal at 64 cycles of memory latency, each measured as
-8 surviving windows after the threshold has risen:
+8 surviving windows after the threshold has risen. Blocks shorter than a
+group start in bank 0, except in the last three shapes, whose blocks start
+in successive banks. ``make bench-eight`` runs it at eight lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 30 30
 
    * - Window shape
-     - Measured (cycles)
-     - Stated (cycles)
-     - Stated / measured
+     - Four lanes, measured / stated
+     - Eight lanes, measured / stated
    * - 1 term, 32 blocks of 1 posting
-     - 1,544
-     - 1,536
-     - 0.995
+     - 1,536 / 1,536 (1.000)
+     - 1,288 / 1,280 (0.994)
    * - 1 term, 32 blocks of 8 postings
-     - 1,552
-     - 1,536
-     - 0.990
+     - 1,544 / 1,536 (0.995)
+     - 1,288 / 1,280 (0.994)
    * - 1 term, 64 blocks of 1 posting
-     - 2,056
-     - 2,048
-     - 0.996
+     - 2,048 / 2,048 (1.000)
+     - 1,544 / 1,536 (0.995)
    * - 4 terms, 8 blocks of 8 postings
-     - 1,552
-     - 1,536
-     - 0.990
+     - 1,544 / 1,536 (0.995)
+     - 1,288 / 1,280 (0.994)
+   * - 8 terms, 12 blocks of 1 posting
+     - 2,560 / 2,560 (1.000)
+     - 1,800 / 1,792 (0.996)
+   * - 8 terms, 8 blocks of 1 posting
+     - 2,048 / 2,048 (1.000)
+     - 1,544 / 1,536 (0.995)
+   * - 1 term, 124 blocks of 1 posting
+     - 3,008 / 3,008 (1.000)
+     - 2,039 / 2,016 (0.989)
+
+``+test=skipfar`` holds skipped windows whose terms are 1, 7, 8, 9, 64 and
+1,000 windows apart to the skip cost, with one term (320 extra windows), two
+terms (160) and four terms (80), each 320 stated cycles, at 60 cycles of
+memory latency. The run fails above 1.1 times the stated cost. Every case
+takes 320 cycles at four and at eight lanes.
 
 ``+test=skiprate`` measures the cycles taken by extra skipped windows at 60
 cycles of memory latency, as the difference between a query with X skipped
@@ -636,15 +649,16 @@ count of two-posting blocks in each window at random, three draws a case.
    * - 1 to 4 terms, 0 to 2 blocks a term
      - 1.00 to 1.01
    * - 5, 6, 7 and 8 terms, 0 to 2 blocks a term
-     - 1.12, 1.14, 1.11 and 1.24, fail
+     - 1.12, 1.15, 1.12 and 1.26, fail
    * - 3, 4, 5, 6, 7 and 8 terms, 0 to 4 blocks a term
-     - 1.12, 1.27, 1.36, 1.63, 1.82 and 2.12, fail
+     - 1.13, 1.28, 1.38, 1.64, 1.83 and 2.13, fail
    * - 2 terms, 0 to 8 blocks a term
-     - 1.17, fails
+     - 1.18, fails
    * - 1 term, 1 to 16 blocks
-     - 1.11, fails
+     - 1.12, fails
 
-The runs were made on the RTL of commit b9899c8 with four lanes.
+The runs were made with Verilator on the RTL of commit d8cf688, at four
+lanes unless stated.
 
 SRAM enables
 ============

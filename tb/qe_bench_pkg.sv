@@ -891,6 +891,25 @@ package qe_bench_pkg;
       return query;
     endfunction
 
+    // Windows 0x100 and 0x101 fill the list and raise the threshold. Then come
+    // skipped windows of one two-posting block a term, the given distance apart,
+    // and a last window that survives.
+    function qe_query far_query(string name, int terms, int skips, int distance);
+      qe_query query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
+      int window = 'h101;
+      add_shared_window(query, 'h100, 40, 4, 15, 0);
+      add_shared_window(query, 'h101, 40, 8, 255, 0);
+      for (int i = 0; i < skips; i++) begin
+        window += distance;
+        foreach (query.terms[t]) begin
+          add_term_blocks(query.terms[t], window, 1, 2, 1, 0, 1);
+        end
+      end
+      add_shared_window(query, window + distance, 4, 8, 255, 0);
+      builder.finish(query, 0);
+      return query;
+    endfunction
+
     // Every norm table is zero, so each posting adds exactly W - 1. Term 0 adds the base
     // to every document and term k adds 2^(k-1) where bit k-1 of the document's value
     // is set, so a document scores base + value.
@@ -1912,6 +1931,46 @@ package qe_bench_pkg;
       measure_skip_rate(1, 1, 16);
     endtask
 
+    // skipped windows far apart, the same query with skips and twice as many
+    task measure_skip_far(int terms, int skips, int distance);
+      string name = $sformatf("skip far, %0d terms, %0d windows apart", terms, distance);
+      qe_query long_query = far_query(name, terms, 2 * skips, distance);
+      qe_query short_query = builder.drop_windows(long_query, 'h101 + (skips + 1) * distance, 'h101 + 2 * skips * distance);
+      longint short_cycles;
+      longint long_cycles;
+      longint measured;
+      longint stated;
+      if (long_query.windows_skipped != 2 * skips || short_query.windows_skipped != skips
+          || long_query.windows_scored != 3 || short_query.windows_scored != 3) begin
+        fail($sformatf("%s: the model skips %0d and %0d windows and scores %0d and %0d", name, short_query.windows_skipped,
+                       long_query.windows_skipped, short_query.windows_scored, long_query.windows_scored));
+      end
+
+      run_query(short_query, short_cycles);
+      run_query(long_query, long_cycles);
+      measured = long_cycles - short_cycles;
+      stated = long_query.stated_cycles - short_query.stated_cycles;
+      $display("SKIP FAR %0d terms, %0d windows apart: %0d cycles for %0d more skipped windows, %0d stated, %0.2f",
+               terms, distance, measured, skips, stated, real'(measured) / real'(stated));
+      if (10 * measured > 11 * stated) begin
+        fail($sformatf("%s: %0d skipped windows take %0d cycles, stated %0d (%0.2f, limit 1.1)",
+                       name, skips, measured, stated, real'(measured) / real'(stated)));
+      end
+      release_image(short_query);
+      release_image(long_query);
+    endtask
+
+    // 320 stated cycles a case, at distances below, at and beyond one octet of windows
+    task test_skipfar();
+      int distances[6] = '{1, 7, 8, 9, 64, 1000};
+      memory.latency = 60;
+      foreach (distances[d]) begin
+        measure_skip_far(1, 320, distances[d]);
+        measure_skip_far(2, 160, distances[d]);
+        measure_skip_far(4, 80, distances[d]);
+      end
+    endtask
+
     task test_skip();
       qe_query query;
       qe_query raised;
@@ -2195,6 +2254,11 @@ package qe_bench_pkg;
       measure_small_blocks(1, 32, 8);
       measure_small_blocks(1, 64, 1);
       measure_small_blocks(4, 8, 8);
+
+      // one-posting blocks up to the saturation limit
+      measure_small_blocks(8, 12, 1, 1);
+      measure_small_blocks(8, 8, 1, 1);
+      measure_small_blocks(1, 124, 1, 1);
     endtask
 
     // Window 3000 fills the list and 3001 raises the threshold. The next twelve
@@ -2202,8 +2266,9 @@ package qe_bench_pkg;
     // group meets a bank twice. Their postings stay far below the threshold and
     // their maxima are raised to 65535, so they survive and never insert, and each
     // scans in 128 cycles. Eight of them are measured, as the query less the same
-    // query without its last eight.
-    task measure_small_blocks(int terms, int blocks, int postings);
+    // query without its last eight. With spread set, blocks shorter than a group
+    // start in successive banks, else in bank 0.
+    task measure_small_blocks(int terms, int blocks, int postings, bit spread = 0);
       string name = $sformatf("small blocks, %0d terms of %0d blocks of %0d", terms, blocks, postings);
       qe_query long_query = plain_query(name, terms, terms > 2 ? 4000 : 10000);
       qe_query short_query;
@@ -2219,9 +2284,10 @@ package qe_bench_pkg;
           int slice = WINDOW_DOCS / terms / 8 / blocks;
           for (int b = 0; b < blocks; b++) begin
             int neighbours = low + b * slice + random.range(0, slice - 1);
+            int bank = spread ? (t * blocks + b) % (9 - postings) : 0;
             int docs[$];
             for (int j = 0; j < postings; j++) begin
-              docs.push_back(8 * neighbours + j);
+              docs.push_back(8 * neighbours + bank + j);
             end
             long_query.terms[t].blocks.push_back(flat_block(w, docs, 1, 0, 1));
           end
@@ -2419,6 +2485,7 @@ package qe_bench_pkg;
         "stream": test_stream();
         "skip": test_skip();
         "skiprate": test_skiprate();
+        "skipfar": test_skipfar();
         "limits": test_limits();
         "random": test_random();
         "regs": test_regs();

@@ -11,7 +11,14 @@ module qe_engine_tb;
   qe_drive_if drive ();
   qe_sense_if sense ();
 
-  qe_engine dut (
+  // A netlist has no LANES parameter, so the override is given only with QE_LANES.
+`ifdef QE_LANES
+  `define QE_ENGINE_PARAMETERS #(.LANES(`QE_LANES))
+`else
+  `define QE_ENGINE_PARAMETERS
+`endif
+
+  qe_engine `QE_ENGINE_PARAMETERS dut (
     .clk(drive.clk),
     .rst_n(drive.rst_n),
     .axi_arvalid(sense.axi_arvalid),

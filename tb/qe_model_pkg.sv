@@ -1,8 +1,11 @@
 package qe_model_pkg;
 
-  // The bench cannot read the lane count of the design it drives, so the model
-  // uses the default of qe_engine. A run with another lane count needs this changed.
+  // lane count of the model, 4 unless set with +define+QE_LANES=N
+`ifdef QE_LANES
+  localparam int LANES = `QE_LANES;
+`else
   localparam int LANES = 4;
+`endif
 
   localparam int TERMS = 8;
   localparam int NORMS = 16;

@@ -65,9 +65,10 @@ or gives no status and its key is not in `signoff/pending`.
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
-| Windows of many small blocks, stated over measured | at least 0.95 | 0.990 to 0.996 in four shapes | bench `+test=limits` |
-| Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 24 of 51 cases pass; worst 2.12 (8 terms, 0 to 4 blocks a term), 1.24 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
-| Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
+| Windows of many small blocks, stated over measured | at least 0.95 | 0.995 to 1.000 in seven shapes at four lanes, 0.989 to 0.996 at eight | bench `+test=limits`, `make bench-eight` |
+| Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skipfar`, `make bench-eight` |
+| Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 23 of 51 cases pass (d8cf688); worst 2.13 (8 terms, 0 to 4 blocks a term), 1.26 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
+| Bench on the RTL | all 13 runs pass | 13 pass | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.42% of branches | `make coverage` |
 | Size | about 50,000 instances planned, 100,000 ceiling | 117,694 cells at synthesis (r22); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r22, r13 |
@@ -106,7 +107,7 @@ or gives no status and its key is not in `signoff/pending`.
   the forward register's clock delayed towards its macro's) is judged on
   the tree and global routing of r20 and r22 only; sign-off of it has not
   run.
-- The skip rate misses its bound in 27 of 51 cases of `+test=skiprate` at
+- The skip rate misses its bound in 28 of 51 cases of `+test=skiprate` at
   60 cycles of memory latency (listed in `signoff/pending` as
   `skip_rate`). Each term's share of the 128 header entries runs dry, and
   a cycle estimate meets the bound in every case only with a pool of 192
@@ -152,8 +153,9 @@ or gives no status and its key is not in `signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage, flow through global placement with its checks, early sign-off, floorplan check and the self-tests |
+| `make ci` | the test command: bench, the bench at eight lanes, mutants, coverage, flow through global placement with its checks, early sign-off, floorplan check and the self-tests |
 | `make bench` | `signoff run signoff/qe_engine.toml --only lock,design,bench` |
+| `make bench-eight` | `+test=skipfar` and `+test=limits` with `LANES` = 8 (Verilator) |
 | `make mutants`, `make coverage` | sign-off's mutation and coverage checks |
 | `make sim TEST=peak` | one bench run in Verilator, for debugging |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one database a stage under `build/flow` |
