@@ -69,8 +69,8 @@ or gives no status and its key is not in `signoff/pending`.
 | Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skipfar`, `make bench-eight` |
 | Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 23 of 51 cases pass (d8cf688); worst 2.13 (8 terms, 0 to 4 blocks a term), 1.26 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
 | Bench on the RTL | all 13 runs pass | 13 pass | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) | `make mutants` |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.42% of branches | `make coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (9c547c0) | `make mutants` |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (9c547c0) | `make coverage` |
 | Size | about 50,000 instances planned, 100,000 ceiling | 117,694 cells at synthesis (r22); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r22, r13 |
 | Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 55.3% at the floorplan stage of this RTL (missed, listed) | r06, r07, r22 |
 | Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above) and the strip below the north macro row at 62.9% (missed, listed); other regions 55.0% to 60.4% | `make ci-floorplan` on the global placement of r22 |
@@ -131,10 +131,7 @@ or gives no status and its key is not in `signoff/pending`.
   without an offer is never read, since `write_valid` follows only an
   offer. A copy of each of the first three simulated beside the design on
   all twelve runs changed no output; no proof of these has run. The fifth
-  is bit 20 of a 32-bit window counter. The mutant in the fetch unit's
-  window step (bit 4 of the next-octet increment held at 1) is now caught
-  by three queries of `+test=skip` whose windows are followed by one in
-  octet o + 17.
+  is bit 20 of a 32-bit window counter.
 - Hold repair after the tree stops at its cap of 6% more instances, and in
   r13 the tree's repair stopped after its first slice (0.6% off the
   shortfall, under the 2% that the loop asks for); the repair ahead of
