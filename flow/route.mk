@@ -14,11 +14,12 @@ export TNS_END_PERCENT = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(QE_ROOT)/flow/grt_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Run r10's detailed routing held one violation from its 14th pass to its
-# 19th at 6 to 11 minutes a pass, and the stock limit of 64 passes would
-# have kept it there for hours more, so the router stops after 24. A run
-# may set a lower limit on the command line.
-export DETAILED_ROUTE_END_ITERATION = 24
+# The router stops after nine passes and writes its database whatever is
+# left. r13 reached 0 violations at its ninth pass; r22 held 38 to 42 from
+# its sixth to its ninth at 13 to 17 minutes a pass, and r10 and r12 held
+# one or two from their 14th pass to their 24th. What is left is repaired
+# on the saved database. A run may set another limit on the command line.
+export DETAILED_ROUTE_END_ITERATION = 9
 export PRE_DETAIL_ROUTE_TCL = $(QE_ROOT)/flow/route_prepare.tcl
 
 # final report
