@@ -16,10 +16,11 @@ Testbench runs are named by their ``+test`` option and flow runs by their
 name in the run table. The status column of rows 1 and 12, S3, C1, F3 and
 F6 to F11 is for the RTL of commit 4fe1a19, with four lanes, and the other rows keep the status of commit 3187e3d. On it every
 bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
-stream, skip, skiprate, limits, random and regs), and the skip-rate check
+stream, skip, skiprate, skipfar, limits, random and regs), and the skip-rate check
 (``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
-(row F3). It has been taken to global routing (runs r19, r20 and r22), and
-r22's detailed routing was stopped unfinished at 38 violations; not signed off.
+(row F3). The RTL of d8cf688 (run r23) has been taken through nine passes
+of detailed routing, which left 36 violations, and the step did not finish
+in its session; not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +361,10 @@ r22's detailed routing was stopped unfinished at 38 violations; not signed off.
        The register split adds 144 flops and takes the floorplan's
        utilization to 54.6% (55.3% in r22), a listed miss.
      - Tree and global-route timing (runs r18 to r20), every bench run
-     - After the tree of r20 no setup path fails at SS; r22 (no inferred
-       gates in the top-k list) -4.1 ps after the tree and -21.3 ps at
-       global routing, worst a forward register. Not routed to the end.
+     - After the tree of r20 no setup path fails at SS; r23 -34.4 ps
+       after the tree and -40.3 ps at global routing, all at bank 5's
+       forward register, clocked about 140 ps before its macro there.
+       Not routed to the end.
    * - F11
      - With the margin, the header macros' loop missed setup by about
        120 ps after the tree (r15). The macros' read data set the next read

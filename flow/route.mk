@@ -14,12 +14,14 @@ export TNS_END_PERCENT = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(QE_ROOT)/flow/grt_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The router stops after nine passes and writes its database whatever is
-# left. r13 reached 0 violations at its ninth pass; r22 held 38 to 42 from
-# its sixth to its ninth at 13 to 17 minutes a pass, and r10 and r12 held
-# one or two from their 14th pass to their 24th. What is left is repaired
-# on the saved database. A run may set another limit on the command line.
-export DETAILED_ROUTE_END_ITERATION = 9
+# The router stops after nine passes, numbered 0 to 8 (an end iteration
+# of N runs passes 0 to N), and writes its database whatever is left.
+# r13 reached 0 violations at pass 8; r22 held 38 to 42 from pass 6 to
+# pass 8 at 13 to 17 minutes a pass, r23 held 36 at passes 7 and 8, and
+# r23's pass 9 (stubborn tiles) had done a fifth of the block after 10
+# minutes. What is left is repaired on the saved database. A run may set
+# another limit on the command line.
+export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_DETAIL_ROUTE_TCL = $(QE_ROOT)/flow/route_prepare.tcl
 
 # final report

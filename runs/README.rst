@@ -279,3 +279,17 @@ count are blank where the run stopped before routing.
      - 38 (router, pass 8)
      - 35,626
      - r22_signoff.rst
+   * - r23
+     - d8cf688 (the fetch unit's successor windows), from an empty folder on
+       twelve threads (``make signoff``), detailed routing stopped after
+       nine passes
+     - detailed routing, 36 violations after pass 8, its tenth pass
+       unfinished at the end of the session
+     - -23.3 placed, -34.4 after the tree, -37.0 after its hold repair,
+       -40.3 at global routing
+     - -0.455 at global routing
+     - -113.2 (after the tree), -9.2 (ahead of global routing)
+     - 0
+     - 36 (router, pass 8)
+     - 35,626
+     - r23_signoff.rst

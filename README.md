@@ -20,7 +20,7 @@ synthesized area at 52% utilization and a height of 1.2 times the width
 (specification, Core outline). `LANES` is 4, which comes nearer the planned
 50,000 instances than 8 (runs r01 and r02).
 
-The RTL of this commit has not been routed to the end. It carries repairs to the
+The RTL of this commit has not been signed off. It carries repairs to the
 register port under `rst_n`, to the read port after an error response, to
 the fetch unit's commit pass for windows of many small blocks, and the
 constraints time the register files with a margin that follows the kit's
@@ -31,14 +31,18 @@ forward register holds the old word, the slot and the new score, and the
 tree step clocks each bank macro's write port a buffer after its read port
 and brings the macro and forward register clocks together (specification,
 Clocks). Synthesis infers no clock gates in the top-k list, so `res_ready`
-reaches no gate enable. Run r22 (record `runs/r22_signoff.rst`), `make
-signoff` from an empty folder on the RTL and flow of commit d449bef (the
-same as this commit's), met setup within 4.1 ps after the tree and left
--21.3 ps on 49 endpoints after the repair at global routing (no
-overflow); its detailed routing stood at 38 violations after nine passes,
-no longer falling, and was stopped unfinished, so it has no GDS and no
-sign-off verdict.
-The floorplan stage reads 55.3% of the frozen outline against 52 +/- 1, a
+reaches no gate enable. The fetch unit's flop copy keeps each header's
+successor window, so skipped windows far apart cost one cycle a term, and
+above four lanes its descriptor queue holds 64 entries.
+Run r23 (record `runs/r23_signoff.rst`), `make signoff` from an empty
+folder on the RTL of commit d8cf688 (the same as this commit's), left
+-34.4 ps after the tree and -40.3 ps on 18 endpoints after the repair at
+global routing (no overflow), all at bank 5's forward register, whose
+clock arrives about 140 ps before its macro's. Its detailed routing
+fell to 36 violations in nine passes (4 hours), and its tenth pass was
+unfinished at the end of the session, so it has no GDS and no sign-off
+verdict.
+The floorplan stage reads 58.4% of the frozen outline against 52 +/- 1, a
 listed miss. The last routed block, run r13 (RTL of commit
 25eab97, before these repairs and that margin), is what `make signoff`
 signed last; figures in the table that name r13 come from it, and its
@@ -47,11 +51,11 @@ files, so they are estimates.
 
 `make signoff` rebuilds every stage from an empty build folder and takes
 about six and a half hours or more on this machine (AMD EPYC, 15 cores, 47 GB):
-about 1.2 hours to global routing (r22: 10 minutes to detailed placement,
-33 for the tree step, 29 for global routing and its repairs), four hours
-or more of detailed routing (r13: 3 hours 53 minutes to 0 violations; r22:
-about 4 hours 10 minutes for pin access and nine passes, not finished;
-peak 44.0 GB, so nothing large can run beside it), a quarter of an hour to
+about 1.3 hours to global routing (r23: 17 minutes to detailed placement,
+37 for the tree step, 27 for global routing and its repairs), about four
+hours of detailed routing in nine passes (r13: 3 hours 53 minutes to 0
+violations; r23: 3 hours 45 minutes for pin access and nine passes, 36
+left; peak 43.4 GB, so nothing large can run beside it), a quarter of an hour to
 the GDS with the top mesh and 40 to 60 minutes of sign-off (r13). It
 fails when sign-off fails, or when one of the project's own checks fails
 or gives no status and its key is not in `signoff/pending`.
@@ -61,7 +65,7 @@ or gives no status and its key is not in `signoff/pending`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -3.4 ps (TNS -30.1 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r19 placement |
-| Setup at SS after the tree and global routing | 0 at sign-off | after the tree -4.1 ps on 4 endpoints after its repair, -60.1 ps after its hold repair; at global routing 0 overflow and a repair from -490.9 ps on 1,254 endpoints to -21.3 ps on 49 (TNS -184.4 ps, worst a bank's forward register); r20 (r19's placement): -9.6 ps on 16 | r22 |
+| Setup at SS after the tree and global routing | 0 at sign-off | after the tree -34.4 ps on 16 endpoints after its repair, -37.0 ps after its hold repair; at global routing 0 overflow and a repair from -82.2 ps on 913 endpoints to -40.3 ps on 18 (TNS -0.455 ns), all at bank 5's forward register; r22 (RTL before the successor windows): -21.3 ps on 49 | r23 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
@@ -71,9 +75,9 @@ or gives no status and its key is not in `signoff/pending`.
 | Bench on the RTL | all 13 runs pass | 13 pass | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (9c547c0) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (9c547c0) | `make coverage` |
-| Size | about 50,000 instances planned, 100,000 ceiling | 117,694 cells at synthesis (r22); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r22, r13 |
-| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 55.3% at the floorplan stage of this RTL (missed, listed) | r06, r07, r22 |
-| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above) and the strip below the north macro row at 62.9% (missed, listed); other regions 55.0% to 60.4% | `make ci-floorplan` on the global placement of r22 |
+| Size | about 50,000 instances planned, 100,000 ceiling | 123,728 cells at synthesis (r23); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r23, r13 |
+| Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 58.4% at the floorplan stage of this RTL (missed, listed) | r06, r07, r23 |
+| Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above) and three regions at 64.1% to 64.5% (north row, the strip below it, middle; missed, listed); other regions 57.4% to 59.1% | `make ci-floorplan` on the global placement of r23 |
 | Scan shift through every chain | all 16 chains | 0 of 16 failing | `make scan-shift` on r13's final database |
 | No unknown control output after reset | none | 0 of 4,524 samples | `make fourstate` |
 | SRAM enables | none in idle, the model's reads and writes at quarter rate | idle 0; quarter: header macros read 576 and 832 cycles against 544, every other count equal | `make enable-count` |
@@ -87,22 +91,29 @@ or gives no status and its key is not in `signoff/pending`.
 
 ## Open items
 
-- No layout of this commit's RTL has been routed to the end, so sign-off's
-  timing, power, IR, DRC and LVS figures above belong to r13. Run r22's
-  detailed routing stood at 38 violations (shorts and spacing on M2 and
-  M3) from its sixth to its ninth pass and was stopped unfinished; its
-  global routing has 7.6% more wire than r20's. The next full run starts
-  from this commit with `make signoff`.
-- The fetch unit's change for the header macros' loop (916 flops), the
-  bank's split forward register (144 flops, 274 um2) and the top-k list's
-  load multiplexers (209 um2) take the floorplan stage to 55.3% of the
-  frozen outline, against 52 +/- 1 (`floorplan_utilization` in
+- No layout of this commit's RTL has been signed off, so sign-off's
+  timing, power, IR, DRC and LVS figures above belong to r13.
+  Run r23's detailed routing left 36 violations (shorts, spacing and
+  end-of-line rules on M2 to M5) after nine passes and did not write its
+  database. The next full run starts from this commit with `make signoff`.
+- The fetch unit's change for the header macros' loop (916 flops), its
+  successor windows in the flop copy (2,220 flops, 1,027 um2), the bank's
+  split forward register (144 flops, 274 um2) and the top-k list's load
+  multiplexers (209 um2) take the floorplan stage to 58.4% of the frozen
+  outline, against 52 +/- 1 (`floorplan_utilization` in
   `signoff/pending`; `make ci-floorplan` accepts a failed item only when
-  it is listed there), and the strip below the north macro row to 62.9%
-  against the placer's 62% (`floorplan_region_density`). Without the
-  first, setup at SS misses by about 120 ps under the register-file margin
-  (r15), and without the second the bank macros' read data into the
-  forward register missed by 62.9 ps after the tree (r18).
+  it is listed there), and the north row, the strip below it and the
+  middle to 64.1% to 64.5% against the placer's 62%
+  (`floorplan_region_density`). Without the first, setup at SS misses by
+  about 120 ps under the register-file margin (r15); without the second
+  a skipped window whose successor lies eight or more windows away costs
+  a second cycle a term; without the third the bank macros' read data
+  into the forward register missed by 62.9 ps after the tree (r18).
+- In r23 bank 5's forward register is clocked about 140 ps before its
+  macro at global routing (the tree step had set it 57 to 72 ps early),
+  and its score adder misses setup by up to 41.7 ps there. The tree step's
+  alignment of forward clocks is done against the tree's latencies and
+  is not redone after the macro moves and the repairs.
 - The tree step's bank clocking (write clock a BUFx4 after the read clock,
   the forward register's clock delayed towards its macro's) is judged on
   the tree and global routing of r20 and r22 only; sign-off of it has not
