@@ -69,7 +69,6 @@
       "+test=stream",
       "+test=skip",
       "+test=skiprate",
-      "+test=skipfar",
       "+test=limits",
       "+test=random +seed=1",
       "+test=regs"

@@ -16,7 +16,8 @@ Testbench runs are named by their ``+test`` option and flow runs by their
 name in the run table. The status column of rows 1 and 12, S3, C1, F3 and
 F6 to F11 is for the RTL of commit 4fe1a19, with four lanes, and the other rows keep the status of commit 3187e3d. On it every
 bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
-stream, skip, skiprate, skipfar, limits, random and regs), and the skip-rate check
+stream, skip, skiprate, limits, random and regs; skiprate includes the
+far-skip cases of ``+test=skipfar``), and the skip-rate check
 (``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
 (row F3). The RTL of d8cf688 (run r23) has been taken through nine passes
 of detailed routing, which left 36 violations, and the step did not finish

@@ -621,10 +621,10 @@ in successive banks. ``make bench-eight`` runs it at eight lanes.
      - 3,008 / 3,008 (1.000)
      - 2,039 / 2,016 (0.989)
 
-``+test=skipfar`` holds skipped windows whose terms are 1, 7, 8, 9, 64 and
-1,000 windows apart to the skip cost, with one term (320 extra windows), two
-terms (160) and four terms (80), each 320 stated cycles, at 60 cycles of
-memory latency. The run fails above 1.1 times the stated cost. Every case
+``+test=skipfar``, also run at the end of ``+test=skiprate``, holds skipped
+windows whose terms are 1, 7, 8, 9, 64 and 1,000 windows apart to the skip
+cost, with one term (320 extra windows), two terms (160) and four terms
+(80), each 320 stated cycles, at 60 cycles of memory latency. The run fails above 1.1 times the stated cost. Every case
 takes 320 cycles at four and at eight lanes.
 
 ``+test=skiprate`` measures the cycles taken by extra skipped windows at 60

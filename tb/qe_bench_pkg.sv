@@ -2484,7 +2484,11 @@ package qe_bench_pkg;
         "abort": test_abort();
         "stream": test_stream();
         "skip": test_skip();
-        "skiprate": test_skiprate();
+        // the bench allows twelve runs, so the far-skip cases run with the skip rate
+        "skiprate": begin
+          test_skiprate();
+          test_skipfar();
+        end
         "skipfar": test_skipfar();
         "limits": test_limits();
         "random": test_random();

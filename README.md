@@ -70,9 +70,9 @@ or gives no status and its key is not in `signoff/pending`.
 | Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Windows of many small blocks, stated over measured | at least 0.95 | 0.995 to 1.000 in seven shapes at four lanes, 0.989 to 0.996 at eight | bench `+test=limits`, `make bench-eight` |
-| Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skipfar`, `make bench-eight` |
+| Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skiprate` (far cases), `make bench-eight` (`+test=skipfar`) |
 | Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 23 of 51 cases pass (d8cf688); worst 2.13 (8 terms, 0 to 4 blocks a term), 1.26 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
-| Bench on the RTL | all 13 runs pass | 13 pass | `make bench` |
+| Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (9c547c0) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (9c547c0) | `make coverage` |
 | Size | about 50,000 instances planned, 100,000 ceiling | 123,728 cells at synthesis (r23); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r23, r13 |
