@@ -253,6 +253,72 @@ dict for {name iterms} $far {
   puts "eco: [llength $moved] of $sinks sinks of $name moved to a copy of its driver"
 }
 
+# bank forward registers' clock
+# The tree step delays each bank's forward registers to about 50 ps before
+# their macro's read clock in steps of 25 ps, estimated from placement. On
+# the routed block the macro's copy of the clock can come out later: r23's
+# global routing clocked bank 5's macro at 736.1 ps at SS and its forward
+# registers at 592.5, so their read data missed setup by up to 41.7 ps. A
+# leaf net of forward registers whose data inputs miss the setup margin
+# therefore gets a chain of BUFx4, as many as the miss needs at
+# QE_ECO_FORWARD_STEP ps each (SS) and as many as the inputs' hold slack
+# allows at QE_ECO_FORWARD_HOLD_STEP ps each (FF), four at most. The hold
+# repair below then mends the scan inputs that the later clock costs.
+set forward_step [expr {$::env(QE_ECO_FORWARD_STEP) * 1.0}]
+set forward_hold_step [expr {$::env(QE_ECO_FORWARD_HOLD_STEP) * 1.0}]
+set forward_margin [expr {$::env(QE_ECO_SETUP_MARGIN) * 1.0}]
+array unset forward_leaf
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_accum/g_bank\[([0-9]+)\]\.u_bank\.forward_} $name]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  lappend forward_leaf([[$clock getNet] getName]) $inst
+}
+if {![array size forward_leaf]} {
+  utl::error FLW 129 "no bank forward register found"
+}
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set forward_buffers 0
+set micron [$block getDbUnitsPerMicron]
+proc pin_of {inst pin} {
+  return [get_pins [[$inst findITerm $pin] getName]]
+}
+foreach name [lsort [array names forward_leaf]] {
+  set setup 1e9
+  set hold 1e9
+  set launch 1e9
+  set clock_pins {}
+  foreach inst $forward_leaf($name) {
+    lappend clock_pins [pin_of $inst CLK]
+    set data [pin_of $inst D]
+    set setup [expr {min($setup, [get_property $data slack_max])}]
+    set hold [expr {min($hold, [get_property $data slack_min])}]
+    foreach pin {Q QN} {
+      if {[$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} continue
+      set slack [get_property [pin_of $inst $pin] slack_max]
+      if {$slack ne ""} { set launch [expr {min($launch, $slack)}] }
+    }
+  }
+  if {$setup >= $forward_margin} continue
+  set wanted [expr {int(ceil(($forward_margin - $setup) / $forward_step))}]
+  set count [expr {min(4, $wanted, int(floor($hold / $forward_hold_step)),
+                       int(floor(($launch - $forward_margin) / $forward_step)))}]
+  puts [format "eco: forward clock %s (%d registers): setup %.1f ps, hold %.1f ps, launch %.1f ps, %d of %d buffers" \
+    $name [llength $clock_pins] $setup $hold $launch [expr {max(0, $count)}] $wanted]
+  if {$count <= 0} continue
+  set location [centre_of [lmap inst $forward_leaf($name) { $inst findITerm CLK }]]
+  set location [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pins -location $location \
+      -buffer_name eco_forward_clk_$forward_buffers -net_name eco_forward_clk_net_$forward_buffers
+    incr forward_buffers
+  }
+}
+puts "eco: $forward_buffers buffers on bank forward clocks"
+sta::worst_slack_cmd max
+
 # repair
 # The margin leaves room for the routing of the repaired nets: r12's slew
 # misses ran up to 245 ps against the 150 ps limit on routed wires.

@@ -293,3 +293,14 @@ count are blank where the run stopped before routing.
      - 36 (router, pass 8)
      - 35,626
      - r23_signoff.rst
+   * - r24
+     - r23's build folder from global routing (d8cf688), router ending
+       after pass 8 (``make signoff``, twelve threads)
+     - sign-off: FAIL (gatesim, routing, lvs, slack)
+     - -26.8 (sign-off, 35 endpoints)
+     - -0.342 (sign-off)
+     - -26.0 (FF, sign-off)
+     - 0
+     - 36 (router, pass 8); sign-off 6 shorts
+     - 35,626
+     - r24_signoff.rst

@@ -73,8 +73,8 @@ or gives no status and its key is not in `signoff/pending`.
 | Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skiprate` (far cases), `make bench-eight` (`+test=skipfar`) |
 | Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 23 of 51 cases pass (d8cf688); worst 2.13 (8 terms, 0 to 4 blocks a term), 1.26 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
 | Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (9c547c0) | `make mutants` |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (9c547c0) | `make coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (eef2032) | `make mutants` |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (eef2032) | `make coverage` |
 | Size | about 50,000 instances planned, 100,000 ceiling | 123,728 cells at synthesis (r23); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r23, r13 |
 | Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 58.4% at the floorplan stage of this RTL (missed, listed) | r06, r07, r23 |
 | Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above) and three regions at 64.1% to 64.5% (north row, the strip below it, middle; missed, listed); other regions 57.4% to 59.1% | `make ci-floorplan` on the global placement of r23 |
