@@ -128,10 +128,20 @@ or gives no status and its key is not in `signoff/pending`.
   build its descriptors, where the plan turns the headers just read into
   descriptors, so the header macros' read counts at quarter rate are above
   the model's (`enable_count` in `signoff/pending`).
-- `+test=peak` now inverts the bus payload every cycle with the valid bit
-  held high. The power and static IR figures above were taken with the old
-  stimulus, in which the payload registers reloaded the same word, and
-  must be taken again on the next routed block.
+- Run r24 (`runs/r24_signoff.rst`) signed off the routed block of d8cf688
+  with the bench of eef2032: SIGNOFF FAIL. On `+test=peak` with the payload
+  inverted every cycle, power is 152.5 mW (TT) and static IR drop 2.19 % on
+  VDD and 2.28 % on VSS (limit 2.4 %), both passing; the own IR estimate
+  reads 3.00 % on VSS and the own power ratio 42.78 % at quarter rate
+  (limit 40 %), both failing and not yet listed. Setup misses by 26.8 ps
+  at bank 5's forward register, hold by 26.0 ps at FF (bank 0 macro write
+  data), 6 shorts remain, and `+test=resets`, `abort` and `regs` fail on
+  both netlists (a read address after an error beat) while they pass on
+  the RTL; that cause is not yet found. The figures in the table above
+  that name r13 are r13's.
+- The ECO stage now delays the clock of bank forward registers whose
+  read data misses setup (a chain of BUFx4 on their leaf net, bounded by
+  hold and launch slack). That step has not yet run.
 - Five mutants survive `make mutants` on this RTL. By reading, four
   change no output under legal inputs: the fetch unit's stale mark on a
   saturated record's data reads, left set by a reset, is cleared at the
