@@ -321,7 +321,9 @@ in its session; not signed off.
      - ``+test=abort`` (an error on each of the first six beats of an
        eight-term query at one cycle of latency), and a check in every run
        that no address follows an error beat or an ABORT's ``reg_ack``
-     - Passes.
+     - Passes on the RTL, and on the synthesis netlist of this RTL with
+       the bench's inputs copied in its top module (sign-off's gatesim on
+       run r26's synthesis); not run on a final netlist with that bench.
    * - F8
      - Surviving windows of more than about 16 small blocks took about four
        cycles a block at 64 cycles of memory latency (0.66 to 0.76 of the

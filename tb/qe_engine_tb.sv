@@ -18,33 +18,98 @@ module qe_engine_tb;
   `define QE_ENGINE_PARAMETERS
 `endif
 
+  // The bench's classes write the design's inputs through a virtual
+  // interface. In Verilator 5.046, the combinational logic behind an input
+  // written by a class, or by a process that such a write wakes, was not
+  // always evaluated again: on the synthesized netlist, an error response on
+  // axi_rresp left the fetch unit's error-beat term at its old value for the
+  // whole cycle, so the netlist missed the error that the RTL saw. A write
+  // from a process of this module that resumes from a delay is followed by
+  // the logic. The inputs therefore reach the design through variables of
+  // this module, copied after a zero delay whenever a member of the drive
+  // interface differs from its copy, in the same time step. The wait is
+  // level-sensitive, so a change in the time step of a copy is not lost. The
+  // clocks are written by this module directly and stay connected as they
+  // are.
+  logic         rst_n_in;
+  logic         axi_arready_in;
+  logic         axi_rvalid_in;
+  logic [255:0] axi_rdata_in;
+  logic [1:0]   axi_rresp_in;
+  logic         axi_rlast_in;
+  logic [544:0] bus_in_in;
+  logic         res_ready_in;
+  logic         rst_reg_n_in;
+  logic         reg_req_in;
+  logic         reg_we_in;
+  logic [7:0]   reg_addr_in;
+  logic [31:0]  reg_wdata_in;
+  logic         scan_en_in;
+  logic [15:0]  scan_in_in;
+
+  initial begin
+    forever begin
+      rst_n_in = drive.rst_n;
+      axi_arready_in = drive.axi_arready;
+      axi_rvalid_in = drive.axi_rvalid;
+      axi_rdata_in = drive.axi_rdata;
+      axi_rresp_in = drive.axi_rresp;
+      axi_rlast_in = drive.axi_rlast;
+      bus_in_in = drive.bus_in;
+      res_ready_in = drive.res_ready;
+      rst_reg_n_in = drive.rst_reg_n;
+      reg_req_in = drive.reg_req;
+      reg_we_in = drive.reg_we;
+      reg_addr_in = drive.reg_addr;
+      reg_wdata_in = drive.reg_wdata;
+      scan_en_in = drive.scan_en;
+      scan_in_in = drive.scan_in;
+      wait (rst_n_in !== drive.rst_n ||
+          axi_arready_in !== drive.axi_arready ||
+          axi_rvalid_in !== drive.axi_rvalid ||
+          axi_rdata_in !== drive.axi_rdata ||
+          axi_rresp_in !== drive.axi_rresp ||
+          axi_rlast_in !== drive.axi_rlast ||
+          bus_in_in !== drive.bus_in ||
+          res_ready_in !== drive.res_ready ||
+          rst_reg_n_in !== drive.rst_reg_n ||
+          reg_req_in !== drive.reg_req ||
+          reg_we_in !== drive.reg_we ||
+          reg_addr_in !== drive.reg_addr ||
+          reg_wdata_in !== drive.reg_wdata ||
+          scan_en_in !== drive.scan_en ||
+          scan_in_in !== drive.scan_in);
+      #0;
+    end
+  end
+
   qe_engine `QE_ENGINE_PARAMETERS dut (
     .clk(drive.clk),
-    .rst_n(drive.rst_n),
+    .rst_n(rst_n_in),
     .axi_arvalid(sense.axi_arvalid),
-    .axi_arready(drive.axi_arready),
+    .axi_arready(axi_arready_in),
     .axi_araddr(sense.axi_araddr),
     .axi_arlen(sense.axi_arlen),
-    .axi_rvalid(drive.axi_rvalid),
+    .axi_rvalid(axi_rvalid_in),
     .axi_rready(sense.axi_rready),
-    .axi_rdata(drive.axi_rdata),
-    .axi_rresp(drive.axi_rresp),
-    .axi_rlast(drive.axi_rlast),
-    .bus_in(drive.bus_in),
+    .axi_rdata(axi_rdata_in),
+    .axi_rresp(axi_rresp_in),
+    .axi_rlast(axi_rlast_in),
+    .bus_in(bus_in_in),
     .bus_out(sense.bus_out),
     .res_valid(sense.res_valid),
-    .res_ready(drive.res_ready),
+    .res_ready(res_ready_in),
     .res_data(sense.res_data),
     .clk_reg(drive.clk_reg),
-    .rst_reg_n(drive.rst_reg_n),
-    .reg_req(drive.reg_req),
-    .reg_we(drive.reg_we),
-    .reg_addr(drive.reg_addr),
-    .reg_wdata(drive.reg_wdata),
+    .rst_reg_n(rst_reg_n_in),
+    .reg_req(reg_req_in),
+    .reg_we(reg_we_in),
+    .reg_addr(reg_addr_in),
+    .reg_wdata(reg_wdata_in),
     .reg_ack(sense.reg_ack),
     .reg_rdata(sense.reg_rdata),
-    .scan_en(drive.scan_en),
-    .scan_in(drive.scan_in),
+    .scan_en(scan_en_in),
+    .scan_in(scan_in_in),
     .scan_out(sense.scan_out)
   );
 

@@ -73,8 +73,9 @@ or gives no status and its key is not in `signoff/pending`.
 | Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skiprate` (far cases), `make bench-eight` (`+test=skipfar`) |
 | Skip cost | at most 1.1 times max(1, ceil(b/2)) cycles a term | 23 of 51 cases pass (d8cf688); worst 2.13 (8 terms, 0 to 4 blocks a term), 1.26 (8 terms, at most 2) | `make skip-rate` on `+test=skiprate` |
 | Bench on the RTL | all 12 runs pass | 12 pass | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (eef2032) | `make mutants` |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (eef2032) | `make coverage` |
+| Bench on the netlists | all 12 runs from four starts on the synthesis and final netlists | synthesis netlist: 48 of 48 pass; final netlist not run with this bench (r24: `resets`, `abort` and `regs` failed on both with the earlier bench) | sign-off's gatesim on r26's synthesis |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20; 5 survivors (below) (RTL and bench of this commit) | `make ci-mutants` |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.41% of branches (RTL and bench of this commit) | `make ci-coverage` |
 | Size | about 50,000 instances planned, 100,000 ceiling | 123,728 cells at synthesis (r23); r13: 127,890 standard cells routed (taps and fill aside), above the ceiling | r23, r13 |
 | Outline | 52% utilization, height 1.2 times width | 51.9% at the freeze, frozen; 58.4% at the floorplan stage of this RTL (missed, listed) | r06, r07, r23 |
 | Floorplan and scan | pins by edge, R0 or MY macros, keep-outs, 16 chains, each region's density within the placer's 62% | every item passes but utilization (above) and three regions at 64.1% to 64.5% (north row, the strip below it, middle; missed, listed); other regions 57.4% to 59.1% | `make ci-floorplan` on the global placement of r23 |
@@ -135,10 +136,21 @@ or gives no status and its key is not in `signoff/pending`.
   reads 3.00 % on VSS and the own power ratio 42.78 % at quarter rate
   (limit 40 %), both failing and not yet listed. Setup misses by 26.8 ps
   at bank 5's forward register, hold by 26.0 ps at FF (bank 0 macro write
-  data), 6 shorts remain, and `+test=resets`, `abort` and `regs` fail on
-  both netlists (a read address after an error beat) while they pass on
-  the RTL; that cause is not yet found. The figures in the table above
-  that name r13 are r13's.
+  data), 6 shorts remain, and `+test=resets`, `abort` and `regs` failed
+  on both netlists with the bench of that commit (a read address after an
+  error beat, below). The figures in the table above that name r13 are
+  r13's.
+- The bench feeds every input of the design other than the clocks from a
+  variable of its top module, copied from the drive interface after a
+  zero delay. Written through the virtual interface by the bench's
+  classes, `axi_rresp` never reached the fetch unit's error decode in the
+  netlists as Verilator 5.046 builds them for sign-off, so no error
+  response reached the netlist and the three runs with error responses
+  failed. With the copy, sign-off's gatesim passes all 48 runs (twelve
+  runs from four starts) on the synthesis netlist of this commit's RTL
+  (`signoff run --only gatesim` on run r26's synthesis). The final
+  netlist has not been simulated with this bench, since no routed block
+  of this commit exists.
 - The ECO stage now delays the clock of bank forward registers whose
   read data misses setup (a chain of BUFx4 on their leaf net, bounded by
   hold and launch slack). That step has not yet run.
