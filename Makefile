@@ -134,6 +134,14 @@ power-ratio:
 ir-estimate:
 	python3 scripts/ir_estimate.py $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SOURCES) --work $(CURDIR)/build/ir
 
+# scan chain starts against the mean clock arrival, at the tree or global
+# routing (SCAN_STAGE = 4_cts or 5_1_grt)
+SCAN_STAGE ?= 4_cts
+.PHONY: scan-starts
+scan-starts:
+	SCAN_STAGE=$(SCAN_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_starts.tcl RUN_LOG_NAME_STEM=$(SCAN_STAGE)_scan_starts
+	cat $(FLOW_REPORTS)/$(SCAN_STAGE)_scan_starts.txt
+
 clock-skew:
 	python3 scripts/clock_skew.py $(CHECK_ODB) $(CHECK_SPEF)
 

@@ -372,7 +372,14 @@ puts "flop inputs below -25 ps of hold: $chained buffers on $chained_pins inputs
 # flop inputs, fell by about 5 ns every 650 buffers, so that sum is what
 # shows its progress. The repair runs in slices of 0.5% more instances until a slice
 # takes less than 2% off the shortfall or the 6% cap is reached. Reaching a
-# slice's cap is an error (RSZ-0060) that leaves the buffers in place.
+# slice's cap is an error (RSZ-0060) that leaves the buffers in place. A
+# slice that ends at its cap says nothing of what the next would take off,
+# so only a slice that ends by itself stops the loop on the 2% rule, and a
+# capped slice that takes nothing off stops it. In run r27 the first slice
+# reached its cap after 718 buffers at the bank macros' address inputs,
+# took 0.5% off, and the loop stopped with 115 ns of shortfall left; in
+# run r26, with the same placement, the first slice took 7% off and two
+# slices added 10,587 cells.
 proc hold_shortfall {margin} {
   set total 0
   foreach pin [get_pins -hier * -filter "direction==input"] {
@@ -390,13 +397,19 @@ while {$shortfall > 0} {
   set room [expr {$hold_cap - ([llength [$block getInsts]] - $hold_start)}]
   if {$room <= 0} break
   set percent [expr {min(0.5, 100.0 * $room / [llength [$block getInsts]])}]
+  set capped 0
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent -verbose} message]} {
     puts "hold repair stopped: $message"
+    if {![string match "*RSZ-0060*" $message]} {
+      utl::error FLW 116 "hold repair failed: $message"
+    }
+    set capped 1
   }
   set previous $shortfall
   set shortfall [hold_shortfall $hold_margin]
   puts [format "hold repair slice: shortfall %.1f to %.1f ps, %d cells added" $previous $shortfall [expr {[llength [$block getInsts]] - $hold_start}]]
-  if {$shortfall > 0.98 * $previous} break
+  if {$shortfall >= $previous} break
+  if {!$capped && $shortfall > 0.98 * $previous} break
 }
 detailed_placement
 check_placement -verbose

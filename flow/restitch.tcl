@@ -6,6 +6,12 @@
 # bins of 15 ps, nearest leaf first within a bin and nearest flop first
 # within a leaf, so that every hop between bins goes from a later clock to
 # an earlier one.
+# The scan input is timed at the mean clock arrival, and sign-off holds the
+# register behind a port within 5% of the period (47.15 ps) of the mean at
+# every corner, so the chain starts on a leaf within 20 ps of the mean at
+# both corners of this session, and on one of its earliest such leaves,
+# then goes to the latest leaves, a hop that hold repair can mend. Where no
+# leaf of a chain lies that near, the leaf nearest the mean is taken.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set latency_bin 15e-12
@@ -17,6 +23,35 @@ proc leaf_latency {iterm} {
     if {[dict exists $corners slow]} { return [dict get $corners slow] }
   }
   utl::error FLW 112 "no clock arrival at [$iterm getName]"
+}
+
+# the farthest that a leaf lies from its clock's mean arrival, as the port
+# budgets take it, over the corners
+set ::clock_means {}
+set port_window 20e-12
+proc mean_offset {iterm} {
+  set pin [get_pins [$iterm getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict size $arrivals]} {
+    utl::error FLW 113 "no clock arrival at [$iterm getName]"
+  }
+  set offset 0
+  dict for {clock corners} $arrivals {
+    if {![dict exists $::clock_means $clock]} {
+      lassign [::clock_arrival::measure $clock] name pins means
+      if {![dict size $means]} {
+        utl::error FLW 114 "no mean arrival of clock $clock"
+      }
+      dict set ::clock_means $clock $means
+    }
+    dict for {corner mean} [dict get $::clock_means $clock] {
+      if {![dict exists $corners $corner]} {
+        utl::error FLW 115 "no arrival of $clock at [$iterm getName] at corner $corner"
+      }
+      set offset [expr {max($offset, abs([dict get $corners $corner] - $mean))}]
+    }
+  }
+  return $offset
 }
 
 proc centre {insts} {
@@ -91,19 +126,38 @@ dict for {chain members} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set box [[lindex [$scan_in getBPins] 0] getBBox]
   set point [list [$box xMin] [$box yMin]]
-  # The scan input is timed at the mean arrival, so the chain starts on one
-  # of its earliest flops and then goes to the latest leaves, a hop that hold
-  # repair can mend, where it cannot mend a late first flop behind the port.
-  set earliest [lindex [lsort -integer [dict keys $bins]] end]
-  set items [lmap net [dict get $bins $earliest] {list [centre [dict get $leaves $net]] $net}]
-  set first_leaf [lindex [lindex [nearest_first $items $point] 0] 0]
+  # first leaf: of the leaves within the window, those of the earliest bin,
+  # nearest the scan input first; else the leaf nearest the mean
+  set window {}
+  set nearest ""
+  foreach entry $keyed {
+    lassign $entry latency net
+    set offset [mean_offset [[lindex [dict get $leaves $net] 0] findITerm CLK]]
+    set bin [expr {int(($latest - $latency) / $latency_bin)}]
+    if {$offset <= $port_window} {
+      dict lappend window $bin [list $net $offset]
+    }
+    if {$nearest eq "" || $offset < [lindex $nearest 2]} {
+      set nearest [list $bin $net $offset]
+    }
+  }
+  if {[dict size $window]} {
+    set first_bin [lindex [lsort -integer [dict keys $window]] end]
+    set items [lmap entry [dict get $window $first_bin] {list [centre [dict get $leaves [lindex $entry 0]]] [lindex $entry 0]}]
+    set first_leaf [lindex [lindex [nearest_first $items $point] 0] 0]
+    foreach entry [dict get $window $first_bin] {
+      if {[lindex $entry 0] eq $first_leaf} { set first_offset [lindex $entry 1] }
+    }
+  } else {
+    lassign $nearest first_bin first_leaf first_offset
+  }
   set items [lmap inst [dict get $leaves $first_leaf] {list [$inst getLocation] $inst}]
   set first [lindex [lindex [nearest_first $items $point] 0] 0]
   set rest [lsearch -all -inline -not -exact [dict get $leaves $first_leaf] $first]
   if {[llength $rest]} {
     dict set leaves $first_leaf $rest
   } else {
-    dict set bins $earliest [lsearch -all -inline -not -exact [dict get $bins $earliest] $first_leaf]
+    dict set bins $first_bin [lsearch -all -inline -not -exact [dict get $bins $first_bin] $first_leaf]
   }
   set point [$first getLocation]
   set order [list $first]
@@ -130,6 +184,8 @@ dict for {chain members} $chains {
     set previous [[$inst findITerm QN] getNet]
   }
   puts $report "chain $chain [llength $order] scan_in\[$chain\] scan_out\[$chain\], [dict size $leaves] leaves in [dict size $bins] bins"
+  puts [format "chain %d starts on %s, %.1f ps at most from the mean clock arrival" \
+    $chain [$first getName] [expr {$first_offset * 1e12}]]
   foreach inst $order { puts $report "  [$inst getName]" }
 }
 close $report

@@ -304,3 +304,47 @@ count are blank where the run stopped before routing.
      - 36 (router, pass 8); sign-off 6 shorts
      - 35,626
      - r24_signoff.rst
+   * - r25
+     - 6eb52fc, ``make signoff`` in a clean checkout, eight threads (build
+       folder not kept; figures from its sign-off report)
+     - sign-off: FAIL on hold at SS (one scan hop), port skew at TT and FF
+       and gatesim, beside the listed items
+     - -
+     - -
+     - -0.665 (SS, sign-off)
+     - -
+     - -
+     - 35,626
+     - r27_cts.rst
+   * - r26
+     - 6eb52fc, ``make grid`` from an empty folder, eight threads; detailed
+       routing again on seven threads
+     - detailed routing, 55,217 violations after pass 0, stopped in pass 1
+     - -37.8 after the tree, -9.9 at global routing (22 endpoints)
+     - -0.053 at global routing
+     - -94.3 (after the tree), -13.7 (ahead of global routing)
+     - 0
+     - 55,217 (router, pass 0)
+     - 35,626
+     - r27_cts.rst
+   * - r27
+     - r26's placement, restitch from the mean clock arrival, eight threads
+     - global routing, stopped
+     - -34.1 after the tree
+     -
+     - -157.1 (after the tree), -47.2 (ahead of global routing)
+     -
+     -
+     - 35,626
+     - r27_cts.rst
+   * - r28
+     - r26's placement, restitch from the mean arrival and the tree's hold
+       loop going on past capped slices, eight threads
+     - global routing
+     - -63.1 after the tree
+     -
+     - -48.4 (after the tree), +7.1 (ahead of global routing)
+     - 22
+     -
+     - 35,626
+     - r27_cts.rst

@@ -42,6 +42,20 @@ clock arrives about 140 ps before its macro's. Its detailed routing
 fell to 36 violations in nine passes (4 hours), and its tenth pass was
 unfinished at the end of the session, so it has no GDS and no sign-off
 verdict.
+Run r25, `make signoff` of commit 6eb52fc in a clean checkout at eight
+threads (record `runs/r27_cts.rst`; its build folder is not kept here),
+failed besides the listed items on hold at SS (-0.665 ps on one scan hop),
+on port skew at TT and FF (62.3 and 49.6 ps on the first flop of scan
+chain 9, against 47.15) and on three bench runs on both netlists. The
+bench now drives the design's inputs from its top module, the tree step
+starts each scan chain on a leaf within 20 ps of the mean clock arrival,
+and its hold repair goes on after a slice that ends at its buffer cap.
+On r26's placement (run r28) the sixteen chain starts lie within
+21.5 ps (slow corner) and 13.5 ps (fast) of the mean after the tree,
+against up to 61.8 and 37.1 ps in r26; see the run record for global
+routing. No layout of this commit's flow has been routed, so the
+hold and port-skew misses stay listed in `signoff/pending` with r25's
+figures.
 The floorplan stage reads 58.4% of the frozen outline against 52 +/- 1, a
 listed miss. The last routed block, run r13 (RTL of commit
 25eab97, before these repairs and that margin), is what `make signoff`
@@ -67,7 +81,7 @@ or gives no status and its key is not in `signoff/pending`.
 | Setup at SS, placed, ideal clocks | worst slack at least -47 ps before routing | -3.4 ps (TNS -30.1 ps); before the fetch unit's change -58.1 ps (r15), and -44.8 ps on r13's RTL with the same constraints (r14) | r19 placement |
 | Setup at SS after the tree and global routing | 0 at sign-off | after the tree -34.4 ps on 16 endpoints after its repair, -37.0 ps after its hold repair; at global routing 0 overflow and a repair from -82.2 ps on 913 endpoints to -40.3 ps on 18 (TNS -0.455 ns), all at bank 5's forward register; r22 (RTL before the successor windows): -21.3 ps on 49 | r23 |
 | Setup at SS, routed | 0 | -5.5 ps on 6 endpoints (a bank's write data into its macro), estimate without the register-file margin | sign-off on r13's GDS |
-| Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin | sign-off on r13's GDS |
+| Hold, routed | 0 | -1.7 ps at TT on 1 endpoint and -14.7 ps at FF on 15 (bank macro inputs), SS passes, estimate without the register-file margin (r13); -0.665 ps at SS on 1 of 44,601 endpoints, a scan hop (r25) | sign-off on r13's GDS, r25 |
 | Throughput, stated over measured cycles | at least 0.95 | 19,584 / 19,612 = 0.9986 | bench `+test=peak` |
 | Windows of many small blocks, stated over measured | at least 0.95 | 0.995 to 1.000 in seven shapes at four lanes, 0.989 to 0.996 at eight | bench `+test=limits`, `make bench-eight` |
 | Skipped windows far apart | at most 1.1 times the skip cost | 1.00 in 18 cases at four and eight lanes | bench `+test=skiprate` (far cases), `make bench-eight` (`+test=skipfar`) |
@@ -85,7 +99,7 @@ or gives no status and its key is not in `signoff/pending`.
 | SLVT share | at most 35% | 2.13% of 128,815 cells | `make vt-share` on r13's final database |
 | Idle and quarter-rate power | at most 16% and 40% of full load | 10.87% and 39.80% (full load 64.006 mW, quarter rate 25.474 mW) | `make power-ratio` on r13's final database |
 | Static IR drop at the peak workload | at most 2.4% | 2.19% on VDD and 1.58% on VSS, own estimate 2.27% and 1.84%, taken with the bus payload static (below) | sign-off and `make ir-estimate` on r13's GDS |
-| Port registers against the mean clock arrival | within 30 ps at every corner | own check 32.7 ps at SS, 23.5 ps at TT, 18.6 ps at FF; sign-off 57.0 ps at SS on 5 registers | r13 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | own check 32.7 ps at SS, 23.5 ps at TT, 18.6 ps at FF; sign-off 57.0 ps at SS on 5 registers (r13); sign-off 62.3 ps at TT and 49.6 ps at FF on 1 register of 2,237, the first flop of scan chain 9 (r25); scan chain starts after the tree within 21.5 ps at the slow corner (r28) against up to 61.8 ps (r26), `make scan-starts` | r13, r25, r28 |
 | Slew | at most 150 ps | 153 pins over at SS, 28 at TT, 21 at FF (worst 206.1 ps) | sign-off on r13's GDS |
 | Clock slew | at most 60 ps at TT | 62 of 18,097 clock pins over, worst 113.0 ps | sign-off on r13's GDS |
 | DRC, LVS, detailed routing | clean | router 0 violations after 9 passes; LVS, DRC and routing pass | sign-off on r13's GDS |
@@ -165,10 +179,13 @@ or gives no status and its key is not in `signoff/pending`.
   offer. A copy of each of the first three simulated beside the design on
   all twelve runs changed no output; no proof of these has run. The fifth
   is bit 20 of a 32-bit window counter.
-- Hold repair after the tree stops at its cap of 6% more instances, and in
-  r13 the tree's repair stopped after its first slice (0.6% off the
-  shortfall, under the 2% that the loop asks for); the repair ahead of
-  global routing made up the rest. The loop's stop rule has not changed.
+- Hold repair after the tree stops at its cap of 6% more instances. A
+  slice that ends at its buffer cap no longer stops it on the 2% rule: in
+  r13 and in r27 the first slice reached its cap and took 0.6% and 0.5%
+  off the shortfall, and the loop stopped there (r27: hold -157.1 ps after
+  the tree, -47.2 ps ahead of global routing). In r28 five slices added
+  10,509 cells and took the shortfall from 115.6 to 107.5 ns; hold reads
+  -48.4 ps after the tree and +7.1 ps ahead of global routing.
 - The block is above the plan's instance ceiling (100,000); the fetch unit
   alone is about 29,000 cells at synthesis.
 - The ECO stage (`make eco`, `flow/eco.mk` and the `flow/eco_*.tcl` and
@@ -192,6 +209,7 @@ or gives no status and its key is not in `signoff/pending`.
 | `make grid` | the top mesh on the routed block, then final report and GDS (flow variant `grid`, which sign-off reads) |
 | `make signoff` | the flow to the GDS with the top mesh, the own checks beside every check of sign-off, and the verdict on both |
 | `make fourstate`, `make scan-shift`, `make enable-count`, `make clock-skew`, `make power-ratio`, `make ir-estimate`, `make vt-share`, `make skip-rate` | the project's own checks, each with a self-test under `tests/` |
+| `make scan-starts` | a report, not a check: each scan chain's first flop against its clock's mean arrival at the tree (`SCAN_STAGE=4_cts`) or global routing (`5_1_grt`), in `build/flow/reports` |
 | `make own-checks-verdict` | fails when an own check's status in `build/own_checks` is a miss not listed in `signoff/pending` |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each in its own session), netlists with and without supplies, SPEF, SDC and pin order |
 | `make eco`, `make eco-report` | the ECO stage on a routed block (see Open items) |
