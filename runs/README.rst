@@ -340,7 +340,8 @@ count are blank where the run stopped before routing.
    * - r28
      - r26's placement, restitch from the mean arrival and the tree's hold
        loop going on past capped slices, eight threads
-     - global routing
+     - global routing, stopped in its incremental routing after the design
+       repair (40 minutes)
      - -63.1 after the tree
      -
      - -48.4 (after the tree), +7.1 (ahead of global routing)

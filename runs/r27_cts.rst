@@ -88,5 +88,13 @@ Global routing
 r26 ended global routing with no overflow after 12 extra iterations and
 its repair left -9.9 ps of setup on 22 endpoints. r28's global routing
 ran all 30 extra iterations and left 22 tracks of overflow in about ten
-cells south of the middle (x 68 to 80 um, y 20 to 28 um); its repair
-steps had not ended when this record was written.
+cells south of the middle (x 68 to 80 um, y 20 to 28 um), just above
+bank 2's and bank 3's macros (south row, y 17.95 um, bank 3's west edge at
+x 79.94 um), where the tree step's hold buffers on the bank macros'
+address and data inputs stand; the first slices worked on those inputs
+(-157 ps at ``waddr_in`` of bank 4). Its design repair took 28 minutes
+(r26: 7), and the incremental routing after it ran 40 minutes without
+ending, so the run was stopped there: r28 has no setup figure at global
+routing and no global-routing database. Whether the extra hold cells or
+the new starts cost the 25 ps of setup after the tree is not separated
+(r27, with the new starts and one slice: -34.1 ps).

@@ -52,8 +52,11 @@ starts each scan chain on a leaf within 20 ps of the mean clock arrival,
 and its hold repair goes on after a slice that ends at its buffer cap.
 On r26's placement (run r28) the sixteen chain starts lie within
 21.5 ps (slow corner) and 13.5 ps (fast) of the mean after the tree,
-against up to 61.8 and 37.1 ps in r26; see the run record for global
-routing. No layout of this commit's flow has been routed, so the
+against up to 61.8 and 37.1 ps in r26. But r28 left setup at -63.1 ps
+after the tree (r26: -37.8) and 22 tracks of overflow after global
+routing, above the bank 2 and 3 macros where the extra hold buffers
+stand, and its incremental routing after the design repair did not end
+in 40 minutes; the run was stopped there. No layout of this commit's flow has been routed, so the
 hold and port-skew misses stay listed in `signoff/pending` with r25's
 figures.
 The floorplan stage reads 58.4% of the frozen outline against 52 +/- 1, a
@@ -185,7 +188,9 @@ or gives no status and its key is not in `signoff/pending`.
   off the shortfall, and the loop stopped there (r27: hold -157.1 ps after
   the tree, -47.2 ps ahead of global routing). In r28 five slices added
   10,509 cells and took the shortfall from 115.6 to 107.5 ns; hold reads
-  -48.4 ps after the tree and +7.1 ps ahead of global routing.
+  -48.4 ps after the tree and +7.1 ps ahead of global routing, but global
+  routing left 22 tracks of overflow above bank macros 2 and 3 (r26: 0),
+  so this change is judged on one unfinished run only.
 - The block is above the plan's instance ceiling (100,000); the fetch unit
   alone is about 29,000 cells at synthesis.
 - The ECO stage (`make eco`, `flow/eco.mk` and the `flow/eco_*.tcl` and
