@@ -334,37 +334,65 @@ foreach key [lsort [array names forward_pins]] {
 # misses left after the tree come from clock gate enables, whose gates sit
 # high in the tree, and buffering cannot remove them.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
+# delay cells for hold
+# The platform bars every *xp* cell, the kit's hold delay cells among them,
+# so hold was repaired with BUFx2 (23 ps at SS, 13 ps at FF into a small
+# load): in run r28 the chains and five slices below added 10,509 cells
+# and took the shortfall from 115.6 to 107.5 ns only. HB4xp67 gives 55 ps
+# at SS and 30 ps at FF for 1.4 times the area of a BUFx2; with it, three
+# slices took the shortfall from 116.5 to 38.3 ns (run r30). The four
+# delay cells are freed for the hold repair of this step only and barred
+# again after it, so that setup repair does not size into them.
+set hold_delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+if {![llength $hold_delay_cells]} {
+  utl::error FLW 130 "no HB delay cells in the loaded libraries"
+}
+unset_dont_use $hold_delay_cells
+
 # flop inputs far below hold
 # Hold repair did not mend some flop inputs far below zero: the scan inputs
 # of the gate-reset flops, whose clock comes late over long wires, and the
 # bus input registers, whose ports are timed at the registers' mean
 # arrival (run r10, where 24 ns of hold slack below zero stayed through
-# 5,500 buffers). Flop inputs more than 25 ps short, with setup slack to
-# spare, therefore get a chain of buffers first, about 18 ps each at SS.
+# 5,500 buffers). Flop inputs more than 25 ps short therefore get a chain
+# of HB4xp67 first, one cell a round with the parasitics estimated again
+# between rounds, while the input stays more than 10 ps short and keeps
+# 150 ps of setup slack. Chains counted ahead from the library delay
+# (30 ps at FF) came out 64 to 106 ps above zero at FF in run r29, since
+# the cells spread out in legalization and drive 1 to 5 fF of wire each
+# (30 to 45 ps at FF, up to 140 ps at SS), and an AXI data input then
+# missed setup by 81.5 ps.
 estimate_parasitics -placement
 sta::worst_slack_cmd min
 sta::worst_slack_cmd max
 set micron [$block getDbUnitsPerMicron]
-set chained 0
-set chained_pins 0
+set chain_pins {}
 foreach pin [get_pins -hier * -filter "direction==input"] {
   set slack [get_property $pin slack_min]
   if {$slack eq "" || $slack > -25} continue
   if {[lindex [split [get_full_name $pin] /] end] ni {D SI}} continue
-  set count [expr {int(ceil((20 - $slack) / 18.0))}]
-  set setup [get_property $pin slack_max]
-  if {$setup eq "" || $setup < 25 * $count + 100} continue
-  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$flop getLocation] x y
-  set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-  for {} {$count > 0} {incr count -1} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location $location \
+  lappend chain_pins $pin
+}
+set chained 0
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  foreach pin $chain_pins {
+    set slack [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$slack eq "" || $slack > -10 || $setup eq "" || $setup < 150} continue
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$flop getLocation] x y
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
       -buffer_name hold_chain_$chained -net_name hold_chain_net_$chained
     incr chained
+    incr added
   }
-  incr chained_pins
+  puts "hold chain round $round: $added cells"
+  if {!$added} break
+  estimate_parasitics -placement
 }
-puts "flop inputs below -25 ps of hold: $chained buffers on $chained_pins inputs"
+puts "flop inputs below -25 ps of hold: $chained cells on [llength $chain_pins] inputs"
 
 # hold repair in slices
 # In run r10 the repair's printed worst and total slack stayed flat for
@@ -380,6 +408,9 @@ puts "flop inputs below -25 ps of hold: $chained buffers on $chained_pins inputs
 # took 0.5% off, and the loop stopped with 115 ns of shortfall left; in
 # run r26, with the same placement, the first slice took 7% off and two
 # slices added 10,587 cells.
+# The repair keeps 40 ps of setup slack where it inserts: in run r29 the
+# slices' 6,216 delay cells and their legalization (up to 21.9 um, 12%
+# more wire) took setup at SS from -38.0 to -84.4 ps.
 proc hold_shortfall {margin} {
   set total 0
   foreach pin [get_pins -hier * -filter "direction==input"] {
@@ -398,7 +429,7 @@ while {$shortfall > 0} {
   if {$room <= 0} break
   set percent [expr {min(0.5, 100.0 * $room / [llength [$block getInsts]])}]
   set capped 0
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 40 -max_buffer_percent $percent -verbose} message]} {
     puts "hold repair stopped: $message"
     if {![string match "*RSZ-0060*" $message]} {
       utl::error FLW 116 "hold repair failed: $message"
@@ -411,6 +442,7 @@ while {$shortfall > 0} {
   if {$shortfall >= $previous} break
   if {!$capped && $shortfall > 0.98 * $previous} break
 }
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,12 +8,20 @@
 # margin here is therefore 10 ps, above the 8 ps of hold uncertainty in the
 # constraints. The repair is capped at 3% more instances; reaching the cap
 # is an error (RSZ-0060) that leaves the buffers in place.
+# As in the tree step, the kit's HB delay cells are freed for this repair
+# only.
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set hold_delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+if {![llength $hold_delay_cells]} {
+  utl::error FLW 131 "no HB delay cells in the loaded libraries"
+}
+unset_dont_use $hold_delay_cells
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 report_worst_slack -min -digits 1

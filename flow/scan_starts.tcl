@@ -24,7 +24,10 @@ foreach clock {clk clk_reg} {
 }
 set report [open $::env(REPORTS_DIR)/${stage}_scan_starts.txt w]
 proc report_flop {chain inst} {
-  set pin [get_pins [$inst getName]/CLK]
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin eq ""} {
+    utl::error FLW 119 "chain $chain reaches [$inst getName] ([[$inst getMaster] getName]), which has no CLK pin"
+  }
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict size $arrivals]} {
     utl::error FLW 117 "no clock arrival at [$inst getName]/CLK"
@@ -47,7 +50,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      # buffers and the hold repair's delay cells (HB*)
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { set next [$output getNet] }
         }

@@ -341,7 +341,8 @@ count are blank where the run stopped before routing.
      - r26's placement, restitch from the mean arrival and the tree's hold
        loop going on past capped slices, eight threads
      - global routing, stopped in its incremental routing after the design
-       repair (40 minutes)
+       repair (40 minutes); taken up again from its tree database, the
+       same step had not ended after more than 30 minutes and was stopped
      - -63.1 after the tree
      -
      - -48.4 (after the tree), +7.1 (ahead of global routing)
@@ -349,3 +350,27 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r27_cts.rst
+   * - r29
+     - r26's placement; the tree step's hold repair with the kit's delay
+       cells, chains counted ahead; eight threads
+     - global routing
+     - -84.4 after the tree, -44.7 at global routing (20 endpoints)
+     - -0.490 at global routing
+     - -10.3 (after the tree), +10.0 (ahead of global routing)
+     - 0
+     -
+     - 35,626
+     - r30_cts.rst
+   * - r30
+     - r26's placement; delay cells, chains built a cell a round, the
+       slices keeping 40 ps of setup slack; eight threads, six for global
+       routing
+     - global routing; detailed routing (passes 0 to 5, twelve threads)
+       started
+     - -39.4 after the tree, -34.7 at global routing (14 endpoints)
+     - -0.247 at global routing
+     - -83.5 (after the tree), +10.3 (ahead of global routing)
+     - 0
+     -
+     - 35,626
+     - r30_cts.rst
