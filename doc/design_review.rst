@@ -132,13 +132,9 @@ in its session; not signed off.
      - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
        power by unit (``make power-ratio``), on the routed netlist when it
        exists
-     - Passes on r13's routed block, narrowly: the quarter-rate stream
-       draws 39.80% of full load (25.474 of 64.006 mW, idle 10.87%), with
-       the register gating of commits 1486714 to 25eab97. On the frozen
-       RTL it drew 48.5% in r12 and 48.0% in r11, and the fetch unit drew
-       more at quarter rate than at full load (4.26 against 3.71 mW in
-       r12). A repair of the routed block that adds buffers may take the
-       figure over the limit; it has not been read after one.
+     - Fails on run r24's routed block (the RTL of commit d8cf688): the
+       quarter-rate stream draws 42.78% of full load (``make power-ratio``;
+       idle not recorded), listed as ``power_ratio`` in the pending list.
    * - 10
      - With one source point a bump, the static drop scales to 4.4 to 5.1%
        against 2.4%, and the macros alone reach 2.3%.
@@ -148,11 +144,11 @@ in its session; not signed off.
        estimated on the floorplan grid before the outline is frozen.
      - ``+test=peak`` for activity, IR estimate on the floorplan grid
        (``make ir-estimate``), sign-off ``ir`` at the peak workload
-     - Passes in r11's, r12's and r13's sign-off: 2.19% on VDD and 1.58% on VSS with the
-       floorplan grid's denser M6 and M7 straps and the M8 and M9 mesh
-       (own estimate 2.27% and 1.61%). The estimate on r04's placement was
-       6.48% on VDD and 3.81% on VSS, sign-off read 6.70% and 4.68% on
-       r07's routed block and 2.79% on VDD with the mesh of r07e.
+     - Sign-off passes on run r24's routed block with ``+test=peak``
+       inverting the bus payload every cycle: 2.19% on VDD and 2.28% on
+       VSS, with the floorplan grid's denser M6 and M7 straps and the M8
+       and M9 mesh. The own estimate on the same block reads 3.00% on VSS
+       (``ir_estimate`` in the pending list).
    * - 11
      - The region heights were understated. The macro rows and the bus band
        take about half the core height.
