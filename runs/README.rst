@@ -374,3 +374,15 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r30_cts.rst
+   * - r31
+     - r30's tree database; the ECO stage's delay of the bank forward
+       registers' clocks ahead of the hold repair at global routing (not in
+       the flow); six threads
+     - global routing
+     - -25.0 at global routing (5 endpoints)
+     - -0.074 at global routing
+     - -17.8 (ahead of global routing, one scan input)
+     - 0
+     -
+     - 35,626
+     - r30_cts.rst

@@ -125,3 +125,30 @@ stopped.
 
 r30's global-route database goes on to detailed routing (twelve threads,
 passes 0 to 5).
+
+Bank forward clocks at global routing (r31)
+-------------------------------------------
+
+Run r31 takes r30's tree database through global routing with one step
+added ahead of the hold repair there: the ECO stage's delay of the bank
+forward registers' clocks (``flow/eco.tcl``, bank forward registers'
+clock), with 10 ps of setup margin, 25 ps a BUFx4 at SS and 15 ps at FF,
+on the placement parasitics of the built tree. 46 leaf nets of forward
+registers missed the margin (-36.7 to +7.2 ps); 34 took 51 buffers, and
+12 took none, because the registers' own launch slack was too small for
+one step above the margin (-31.9 to +29.6 ps).
+
+.. code-block:: text
+
+   ahead of GRT   hold repair of 4 cells; -17.8 ps left on one scan input,
+                  u_accum/g_bank[1].u_bank.forward_base[24] SI (RSZ-0064)
+   global route   0 overflow, 1,173,294 um, 0 antenna violations
+   GRT repair     setup -25.0 ps on 5 endpoints (TNS -0.074 ns), worst at
+                  bank 5's forward register (r30: -34.7 ps on 14)
+
+So the bank's forward registers gain about 10 ps at global routing, the
+rest being held by the read-modify-write path out of the same registers.
+The hold repair left one scan hop 17.8 ps short, for a reason not found
+(its setup slack is large); that would be a miss in ``shift`` at
+sign-off. The step is not in the flow of this commit, whose tree and
+global routing are r30's.

@@ -81,7 +81,7 @@ the project's own checks fails or gives no status and its key is not in
 
 ## Open items
 
-A key in brackets names the miss's row in `signoff/pending`.
+A key in parentheses names the miss's row in `signoff/pending`.
 
 - Sign-off timing, slew, port skew and clock slew (`qe_engine:slack:*`,
   `qe_engine:electrical:slew/*`, `qe_engine:clocks:*`): figures of r24
