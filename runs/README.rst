@@ -365,13 +365,13 @@ count are blank where the run stopped before routing.
      - r26's placement; delay cells, chains built a cell a round, the
        slices keeping 40 ps of setup slack; eight threads, six for global
        routing
-     - global routing; detailed routing (passes 0 to 5, twelve threads)
-       started
+     - detailed routing on twelve threads, 48,496 violations after pass 0
+       (1 hour 37 minutes), stopped in pass 1 at the end of the session
      - -39.4 after the tree, -34.7 at global routing (14 endpoints)
      - -0.247 at global routing
      - -83.5 (after the tree), +10.3 (ahead of global routing)
      - 0
-     -
+     - 48,496 (router, pass 0)
      - 35,626
      - r30_cts.rst
    * - r31

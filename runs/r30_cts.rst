@@ -123,8 +123,12 @@ in the incremental global routing after its design repair (22 tracks of
 overflow before it) without ending, as in the last session, and was
 stopped.
 
-r30's global-route database goes on to detailed routing (twelve threads,
-passes 0 to 5).
+r30's detailed routing (twelve threads, passes 0 to 5 asked): pin access
+took 19 minutes, and the first pass ended with 48,496 violations after
+1 hour 37 minutes and 18.1 hours of CPU time, peak 40.5 GB (r23: 48,909
+after 39 minutes on twelve threads; r26: 55,217 after 2 hours 31 minutes
+and 17.2 hours of CPU on seven). The run was stopped in its second pass
+at the end of the session, so it has no routed database.
 
 Bank forward clocks at global routing (r31)
 -------------------------------------------

@@ -35,8 +35,9 @@ Since r25 the bench drives the design's inputs from its top module
 starts each scan chain near the mean clock arrival and repairs hold with
 the kit's delay cells. No layout of this commit's flow has been routed or
 signed off: run r30, on the placement of run r26, reached global routing
-with the figures in the table (record `runs/r30_cts.rst`), and its
-detailed routing had not ended at this commit. Its estimate at global
+with the figures in the table (record `runs/r30_cts.rst`); its detailed
+routing left 48,496 violations after the first pass (1 hour 37 minutes
+on twelve threads) and was stopped in the second at the end of a session. Its estimate at global
 routing misses hold by 23.1 ps at the bank macros' write data, where r24
 missed at sign-off.
 
@@ -45,7 +46,9 @@ about six and a half hours on this machine (15 cores, 47 GB): about 1.3
 hours to global routing, about four hours of detailed routing in nine
 passes (peak 43.4 GB at twelve threads, so nothing large can run beside
 it; r23), a quarter of an hour to the GDS with the top mesh and 40 to 60
-minutes of sign-off (r13). It fails when sign-off fails, or when one of
+minutes of sign-off (r13). The first pass of detailed routing took 1 hour
+37 minutes in r30 against r23's 39 minutes, both on twelve threads, so the
+flow of this commit may take longer. It fails when sign-off fails, or when one of
 the project's own checks fails or gives no status and its key is not in
 `signoff/pending`.
 
