@@ -19,9 +19,9 @@ bench run passes (``+test`` peak, load, idle, quarter, resets, abort,
 stream, skip, skiprate, limits, random and regs; skiprate includes the
 far-skip cases of ``+test=skipfar``), and the skip-rate check
 (``make skip-rate``) fails on the figures that ``+test=skiprate`` prints
-(row F3). The RTL of d8cf688 (run r23) has been taken through nine passes
-of detailed routing, which left 36 violations, and the step did not finish
-in its session; not signed off.
+(row F3). The RTL of d8cf688 was signed off in run r32 (``make signoff``):
+SIGNOFF FAIL on LVS, DRC and routing, where the router left 142
+violations after its ninth pass, with setup, hold and slew misses listed.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +132,9 @@ in its session; not signed off.
      - ``+test=load``, ``+test=idle`` and ``+test=quarter`` for activity,
        power by unit (``make power-ratio``), on the routed netlist when it
        exists
-     - Fails on run r24's routed block (the RTL of commit d8cf688): the
-       quarter-rate stream draws 42.78% of full load (``make power-ratio``;
-       idle not recorded), listed as ``power_ratio`` in the pending list.
+     - Fails on run r32's routed block (the RTL of commit d8cf688): the
+       quarter-rate stream draws 42.75% of full load (``make power-ratio``;
+       idle 9.45% passes), listed as ``power_ratio`` in the pending list.
    * - 10
      - With one source point a bump, the static drop scales to 4.4 to 5.1%
        against 2.4%, and the macros alone reach 2.3%.
@@ -144,11 +144,11 @@ in its session; not signed off.
        estimated on the floorplan grid before the outline is frozen.
      - ``+test=peak`` for activity, IR estimate on the floorplan grid
        (``make ir-estimate``), sign-off ``ir`` at the peak workload
-     - Sign-off passes on run r24's routed block with ``+test=peak``
-       inverting the bus payload every cycle: 2.19% on VDD and 2.28% on
+     - Sign-off passes on run r32's routed block with ``+test=peak``
+       inverting the bus payload every cycle: 2.19% on VDD and 2.37% on
        VSS, with the floorplan grid's denser M6 and M7 straps and the M8
-       and M9 mesh. The own estimate on the same block reads 3.00% on VSS
-       (``ir_estimate`` in the pending list).
+       and M9 mesh. The own estimate on the same block reads 2.89% on VDD
+       and 2.95% on VSS (``ir_estimate`` in the pending list).
    * - 11
      - The region heights were understated. The macro rows and the bus band
        take about half the core height.
@@ -319,7 +319,7 @@ in its session; not signed off.
        that no address follows an error beat or an ABORT's ``reg_ack``
      - Passes on the RTL, and on the synthesis netlist of this RTL with
        the bench's inputs copied in its top module (sign-off's gatesim on
-       run r26's synthesis); not run on a final netlist with that bench.
+       run r26's synthesis), and on the final netlist of run r32.
    * - F8
      - Surviving windows of more than about 16 small blocks took about four
        cycles a block at 64 cycles of memory latency (0.66 to 0.76 of the

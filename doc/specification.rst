@@ -1427,7 +1427,7 @@ while VSS passes. The M6 and M7 straps of the
 floorplan grid are at twice the density that the rows need (2.7 um and
 5.4 um pitch), which on a copy of r07's routed block with the mesh took
 the own estimate from 2.86% to 2.29% on VDD. With them and the mesh, sign-off on the
-routed block of run r24 (the RTL of commit d8cf688), with ``+test=peak``
-inverting the bus payload every cycle, measured 2.19% on VDD and 2.28% on
+routed block of run r32 (the RTL of commit d8cf688), with ``+test=peak``
+inverting the bus payload every cycle, measured 2.19% on VDD and 2.37% on
 VSS, both within 2.4%; the own estimate (``make ir-estimate``) on the same
-block reads 3.00% on VSS, above it, a listed miss.
+block reads 2.89% on VDD and 2.95% on VSS, above it, a listed miss.

@@ -386,3 +386,16 @@ count are blank where the run stopped before routing.
      -
      - 35,626
      - r30_cts.rst
+   * - r32
+     - 4ab3b9d (RTL of d8cf688), ``make signoff`` from an empty build
+       folder on twelve threads
+     - sign-off: FAIL (LVS 19 shorts, DRC, routing; setup, hold, slew
+       and own checks listed)
+     - -7.9 after the tree, +0.003 at global routing, -17.9 (sign-off,
+       21 endpoints)
+     - -0.113 (sign-off)
+     - -31.7 (FF, sign-off), -29.0 (SS)
+     - 0
+     - 142 (router, pass 8); sign-off 19 shorts
+     - 35,626
+     - r32_signoff.rst
